@@ -18,7 +18,7 @@ package weever_pkg;
 
   // TRELLIS AND TRACEBACK
   localparam int STATES = 4;
-  localparam int METRIC_BITS = 12;       // modulo path metrics
+  localparam int METRIC_BITS = 14;       // modulo path metrics
   localparam int DELTA_BITS = 7;         // saturated metric difference
   localparam int UPDATE_DEPTH = 16;      // reliability unit depth U
   localparam int SOFT_BITS = 6;

@@ -1,0 +1,311 @@
+Weever-DEMOD specification
+==========================
+
+Weever-DEMOD demodulates SOQPSK-TG from four complex 8-bit samples a cycle
+and delivers two 6-bit soft bits a cycle (235 Mb/s at 117.5 MHz) on IHP
+SG13G2. It is one top level, ``weever_demod``, and one hardened partition,
+``sova_partition``, placed four times as ``u_partition_0`` to
+``u_partition_3``. The top recovers symbol timing and carrier phase and
+broadcasts the corrected samples to the partitions. Each partition decodes
+every fourth window of 512 trellis steps with a two-step soft-output Viterbi
+algorithm. The top reverses and merges the soft bits into stream order.
+
+This document fixes every number that verification needs. The fixed-point
+arithmetic of each unit is given in *Weever-DEMOD arithmetic*, and the
+behaviour at the ports and registers in *Weever-DEMOD interface*. Both are
+part of the specification.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Levels
+     - ``weever_demod`` (top), ``sova_partition``
+   * - Instances
+     - ``u_partition_0`` to ``u_partition_3``
+   * - Clocks
+     - ``clk`` (core, 8.51 ns), ``pclk`` (APB, 20 ns, asynchronous to ``clk``)
+   * - Modes
+     - ``func``; ``shift`` (scan shift, both clocks at 40 ns, ``scan_en`` = 1,
+       ``test_mode`` = 1)
+   * - Resets
+     - ``rst_n`` (core), ``presetn`` (APB); asserted low, asynchronously
+   * - Sizing parameter
+     - ``MF_TAPS`` in ``weever_pkg``, 6 to 10
+   * - Bench figures
+     - ``FIGURE soft_bits_per_cycle``, ``FIGURE latency_cycles``
+
+Cycle convention
+----------------
+
+Cycle *t* is the period that starts at rising edge *t* of ``clk``. A value
+that a port carries in cycle *t* is sampled at edge *t* + 1, so a register
+that captures it holds it in cycle *t* + 1. Every latency below counts
+register stages in this way.
+
+Stream and windows
+------------------
+
+The samples arrive at two a bit, so the four lanes carry two bits a cycle.
+Sample lane *k* of ``smp_data`` is bits 16k+15 to 16k, with I in the low
+byte, and lane 0 is the earliest. Bits are numbered from the first accepted
+sample after ``rst_n`` is released, which is the first sample of bit -128.
+
+- A window is 512 trellis steps: 128 of acquisition, 256 decoded, 128 of
+  depth. Window *w* covers bits 256w-128 to 256w+383, decodes bits 256w to
+  256w+255, and goes to partition *w* mod 4.
+- Its 1024 samples are 256 bus words. Every sample belongs to two windows,
+  so two partitions capture each bus word, and each partition starts a new
+  window every 512 cycles at full rate.
+- Window 0 starts on the first accepted sample, so no window reads a word
+  that was never written. Bits below 0 are never delivered.
+- The supported bit rate is at most two bits a cycle (at least two input
+  samples a bit). The decoders have no headroom above it. A faster signal
+  overflows the lane repacker and sets the sticky ``STATUS.overflow`` bit.
+- Input and output rates match, so at full rate every bit sees the same
+  sample-to-soft-bit latency. Gaps in ``smp_valid``, or a bit rate below two
+  bits a cycle, leave gaps in ``soft_valid`` and add latency, but never
+  change a soft bit.
+
+Top pipeline
+------------
+
+Each stage below is registered. The count is the number of cycles from the
+stage's input to its output, at full rate and with the elastic buffer of the
+repacker empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Contents
+   * - Input registers
+     - 1
+     - ``smp_data``, ``smp_valid``, recorder stage 1
+   * - Interpolators
+     - 4
+     - five 4-tap polyphase interpolators (16 phases), one cycle of look-ahead
+       for the next cycle's samples, multiply, sum, round
+   * - Lane repacker
+     - 1
+     - 0 to 5 samples in, words of exactly four samples out, 16-entry elastic
+       buffer
+   * - Derotators
+     - 2
+     - four complex multiplies by the carrier NCO's phase
+   * - Distributor
+     - 1
+     - one 65-bit bus broadcast to all partitions, with a window-start strobe
+       for each
+   * - Partition input register
+     - 1
+     - inside ``sova_partition``
+
+``FRONT_LATENCY`` is therefore 10 cycles from ``smp_data`` to the partition
+input register.
+
+The timing loop runs from the interpolators' outputs through the Gardner
+detector, the proportional-integral loop filter and the NCO that places the
+strobes. Up to five strobes can fall in one cycle while the loop's jitter
+shortens their spacing below one input sample, so five interpolators are
+built and the repacker accepts five samples a cycle. The repacker emits a
+word when it holds four samples, and its buffer covers the loop's peak
+jitter with room to spare. A sample that would not fit sets
+``STATUS.overflow``.
+
+The carrier loop runs from the derotator outputs through a decision-directed
+phase detector, a loop filter, the NCO with its four-sample phase sum
+(lane *k* gets the base phase plus *k* times the frequency word), the sine
+and cosine tables and the complex multiply back to the derotator outputs.
+It has 7 registered stages: phase detector 1, loop filter 1, NCO and phase
+sum 2, tables 1, complex multiply 2. The requirement allows 8.
+
+Partition pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Contents
+   * - Window buffer write
+     - 1
+     - word 2n to RAM A and 2n+1 to RAM B at address {half, n}
+   * - Window buffer read
+     - 2
+     - RAM read, then the register at the RAM pins
+   * - Matched filters
+     - fixed for 10 taps
+     - two pulses, complex samples, real taps
+   * - Branch metrics and ACS
+     - 1 step a cycle
+     - 4 states, 2 branches each, modulo metrics
+   * - Traceback read
+     - 2
+     - RAM read, then the register at the RAM pins
+   * - Reliability unit
+     - 3
+     - 16 competing-path tracers and the minimum over them
+
+``ACS_LOOKAHEAD`` is 14 cycles: ACS step *n* of a window takes place 14 + n
+cycles after the cycle in which the window's first bus word is in the
+partition input register, when no stall occurs. The matched filters and the
+ACS advance only while the window buffer's write pointer leads the read
+pointer by the filters' look-ahead. The traceback starts from the end of
+each window's ACS, not from a fixed cycle.
+
+The matched filters' pipeline depth and centre are fixed for 10 taps. With
+fewer taps the unused positions are dropped symmetrically, so the latency
+does not depend on ``MF_TAPS``.
+
+Trellis and traceback
+---------------------
+
+Bits *b* take the values 0 and 1, and *a* = 2b-1. The state after step *n*
+is (b\ :sub:`n`, b\ :sub:`n-1`), and each of the 4 states has 2 incoming
+branches. The in-phase and quadrature signs of step *n* are
+(a\ :sub:`n`, a\ :sub:`n-1`) for even *n* and (a\ :sub:`n-1`, a\ :sub:`n`) for
+odd *n*, and they give the phase index q\ :sub:`n` as 0 for (+,+), 1 for
+(-,+), 2 for (-,-) and 3 for (+,-). Step *n* of window *w* is bit
+256w-128+n, so its parity is that of *n*. The ternary symbol is
+α\ :sub:`n` = q\ :sub:`n` - q\ :sub:`n-1` (mod 4, in -1 to 1), and the
+pseudo-symbols of the two main PAM pulses are
+a0\ :sub:`n` = j\ :sup:`q(n)` and a1\ :sub:`n` = α\ :sub:`n` j\ :sup:`q(n-1)`.
+
+- The branch metric of a branch is Re{conj(a0) y0 + conj(a1) y1}, where y0
+  and y1 are the matched-filter outputs of that step. It needs only
+  additions and subtractions.
+- Path metrics are modulo ``METRIC_BITS`` (14), compared by the sign of
+  their wrapped difference, and set to zero at every window start.
+- Each step writes one 32-bit word: bit *s* is the decision of state *s*
+  (which of its two predecessors survived), and bits 4+7s+6 to 4+7s hold the
+  difference of its two candidate metrics, saturated to 7 bits.
+- Traceback of a window starts from the state with the largest metric after
+  step 511 (the lowest index on a tie) and reads one word a step, from step
+  511 down to step 128: 384 reads.
+- The first part follows the survivor from step 511 down to step
+  384+U, where U = ``UPDATE_DEPTH`` = 16. The second part runs the
+  reliability unit from step 383+U = 399 down to step 128. At each step *k*
+  of the second part a competing path starts from the predecessor that lost
+  at the survivor's state, with the metric difference Δ\ :sub:`k` of that
+  state, and is followed for U steps.
+- The reliability of bit *m* is the least Δ\ :sub:`k` over the competing
+  paths started at steps *m*+1 to *m*+U whose bit at step *m* differs from
+  the survivor's, and 127 where none differs.
+- A soft bit is 6-bit two's complement: the reliability divided by 4 and
+  limited to 31, positive for bit 1 and negative for bit 0 (-31 to +31).
+  Soft bits of steps 383 down to 128 leave the partition last first, one a
+  cycle. Those of steps 399 to 384 only prime the unit and are dropped.
+
+Memories and the rebank
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Wrapper
+   * - Window buffer
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 2 a partition
+     - ``sram_2p_512x32``
+   * - Traceback, one per half
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 2 a partition
+     - ``sram_1p_512x32``
+   * - Soft-bit reorder
+     - RM_IHPSG13_2P_512x16_c2_bm_bist
+     - 2 at the top
+     - ``sram_2p_512x16``
+
+The release withdraws RM_IHPSG13_2P_1024x32_c2_bm_bist. The build removes it
+from the kit's macro list that it gives the tools, so a level that
+instantiates it fails to link.
+
+The traceback memory was planned as one 1024x32 addressed by
+{window parity, step}. It is now two single-port 512x32, with the window
+parity choosing the macro and the step giving the address. Window *j* of a
+partition is written to half *j* mod 2 during its ACS and read back during
+its traceback. The traceback of window *j* ends 128 cycles before window
+*j*+2 starts to write the same half, so each half is only written or only
+read in any cycle and one port is enough. Each half's read data is captured
+by its own register bank at the RAM pins, and the half-select multiplexer is
+the first gate of the reliability unit's first stage, so the rebank adds no
+cycle to the latency.
+
+Every wrapper ties each ``*_DLY`` pin high, as the datasheets require, the
+BIST inputs low and the bit masks high. The kit's model ignores the DLY
+pins, so a netlist check holds them high.
+
+Latency
+-------
+
+Let t\ :sub:`0` be the cycle in which ``smp_data`` carries the first sample
+of bit 256w-128, the first sample of window *w*. With
+c = t\ :sub:`0` + ``FRONT_LATENCY``, the cycles of a window at full rate are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - First bus word in the partition input register
+     - c
+   * - ACS step *n*
+     - c + 14 + n
+   * - Word of step 511 written
+     - edge c + 14 + 512
+   * - Word of step *m* in the traceback pin register
+     - c + 14 + 515 + (511 - m)
+   * - Soft bit of step *m* in the partition output register
+     - c + 14 + 515 + (511 - m) + 3
+   * - Soft bit of step 128 in the top's capture register
+     - c + 14 + 515 + 383 + 3 + 1
+   * - Last reorder word written
+     - edge c + 14 + 515 + 383 + 3 + 3
+   * - Soft bits 256w+2i and 256w+2i+1 on ``soft_data``
+     - c + 14 + 515 + 383 + 3 + 6 + i
+
+The first sample of bit 256w+2i is carried in cycle t\ :sub:`0` + 64 + i, so
+the latency is 10 + 14 + 515 + 383 + 3 + 6 - 64 = **867 cycles**
+(``SPEC_LATENCY``). It was derived with the traceback memory as one
+1024x32 with a one-cycle read and a register at its pins, and the rebanked
+design must measure exactly this figure. The bench measures it from the
+cycle that carries a bit's first sample on ``smp_data`` to the cycle that
+carries its soft bit on ``soft_data``, with the timing and carrier loops at
+zero offset.
+
+The reorder buffer reads a complete window forward at one word a cycle, so
+window *w*+1 follows window *w* without a gap and the output rate is two
+soft bits a cycle.
+
+Clocks, resets and test
+-----------------------
+
+- ``clk`` enters on the north edge, runs down the channel between the
+  northern partitions and is rooted at the centre of the spine. ``pclk``
+  clocks only the APB slave and its side of the register handshake.
+- Each reset is synchronized into its own domain with asynchronous
+  assertion and release at the second rising edge of that domain's clock.
+  A reset never clears flops of the other domain. Each side learns of the
+  other side's reset through a synchronized flag, as *Weever-DEMOD
+  interface* describes.
+- ``rst_n`` and ``presetn`` must each stay low for at least 80 ns (four
+  ``pclk`` periods) while both clocks run. This covers the reset
+  synchronizer of each domain, the flag that tells the other domain, and
+  the request and acknowledge synchronizers, which must refill before the
+  handshake is used again.
+- Full scan with muxed-D flops. Clock gates (``clock_gate``, around
+  sg13g2_slgcp_1) are transparent while ``test_mode`` is high. Each
+  partition has 8 ``clk`` chains. At the top, chain *k* (0 to 7) runs
+  through the top's own ``clk`` segment and then chain *k* of each partition
+  in turn, with a lockup latch at every boundary. Chain 8 holds the ``pclk``
+  flops. No chain ends on a synchronizer's first stage.
