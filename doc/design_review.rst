@@ -1,0 +1,154 @@
+Weever-DEMOD design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it.
+Bench runs are named by their plusargs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``presetn`` rises between two ``pclk`` edges and the slave misses the
+       setup phase of a transfer that starts at once, so the bus hangs or the
+       write is lost. Samples offered in the two ``clk`` cycles after
+       ``rst_n`` rises are dropped, so bit numbering is off by four.
+     - high
+     - Every port's first accepting edge after each reset is specified.
+       ``apb_pready`` is low from reset and the slave answers ``apb_psel``
+       with ``apb_penable`` without a seen setup phase. The first accepted
+       sample is the first sample of bit -128.
+     - ``reset_core``, ``reset_apb`` (a transfer on each port at the release
+       edge)
+   * - R2
+     - ``presetn`` falls alone while a write to a ``clk``-domain register is
+       applied. An asynchronous clear of ``clk``-domain handshake flops
+       leaves the register half-written.
+     - high
+     - A reset never clears the other domain's flops. Each side sees the
+       other's reset as a synchronized flag that freezes its side and clears
+       the pending request in its own clock. The request path has one stage
+       more than the flag.
+     - ``reset_transfer``; the crossings check with the flags listed as
+       synchronizers
+   * - R3
+     - Window 0's acquisition span starts before the first sample and reads
+       unwritten window-buffer words, and without a metric reset the unknown
+       values never clear.
+     - medium
+     - The first accepted sample is bit -128, so window 0 starts on it. Path
+       metrics are set to zero at every window start.
+     - ``reset_core`` (window 0 compared with the model); the four-state
+       reset simulation
+   * - R4
+     - A 3,740 x 1,860 um die less four 1,840 x 800 um partitions gives the
+       top 48.4% instead of 52%.
+     - medium
+     - The top's core is derived again from the first synthesis with the
+       same formula (section Floorplan of the specification).
+     - the floorplan check script (utilization of each partition and of the
+       top's own area)
+   * - R5
+     - A signal 100 ppm faster than two bits a cycle fills the repacker's
+       buffer and slips the window framing.
+     - medium
+     - The supported rate is at most two bits a cycle. A faster signal sets
+       the sticky ``STATUS.overflow`` bit.
+     - ``offsets``, ``lowrate``, ``overflow``
+   * - R6
+     - 105 north pins do not fit the 40 um channel at two-track spacing, and
+       the nets would take most of its tracks.
+     - high
+     - Scan and test pins move to the west and east ends of the spine. The 85
+       APB, clock and reset pins sit one track apart on Metal2 and Metal4
+       over the channel, and nothing else is routed down it.
+     - the floorplan check script (pin sides and layers); the top's global
+       route without overflow in the channel
+   * - R7
+     - A 219.77 um reorder RAM with halos on both sides leaves about 10 um of
+       the 250 um spine for its registers and about 35 hold buffers.
+     - medium
+     - The RAMs back onto ``u_partition_1``'s pinless edge with no halo, keep
+       at most 5 um on ``u_partition_3``, and the recorder bus crosses them on
+       Metal5.
+     - the floorplan check script (keep-outs and orientation); the top's
+       global route at the strip
+   * - R8
+     - ``B_DLY`` of the two-port RAMs is left untied. The model ignores it, so
+       simulation, equivalence and timing all pass.
+     - high
+     - Every wrapper ties ``A_DLY`` and ``B_DLY`` high.
+     - the netlist check of ``*_DLY`` pins, seen to fail on a netlist with one
+       pin tied low
+   * - R9
+     - 9 or 10 taps need another adder level and move the filter centre, so
+       the latency grows past the specified figure.
+     - medium
+     - The matched filters' depth and centre are fixed for 10 taps whatever
+       ``MF_TAPS`` is.
+     - ``workload`` (latency figure) at the chosen ``MF_TAPS``, and the same
+       bench built with 6 and 10 taps
+   * - R10
+     - With the survivor trace ending at step 384 and the reliability unit
+       starting at 383, competing paths that branch off at steps 384 to
+       383+U are never traced, and the top U soft bits of every window are
+       overconfident.
+     - medium
+     - The survivor trace ends at step 384+U and the reliability unit starts
+       at 383+U, its outputs above step 383 dropped. Reads stay at 384 a
+       window.
+     - the model test comparing windowed soft bits near each window's end
+       with a soft-output run over the whole stream
+   * - R11
+     - The window buffer is read from a fixed offset after the window strobe,
+       so at half rate, or after a long gap in ``smp_valid``, addresses are
+       read before they are written.
+     - medium
+     - The matched filters and the ACS advance only while the write pointer
+       leads the read pointer by the filters' look-ahead. The traceback and
+       the reorder start from the end of each window's ACS.
+     - ``gaps``, ``lowrate``
+   * - S1
+     - The loop's jitter shortens the strobe spacing to 0.999 input samples
+       at full rate, so five strobes fall in one cycle (at 0.002, 1.001,
+       2.000, 2.999 and 3.998) while only four interpolators exist. The fifth
+       sample is lost, the on-time and mid-point samples swap and the framing
+       slips with no overflow flagged.
+     - high
+     - Five interpolators compute up to five strobes a cycle, and the
+       repacker accepts five samples a cycle into a 16-entry buffer. The
+       spacing is limited to at least 0.8125 input samples, so five is the
+       most.
+     - ``offsets`` (loop jitter at full rate); the front end's unit bench with
+       a forced spacing below 1.0
+   * - S2
+     - ``presetn`` asserts between the second and third request synchronizer
+       edges of a write. The ``pclk``-side address and data clear at once,
+       and the genuine request, not yet frozen by the flag, writes cleared
+       data, possibly to the wrong register.
+     - high
+     - Request address, data and direction sit in registers without reset,
+       loaded only when a request is issued. A write in flight at
+       ``presetn`` takes effect whole or not at all.
+     - ``reset_transfer`` (``presetn`` in each cycle of a write, then every
+       register read back)
+   * - S3
+     - ``rst_n`` clears the ``clk``-side acknowledge flop while a read is
+       pending, which looks like completion to the ``pclk`` side if the
+       acknowledge is captured a cycle before the core-reset flag. The read
+       ends without ``apb_pslverr`` and returns stale data.
+     - high
+     - The acknowledge path into ``pclk`` has one stage more than the
+       core-reset flag, and the flag overrides completion in the same cycle,
+       so the transfer ends with ``apb_pslverr``.
+     - ``reset_transfer`` (``rst_n`` in each cycle of a read); the crossings
+       check with the stage counts
