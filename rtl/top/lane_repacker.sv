@@ -1,13 +1,13 @@
-// Elastic buffer that packs zero to five interpolated samples a cycle into four-sample words.
+// Elastic buffer that packs zero to five interpolated samples a step into four-sample words.
 module lane_repacker (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             load,             // the interpolators hold new samples
+  input  logic             step,
   input  logic [4:0]       sample_valid,     // the first n are set
   input  logic [4:0][15:0] sample,
   output logic             word_valid,
   output logic [63:0]      word,             // lane 0 earliest
-  output logic             overflow
+  output logic             overflow          // one cycle for each step that drops samples
 );
 
   localparam int DEPTH = 16;
@@ -21,7 +21,7 @@ module lane_repacker (
   always_comb begin
     arriving = '0;
     for (int k = 0; k < 5; k++) begin
-      arriving = arriving + {2'b00, load & sample_valid[k]};
+      arriving = arriving + {2'b00, sample_valid[k]};
     end
   end
 
@@ -55,7 +55,7 @@ module lane_repacker (
     if (!rst_n) begin
       held <= '0;
       fill <= '0;
-    end else begin
+    end else if (step) begin
       for (int i = 0; i < DEPTH; i++) begin
         held[i] <= emit ? merged[i + 4] : merged[i];
       end
@@ -68,13 +68,19 @@ module lane_repacker (
     if (!rst_n) begin
       word_valid <= 1'b0;
       word <= '0;
-      overflow <= 1'b0;
-    end else begin
+    end else if (step) begin
       word_valid <= emit;
-      overflow <= spill;
       if (emit) begin
         word <= {merged[3], merged[2], merged[1], merged[0]};
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow <= 1'b0;
+    end else begin
+      overflow <= step & spill;
     end
   end
 
