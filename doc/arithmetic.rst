@@ -310,9 +310,21 @@ configuration registers.
 Branch metrics and ACS
 ----------------------
 
-For a branch with pseudo-symbols a0 in {1, j, -1, -j} and a1 in
-{0, ±1, ±j}, Re{conj(a0) y0 + conj(a1) y1} is a sum of at most four terms
-of ±y0I, ±y0Q, ±y1I and ±y1Q, an 11-bit value.
+A branch has a0 = j\ :sup:`q(n)` and a1 = j α\ :sub:`n` j\ :sup:`q(n-1)`.
+Because j\ :sup:`q(n)` = j α\ :sub:`n` j\ :sup:`q(n-1)` whenever
+α\ :sub:`n` is not 0, a1 is a0 on a transition and 0 elsewhere. Note the
+factor j, which the pseudo-symbol α\ :sub:`n` j\ :sup:`q(n-1)` of the
+specification's trellis section lacks. Both PAM pulses of SOQPSK-TG are real
+in this form, so without the j the pulse-1 part of the signal is in
+quadrature with a1, a least-squares fit gives zero pulse-1 taps, and the
+detector is left with an error floor near 10\ :sup:`-2`. The branch metric
+is therefore:
+
+- Re{conj(a0) (y0 + y1)} on a transition (α\ :sub:`n` = ±1)
+- Re{conj(a0) y0} otherwise
+
+where Re{conj(j\ :sup:`q`) y} is yI, yQ, -yI or -yQ for q = 0 to 3. The
+metric is a 9-bit value.
 
 - Path metrics are 14-bit, added modulo 2\ :sup:`14`. At step 0 of a window
   every metric is 0 before the branch metric is added.
