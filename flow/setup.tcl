@@ -1,0 +1,25 @@
+source build/kit/kit.tcl
+set design $::env(DESIGN)
+set out $::env(OUT)
+set_thread_count $::env(THREADS)
+
+# TIMING VIEWS
+# Both corners carry the SRAMs' own Liberty, so repair sees the macros at each.
+define_corners slow fast
+foreach corner {slow fast} {
+  read_liberty -corner $corner $kit_cell_lib($corner)
+  foreach macro $kit_macros {
+    read_liberty -corner $corner $kit_macro_lib($macro,$corner)
+  }
+}
+
+# A constraint that names nothing stops the stage, rather than leaving a path unconstrained.
+proc read_constraints {} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  utl::teeStringBegin
+  read_sdc flow/sdc/${::design}_func.sdc
+  set messages [utl::teeStringEnd]
+  if {[regexp {not found} $messages]} {
+    error "flow/sdc/${::design}_func.sdc names an object that does not exist"
+  }
+}

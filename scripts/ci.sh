@@ -1,0 +1,43 @@
+#!/bin/sh
+# Runs every CI step, even after a failure, and closes with the count.
+set -u
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=""
+
+step() {
+  name=$1
+  shift
+  echo "=== $name"
+  start=$(date +%s)
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $(($(date +%s) - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "=== $name: FAILED after $(($(date +%s) - start)) s"
+  fi
+}
+
+signoff_only() {
+  signoff run "signoff/$1.toml" --only lock,design,bench -j "$THREADS" --out "build/$1/signoff_ci"
+}
+
+step kit make kit
+step signoff_partition signoff_only sova_partition
+step signoff_top signoff_only weever_demod
+step partition_flow make THREADS="$THREADS" place picture
+step top_synthesis make THREADS="$THREADS" top-synth
+step withdrawn_macro scripts/check_withdrawn.sh build/sova_partition/synth.v build/weever_demod/synth.v
+step dly_pins python3 scripts/check_dly.py build/sova_partition/synth.v build/weever_demod/synth.v
+step floorplan_targets env DESIGN=sova_partition OUT=build/sova_partition THREADS="$THREADS" \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step early_partition signoff run signoff/sova_partition.toml --early build/sova_partition/placed.odb -j "$THREADS"
+step early_top signoff run signoff/weever_demod.toml --early build/weever_demod/synth.v -j "$THREADS"
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,27 @@
+include = "signoff/sova_partition.limits.toml"
+design = "designs/sova_partition.json"
+
+[files]
+synth = "build/sova_partition/synth.v"
+odb = "build/sova_partition/final.odb"
+gds = "build/sova_partition/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/sova_partition_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/sova_partition_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops at the floorplan and are stitched after global placement; the RTL ties scan_out low"

@@ -1,0 +1,36 @@
+include = "signoff/weever_demod.limits.toml"
+design = "designs/weever_demod.json"
+
+[files]
+synth = "build/weever_demod/synth.v"
+odb = "build/weever_demod/final.odb"
+gds = "build/weever_demod/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "sova_partition"
+lef = "build/sova_partition/sova_partition.lef"
+gds = "build/sova_partition/final.gds"
+lib = { slow = "build/sova_partition/sova_partition_slow.lib", typical = "build/sova_partition/sova_partition_typ.lib", fast = "build/sova_partition/sova_partition_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/weever_demod_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/weever_demod_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are added after synthesis; the RTL ties scan_out low"
