@@ -312,10 +312,9 @@ Branch metrics and ACS
 
 A branch has a0 = j\ :sup:`q(n)` and a1 = j α\ :sub:`n` j\ :sup:`q(n-1)`.
 Because j\ :sup:`q(n)` = j α\ :sub:`n` j\ :sup:`q(n-1)` whenever
-α\ :sub:`n` is not 0, a1 is a0 on a transition and 0 elsewhere. Note the
-factor j, which the pseudo-symbol α\ :sub:`n` j\ :sup:`q(n-1)` of the
-specification's trellis section lacks. Both PAM pulses of SOQPSK-TG are real
-in this form, so without the j the pulse-1 part of the signal is in
+α\ :sub:`n` is not 0, a1 is a0 on a transition and 0 elsewhere. Both PAM
+pulses of SOQPSK-TG are real in this form, so without the factor j the
+pulse-1 part of the signal is in
 quadrature with a1, a least-squares fit gives zero pulse-1 taps, and the
 detector is left with an error floor near 10\ :sup:`-2`. The branch metric
 is therefore:

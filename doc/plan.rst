@@ -176,7 +176,7 @@ odd *n*, and they give the phase index q\ :sub:`n` as 0 for (+,+), 1 for
 256w-128+n, so its parity is that of *n*. The ternary symbol is
 α\ :sub:`n` = q\ :sub:`n` - q\ :sub:`n-1` (mod 4, in -1 to 1), and the
 pseudo-symbols of the two main PAM pulses are
-a0\ :sub:`n` = j\ :sup:`q(n)` and a1\ :sub:`n` = α\ :sub:`n` j\ :sup:`q(n-1)`.
+a0\ :sub:`n` = j\ :sup:`q(n)` and a1\ :sub:`n` = j α\ :sub:`n` j\ :sup:`q(n-1)`, which equals a0\ :sub:`n` on a transition and 0 elsewhere.
 
 - The branch metric of a branch is Re{conj(a0) y0 + conj(a1) y1}, where y0
   and y1 are the matched-filter outputs of that step. It needs only
