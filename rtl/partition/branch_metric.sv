@@ -51,6 +51,7 @@ module branch_metric (
   assign y1_q = 9'($signed(pulse1_q));
 
   // TERMS OF EACH BRANCH
+  // With a1 = j alpha j^q(n-1), a1 equals a0 on a transition and is 0 otherwise.
   logic signed [8:0] term0 [8];
   logic signed [8:0] term1 [8];
 
@@ -61,24 +62,13 @@ module branch_metric (
 
     logic [1:0] q_now;
     logic [1:0] q_prev;
-    logic [1:0] turn;
-    logic signed [8:0] prev_projection;
 
     // Even steps put b(n) on I, odd steps on Q.
     assign q_now = in_odd ? phase(BIT_PREV, BIT_NOW) : phase(BIT_NOW, BIT_PREV);
     assign q_prev = in_odd ? phase(BIT_PREV, BIT_OLD) : phase(BIT_OLD, BIT_PREV);
-    assign turn = q_now - q_prev;
-    assign prev_projection = project(q_prev, y1_i, y1_q);
 
     assign term0[b] = project(q_now, y0_i, y0_q);
-
-    always_comb begin
-      case (turn)
-        2'd1: term1[b] = prev_projection;
-        2'd3: term1[b] = -prev_projection;
-        default: term1[b] = 9'sd0;
-      endcase
-    end
+    assign term1[b] = (q_now != q_prev) ? project(q_now, y1_i, y1_q) : 9'sd0;
   end
 
   // METRIC REGISTERS

@@ -37,7 +37,7 @@ module partition_config
 
       always_ff @(posedge write_clk or negedge rst_n) begin
         if (!rst_n) begin
-          value <= MF_COEF_RESET[pulse][tap];
+          value <= mf_coef_reset(pulse, tap);
         end else begin
           value <= cfg_wdata;
         end
