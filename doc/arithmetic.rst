@@ -314,10 +314,10 @@ A branch has a0 = j\ :sup:`q(n)` and a1 = j α\ :sub:`n` j\ :sup:`q(n-1)`.
 Because j\ :sup:`q(n)` = j α\ :sub:`n` j\ :sup:`q(n-1)` whenever
 α\ :sub:`n` is not 0, a1 is a0 on a transition and 0 elsewhere. Both PAM
 pulses of SOQPSK-TG are real in this form, so without the factor j the
-pulse-1 part of the signal is in
-quadrature with a1, a least-squares fit gives zero pulse-1 taps, and the
-detector is left with an error floor near 10\ :sup:`-2`. The branch metric
-is therefore:
+pulse-1 part of the signal is in quadrature with a1 and a least-squares fit
+gives zero pulse-1 taps. In the model that raises the bit error rate at 9 dB
+E\ :sub:`b`/N\ :sub:`0` from about 2·10\ :sup:`-4` to about
+10\ :sup:`-2`. The branch metric is therefore:
 
 - Re{conj(a0) (y0 + y1)} on a transition (α\ :sub:`n` = ±1)
 - Re{conj(a0) y0} otherwise
@@ -339,3 +339,259 @@ Soft bits
 
 The soft bit of step *m* is (2b - 1) × min(rel >> 2, 31), where rel is the
 reliability of the specification's traceback rule (0 to 127).
+
+Coefficients and loop gains
+---------------------------
+
+The reset values below are generated into ``weever_coef_pkg`` by
+``model/gen_coef.py``, together with ``COS_TABLE`` and ``SIN_TABLE``.
+
+Interpolators
+~~~~~~~~~~~~~
+
+Phase ph is cubic Lagrange interpolation through x[m-1] to x[m+2] at
+μ = ph/16, scaled by 64 and rounded. Where the rounded taps do not sum to 64,
+the taps with the largest rounding residue take the difference, so every
+phase passes a constant unchanged. Phase 0 is (0, 64, 0, 0). Because ph
+truncates μ, a strobe is interpolated up to 1/16 sample early, and the
+timing loop absorbs the mean.
+
+Matched filters
+~~~~~~~~~~~~~~~
+
+We fit the two main PAM pulses to the CPM waveform by least squares. The fit
+takes 6000 random bits at two samples a bit, sampled at the timing loop's
+lock point (the on-time sample half a bit after the centre of its bit's
+frequency pulse), and models the signal as the sum of a0 c\ :sub:`0` and
+a1 c\ :sub:`1` over sample offsets -8 to 9 from each bit's on-time sample.
+The residual is 4% rms of the amplitude.
+
+- c\ :sub:`0` is centred half a sample after the on-time sample, with
+  0.265, 0.675, 0.708 and 0.346 at offsets -1 to 2.
+- c\ :sub:`1` is centred on the mid-point sample before it, with 0.259,
+  0.439 and 0.259 at offsets -2 to 0.
+
+Tap i of pulse p is round(64 c\ :sub:`p`\ [-4 + o + i]), so the taps keep
+the span offsets of the matched-filter section for every ``MF_TAPS`` from 6
+to 10. The factor 64 puts the pulse-0 output near ±96 for an input amplitude
+of 90, the level of the bench cases. For 10 taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pulse
+     - Taps 0 to 9
+   * - 0
+     - 2, 1, 1, 17, 43, 45, 22, 3, -3, -3
+   * - 1
+     - -5, -1, 17, 28, 17, -1, -5, -2, 0, 0
+
+Loop gains
+~~~~~~~~~~
+
+``LOOP_GAINS`` resets to 0xB7A7: Kt\ :sub:`p` = 7, Kt\ :sub:`i` = 10,
+Kc\ :sub:`p` = 7 and Kc\ :sub:`i` = 11. We measured the detector slopes in
+the model at an input amplitude of 90. Both are proportional to the
+amplitude, because the front end has no gain control.
+
+- Et rises by 87 a word for each input sample of timing error (two errors a
+  word at full rate).
+- Ec rises by about 360 a word for each radian of phase error, which is
+  0.0345 a phase unit.
+
+A word moves four strobes, so per word the timing loop corrects a fraction
+4 × 87 × 2\ :sup:`8-Ktp` / 2\ :sup:`14` = 0.042 of its error through the
+proportional path, and its integrator adds
+4 × 87 × 2\ :sup:`4-Kti` / 2\ :sup:`14` = 3.3·10\ :sup:`-4` of the error to
+the spacing correction in every word. The carrier loop's figures are
+0.0345 × 2\ :sup:`8-Kcp` = 0.069 and 4 × 0.0345 × 2\ :sup:`4-Kci` =
+1.1·10\ :sup:`-3`. Both loops are damped near 1.1, and each proportional
+fraction times the loop's delay (10 and 7 steps) stays below 0.5.
+
+With these gains the ``offsets`` case locks as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Target
+     - Settled
+   * - ``TIMING_FREQ``
+     - 49 (bit rate 0.3% slow)
+     - within 10 from step 217
+   * - ``CARRIER_FREQ``, mean of 64 steps
+     - 6.6 (10\ :sup:`-4` cycles a sample)
+     - within 3 from step 149
+   * - Decoded bits
+     - none wrong
+     - no error from bit 0
+
+At zero offset and 12 dB the workload keeps ``TIMING_FREQ`` within -6 to 10
+and ``CARRIER_FREQ`` within ±7.
+
+Both detectors are decision-directed, so the loops acquire together only
+from moderate offsets. A timing error beyond about half a sample, or a
+carrier error beyond about 20°, before the carrier loop settles can leave the
+loops locked a sample or a quarter turn off, and then most bits are wrong.
+Nothing flags this. The table gives the bursts out of 16 that decoded with a
+bit error rate below 10\ :sup:`-3` after two windows, for a bit rate 0.3%
+slow, a carrier frequency of 10\ :sup:`-4` cycles a sample and 15 dB.
+Without the rate and frequency offsets, 8 of 8 bursts locked from every
+timing phase up to ±0.25 sample and every carrier phase up to ±0.4 rad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timing phase (samples)
+     - -0.4 rad
+     - -0.2 rad
+     - 0
+     - 0.2 rad
+     - 0.4 rad
+   * - -0.5
+     - 4
+     - 14
+     - 15
+     - 8
+     - 0
+   * - -0.25
+     - 14
+     - 16
+     - 16
+     - 15
+     - 10
+   * - 0.25
+     - 15
+     - 15
+     - 16
+     - 16
+     - 16
+   * - 0.5
+     - 15
+     - 16
+     - 16
+     - 16
+     - 16
+
+The loops hold lock down to about 9 dB E\ :sub:`b`/N\ :sub:`0`. At 8 dB
+they slip often enough that the model's bit error rate rises to several
+percent.
+
+Reference model and cases
+-------------------------
+
+The model in ``model/`` is Python 3 with numpy. ``weever_model.py`` steps
+the front end as the sections above define it and decodes each window by
+the specification's trellis and traceback rules. ``transmitter.py``
+generates SOQPSK-TG as CPM with the IRIG frequency pulse (ρ = 0.7,
+B = 1.25, T1 = 1.5, T2 = 0.5, L = 8), maps the bits to the phase index of the
+specification, and adds rate, timing, carrier and noise offsets before
+rounding to 8 bits. Bit -128's on-time sample is the first sample.
+
+.. code-block:: sh
+
+   python3 model/gen_coef.py            # rtl/common/weever_coef_pkg.sv
+   python3 model/gen_cases.py           # tests/cases/
+   python3 model/test_model.py          # self-test, a few seconds
+
+The self-test checks the coefficient tables, zero bit errors on the
+``workload``, ``lowrate`` and both tap-count cases, lock in ``offsets``
+(at most one error in 1000 bits after two windows, and both frequency
+registers at their targets), equal soft words with and without gaps,
+windows 0 to 4 of ``overflow``, the latency, and that every windowed soft
+bit equals that of one traceback over the whole stream.
+
+The model also gives the cycle of every soft word at full rate. It counts
+the front end's stages as above and the partition and reorder stages as the
+specification's latency table does. For ``workload``, ``workload_mf6`` and
+``workload_mf10`` it gives 867 cycles for bit 0 and one soft word a cycle
+from then on.
+
+Cases
+~~~~~
+
+Every case uses seeded random bits, so ``gen_cases.py`` rewrites the same
+files. The input amplitude is 90, with the stated E\ :sub:`b`/N\ :sub:`0`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Lines
+     - Soft words
+     - Stimulus
+   * - ``workload``
+     - 2400
+     - 2176
+     - zero offsets, 12 dB, valid every cycle, ``MF_TAPS`` 8
+   * - ``gaps``
+     - 2485
+     - 2176
+     - the ``workload`` words with 15 gaps of 1, 3 and 16 cycles carrying
+       junk data, the first before the first word. The soft words equal
+       those of ``workload``.
+   * - ``offsets``
+     - 4000
+     - 3840
+     - bit rate 0.3% below two a cycle, timing phase +0.3 sample, carrier
+       phase 0.35 rad and 10\ :sup:`-4` cycles a sample, 15 dB
+   * - ``lowrate``
+     - 3000
+     - 1280
+     - one bit a cycle, ``TIMING_STEP`` 0x8000, 12 dB
+   * - ``overflow``
+     - 2400
+     - 2176
+     - bit rate 0.5% above two a cycle, 15 dB. The first sample is dropped
+       in step 801, so ``STATUS.overflow`` sets, and windows 0 to 4 decode
+       without error.
+   * - ``workload_mf6``, ``workload_mf10``
+     - 2400
+     - 2176
+     - the ``workload`` stimulus, expected soft words for ``MF_TAPS`` 6 and
+       10 with the reset coefficients of that count
+
+Each case has three files for ``$readmemh``:
+
+- ``NAME.smp`` has one line a cycle, 17 hex digits
+  {3'b000, ``smp_valid``, ``smp_data[63:0]``}, from the first cycle the
+  bench drives after reset.
+- ``NAME.soft`` has one line for each expected ``soft_data`` word in order,
+  3 hex digits.
+- ``NAME.len`` holds three hex lines: the number of ``.smp`` lines, the
+  number of ``.soft`` lines and the ``TIMING_STEP`` value.
+
+The bench must write ``TIMING_STEP`` before it drives the first line and
+hold ``smp_valid`` low after the last. The last few words then stay in the
+front end, so ``.soft`` holds exactly the windows whose 256 bus words reach
+the partitions.
+
+Traces
+~~~~~~
+
+``python3 model/gen_cases.py NAME --trace`` also writes the case's internal
+streams to ``build/model/trace_NAME/``, one record a line, values in hex and
+samples as {Q, I}.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Line
+   * - ``strobes.txt``
+     - step, strobe count, ``pos``, T
+   * - ``interpolator.txt``
+     - step, sample count, interpolator outputs held in that step
+   * - ``repacker.txt``
+     - step, repacker output word
+   * - ``derotator.txt``
+     - step, derotator output word
+   * - ``bus.txt``
+     - cycle on the bus (cycle 0 carries the first ``.smp`` line), bus word,
+       partition given ``window_start`` or ``-``
+   * - ``mf_pK.txt``
+     - window, ACS step, y0 as {Q, I}, y1 as {Q, I}, for partition K
+   * - ``acs_pK.txt``
+     - window, ACS step, decision word
+   * - ``soft_pK.txt``
+     - window, step (383 down to 128), soft bit, in partition order
