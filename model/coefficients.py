@@ -68,7 +68,8 @@ def pam_pulses(bit_count=6000, seed=12345, first=-8, last=9):
     """Least-squares fit of the two main PAM pulses to the CPM waveform at two samples a bit.
 
     Sample offset d counts from the on-time sample of the pulse's own bit, so
-    the signal is sum over n of a0[n] c0[d] + a1[n] c1[d] at sample 2n + d.
+    the signal is the sum over n of a0[n] c0[d] + alpha[n] j^q(n-1) c1[d] at
+    sample 2n + d. Complex pulses are allowed, and the rms residual is returned.
     """
     burst = tx.Burst(bit_count, seed)
     count = 2 * (bit_count - 64)
@@ -100,6 +101,8 @@ def pam_pulses(bit_count=6000, seed=12345, first=-8, last=9):
 def mf_taps(tap_count, scale=MF_SCALE):
     """Taps of both pulses for MF_TAPS = tap_count, placed as the arithmetic document says."""
     offsets, c0, c1, _ = pam_pulses()
+    # The fit uses alpha j^q(n-1) for pulse 1, and that pulse comes out imaginary.
+    # The partition's symbol j alpha j^q(n-1) makes it real, so take the imaginary part.
     pulses = (c0.real, c1.imag)
     start = (MF_SPAN - tap_count) // 2
     taps = []

@@ -91,6 +91,11 @@ class Stream(unittest.TestCase):
             cycles = res.soft_cycles
             self.assertEqual(cycles, list(range(cycles[0], cycles[0] + len(cycles))), name)
 
+    def test_front_latency(self):
+        _, res = result("workload")
+        first_bus_cycle = res.bus_words[0][2]
+        self.assertEqual(first_bus_cycle + 1 - res.smp_cycles[0], wm.FRONT_LATENCY)
+
     def test_tap_counts_decode_every_bit(self):
         for name in ("workload_mf6", "workload_mf10"):
             case, res = result(name)
