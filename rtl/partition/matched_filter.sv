@@ -8,7 +8,7 @@ module matched_filter
   // WINDOW BUFFER
   input  logic [63:0]                               pin_data,
   input  logic                                      pin_load,
-  input  logic                                      pin_steps,
+  input  logic                                      pin_first,
   input  logic                                      pin_half,
 
   // COEFFICIENTS
@@ -28,16 +28,30 @@ module matched_filter
   // SAMPLE LINE
   // Position p holds r[2n-4+p] for step n. A word enters at positions 8 to 11
   // and the line moves by two samples a slot, so each word gives two slots.
+  // Word 0 of a window gives no step of its own.
   logic [11:0][15:0] line;
   logic              shift_pending;
-  logic              pending_steps;
+  logic              pending_first;
   logic              pending_half;
+  logic              finishing;
+  logic              flush;
+  logic              slot;
+  logic              slot_first;
   logic              slot_step;
   logic              slot_half;
+  logic              step_half;         // window parity of the steps under way
   logic [8:0]        step_count;
 
-  assign slot_step = pin_load ? pin_steps : (shift_pending & pending_steps);
-  assign slot_half = pin_load ? pin_half : pending_half;
+  // Steps 510 and 511 read only zeroed positions, so any slot can carry them.
+  // When no word is at hand, a flush slot shifts the line without one. The
+  // read side then never waits for them, and a window with a word every
+  // cycle keeps its fixed timing whatever the previous window did.
+  assign finishing = (step_count[8:1] == 8'd255);
+  assign flush = finishing & ~pin_load & ~shift_pending;
+  assign slot = pin_load | shift_pending | flush;
+  assign slot_first = pin_load ? pin_first : pending_first;
+  assign slot_step = slot & (finishing | ~slot_first);
+  assign slot_half = (step_count == 9'd0) ? (pin_load ? pin_half : pending_half) : step_half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -45,7 +59,7 @@ module matched_filter
     end else if (pin_load) begin
       line[7:0] <= line[9:2];
       line[11:8] <= pin_data;
-    end else if (shift_pending) begin
+    end else if (shift_pending | flush) begin
       line[9:0] <= line[11:2];
     end
   end
@@ -53,14 +67,16 @@ module matched_filter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_pending <= 1'b0;
-      pending_steps <= 1'b0;
+      pending_first <= 1'b0;
       pending_half <= 1'b0;
+      step_half <= 1'b0;
       step_count <= '0;
     end else begin
       shift_pending <= pin_load;
-      pending_steps <= pin_steps;
+      pending_first <= pin_first;
       pending_half <= pin_half;
       if (slot_step) begin
+        step_half <= slot_half;
         step_count <= step_count + 9'd1;
       end
     end

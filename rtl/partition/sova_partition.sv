@@ -71,7 +71,7 @@ module sova_partition
   // WINDOW BUFFER
   logic [63:0] pin_data;
   logic        pin_load;
-  logic        pin_steps;
+  logic        pin_first;
   logic        pin_half;
 
   window_buffer u_window (
@@ -82,7 +82,7 @@ module sova_partition
     .bus_start (bus_start),
     .pin_data  (pin_data),
     .pin_load  (pin_load),
-    .pin_steps (pin_steps),
+    .pin_first (pin_first),
     .pin_half  (pin_half)
   );
 
@@ -101,7 +101,7 @@ module sova_partition
     .rst_n     (rst_n),
     .pin_data  (pin_data),
     .pin_load  (pin_load),
-    .pin_steps (pin_steps),
+    .pin_first (pin_first),
     .pin_half  (pin_half),
     .coef      (coef),
     .pulse0_i  (pulse0_i),

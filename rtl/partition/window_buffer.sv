@@ -11,8 +11,8 @@ module window_buffer (
   // READ PIN REGISTERS
   output logic [63:0] pin_data,     // {RAM B, RAM A}, one bus word
   output logic        pin_load,     // pin_data enters the sample line at the next edge
-  output logic        pin_steps,    // the two line slots of this word are trellis steps
-  output logic        pin_half      // window parity of those steps
+  output logic        pin_first,    // word 0 of its window
+  output logic        pin_half      // window parity
 );
 
   // WRITE SIDE
@@ -46,15 +46,10 @@ module window_buffer (
   // READ SIDE
   logic [1:0] read_window;
   logic [7:0] read_word;
-  logic       finish_pending;       // steps 510 and 511 of the previous window are still owed
   logic       read_wait;            // the line takes a word every other cycle
   logic [1:0] window_ahead;
   logic       word_written;
   logic       read_en;
-  logic       dummy;
-  logic       issue;
-  logic       issue_steps;
-  logic       issue_half;
   logic [8:0] read_addr;
 
   // A word is read only once it has been written in its own window.
@@ -62,33 +57,20 @@ module window_buffer (
   assign word_written = (window_ahead == 2'd1) | ((window_ahead == 2'd0) & (write_count > {1'b0, read_word}));
 
   assign read_en = ~read_wait & word_written;
-  assign dummy = ~read_wait & ~word_written & finish_pending;
-  assign issue = read_en | dummy;
   assign read_addr = {read_window[0], read_word};
-
-  // Word 0 of a window carries the last two steps of the previous one. When
-  // it is late, a dummy slot ends the previous window without it. Those steps
-  // take nothing from word 0 because its samples lie beyond their window and
-  // are zeroed in the filters.
-  assign issue_steps = (read_word != 8'd0) | finish_pending;
-  assign issue_half = (read_word == 8'd0) ? ~read_window[0] : read_window[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_window <= 2'd0;
       read_word <= 8'd0;
-      finish_pending <= 1'b0;
       read_wait <= 1'b0;
     end else begin
-      read_wait <= issue;
+      read_wait <= read_en;
       if (read_en) begin
         read_word <= read_word + 8'd1;
-        finish_pending <= (read_word == 8'd255);
         if (read_word == 8'd255) begin
           read_window <= read_window + 2'd1;
         end
-      end else if (dummy) begin
-        finish_pending <= 1'b0;
       end
     end
   end
@@ -119,23 +101,23 @@ module window_buffer (
 
   // READ PIPELINE
   logic ram_load;
-  logic ram_steps;
+  logic ram_first;
   logic ram_half;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ram_load <= 1'b0;
-      ram_steps <= 1'b0;
+      ram_first <= 1'b0;
       ram_half <= 1'b0;
       pin_load <= 1'b0;
-      pin_steps <= 1'b0;
+      pin_first <= 1'b0;
       pin_half <= 1'b0;
     end else begin
-      ram_load <= issue;
-      ram_steps <= issue_steps;
-      ram_half <= issue_half;
+      ram_load <= read_en;
+      ram_first <= (read_word == 8'd0);
+      ram_half <= read_window[0];
       pin_load <= ram_load;
-      pin_steps <= ram_steps;
+      pin_first <= ram_first;
       pin_half <= ram_half;
     end
   end
