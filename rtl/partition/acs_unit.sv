@@ -9,15 +9,14 @@ module acs_unit
   input  logic [7:0][9:0]             branch,
   input  logic [3:0][9:0]             gap,
   input  logic                        in_valid,
-  input  logic                        in_first,
   input  logic                        in_half,
 
   // STEP RESULT
-  output logic [STATES-1:0][METRIC_BITS-1:0] metric,
   output logic [31:0]                 word,        // decisions in 3:0, differences above
   output logic [8:0]                  step,
   output logic                        out_valid,
-  output logic                        out_half
+  output logic                        out_half,
+  output logic [STATES-1:0][METRIC_BITS-1:0] final_metric  // after step 511, held until the next window ends
 );
 
   function automatic logic [DELTA_BITS-1:0] limit_delta(input logic [METRIC_BITS-1:0] magnitude);
@@ -27,8 +26,12 @@ module acs_unit
     return magnitude[DELTA_BITS-1:0];
   endfunction
 
-  logic [METRIC_BITS-1:0] metric_next [STATES];
-  logic [31:0]            word_next;
+  localparam logic [8:0] LAST_STEP = 9'(WINDOW_STEPS - 1);
+
+  logic [STATES-1:0][METRIC_BITS-1:0] metric;
+  logic [STATES-1:0][METRIC_BITS-1:0] metric_next;
+  logic [31:0]                        word_next;
+  logic                               window_end;
 
   for (genvar s = 0; s < STATES; s++) begin : g_state
     // Predecessors are (b(n-1), 0) and (b(n-1), 1).
@@ -43,9 +46,8 @@ module acs_unit
     logic [METRIC_BITS-1:0] reverse;
     logic                   decision;
 
-    // Every metric counts as zero at step 0 of a window.
-    assign base0 = in_first ? '0 : metric[PRED0];
-    assign base1 = in_first ? '0 : metric[PRED1];
+    assign base0 = metric[PRED0];
+    assign base1 = metric[PRED1];
 
     assign candidate0 = base0 + METRIC_BITS'($signed(branch[2 * s]));
     assign candidate1 = base1 + METRIC_BITS'($signed(branch[2 * s + 1]));
@@ -60,13 +62,25 @@ module acs_unit
     assign word_next[4 + DELTA_BITS * s +: DELTA_BITS] = decision ? limit_delta(difference) : limit_delta(reverse);
   end
 
+  // PATH METRICS
+  // The metrics are cleared as step 511 completes, not gated at step 0,
+  // which keeps the clear off the recursion. The step count starts at 511 so
+  // that the first step after reset is step 0.
+  assign window_end = in_valid & (step == LAST_STEP - 9'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       metric <= '0;
     end else if (in_valid) begin
-      for (int s = 0; s < STATES; s++) begin
-        metric[s] <= metric_next[s];
-      end
+      metric <= window_end ? '0 : metric_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_metric <= '0;
+    end else if (window_end) begin
+      final_metric <= metric_next;
     end
   end
 
@@ -74,7 +88,7 @@ module acs_unit
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word <= '0;
-      step <= '0;
+      step <= LAST_STEP;
       out_valid <= 1'b0;
       out_half <= 1'b0;
     end else begin
@@ -82,7 +96,7 @@ module acs_unit
       out_valid <= in_valid;
       out_half <= in_half;
       if (in_valid) begin
-        step <= in_first ? 9'd0 : step + 9'd1;
+        step <= step + 9'd1;
       end
     end
   end

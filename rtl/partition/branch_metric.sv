@@ -9,7 +9,6 @@ module branch_metric (
   input  logic [7:0]      pulse1_i,
   input  logic [7:0]      pulse1_q,
   input  logic            in_valid,
-  input  logic            in_first,
   input  logic            in_odd,
   input  logic            in_half,
 
@@ -17,7 +16,6 @@ module branch_metric (
   output logic [7:0][9:0] branch,    // index {b(n), b(n-1), b(n-2)}
   output logic [3:0][9:0] gap,       // branch {s, 1} less branch {s, 0}
   output logic            out_valid,
-  output logic            out_first,
   output logic            out_half
 );
 
@@ -77,7 +75,6 @@ module branch_metric (
       branch <= '0;
       gap <= '0;
       out_valid <= 1'b0;
-      out_first <= 1'b0;
       out_half <= 1'b0;
     end else begin
       for (int b = 0; b < 8; b++) begin
@@ -88,7 +85,6 @@ module branch_metric (
         gap[s] <= 10'(term1[2 * s + 1]) - 10'(term1[2 * s]);
       end
       out_valid <= in_valid;
-      out_first <= in_first;
       out_half <= in_half;
     end
   end

@@ -20,7 +20,6 @@ module matched_filter
   output logic [7:0]                                pulse1_i,
   output logic [7:0]                                pulse1_q,
   output logic                                      out_valid,
-  output logic                                      out_first,
   output logic                                      out_odd,    // step index is odd
   output logic                                      out_half
 );
@@ -84,7 +83,6 @@ module matched_filter
 
   // LINE TAGS
   logic line_valid;
-  logic line_first;
   logic line_odd;
   logic line_half;
   logic line_zero_low2;               // steps 0 and 1 read r[-2], r[-1]
@@ -95,7 +93,6 @@ module matched_filter
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_valid <= 1'b0;
-      line_first <= 1'b0;
       line_odd <= 1'b0;
       line_half <= 1'b0;
       line_zero_low2 <= 1'b0;
@@ -104,7 +101,6 @@ module matched_filter
       line_zero_high4 <= 1'b0;
     end else begin
       line_valid <= slot_step;
-      line_first <= (step_count == 9'd0);
       line_odd <= step_count[0];
       line_half <= slot_half;
       line_zero_low2 <= (step_count[8:1] == 8'd0);
@@ -128,7 +124,7 @@ module matched_filter
   // Products, four adder levels and rounding.
   localparam int TAG_STAGES = 6;
 
-  logic [3:0] tag [TAG_STAGES];     // {half, odd, first, valid}
+  logic [2:0] tag [TAG_STAGES];     // {half, odd, valid}
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -136,7 +132,7 @@ module matched_filter
         tag[i] <= '0;
       end
     end else begin
-      tag[0] <= {line_half, line_odd, line_first, line_valid};
+      tag[0] <= {line_half, line_odd, line_valid};
       for (int i = 1; i < TAG_STAGES; i++) begin
         tag[i] <= tag[i - 1];
       end
@@ -144,9 +140,8 @@ module matched_filter
   end
 
   assign out_valid = tag[TAG_STAGES - 1][0];
-  assign out_first = tag[TAG_STAGES - 1][1];
-  assign out_odd = tag[TAG_STAGES - 1][2];
-  assign out_half = tag[TAG_STAGES - 1][3];
+  assign out_odd = tag[TAG_STAGES - 1][1];
+  assign out_half = tag[TAG_STAGES - 1][2];
 
   // CHANNELS
   logic [MF_SPAN-1:0][7:0] line_i;

@@ -92,7 +92,6 @@ module sova_partition
   logic [7:0] pulse1_i;
   logic [7:0] pulse1_q;
   logic       filter_valid;
-  logic       filter_first;
   logic       filter_odd;
   logic       filter_half;
 
@@ -109,7 +108,6 @@ module sova_partition
     .pulse1_i  (pulse1_i),
     .pulse1_q  (pulse1_q),
     .out_valid (filter_valid),
-    .out_first (filter_first),
     .out_odd   (filter_odd),
     .out_half  (filter_half)
   );
@@ -118,7 +116,6 @@ module sova_partition
   logic [7:0][9:0] branch;
   logic [3:0][9:0] gap;
   logic            branch_valid;
-  logic            branch_first;
   logic            branch_half;
 
   branch_metric u_branch (
@@ -129,36 +126,33 @@ module sova_partition
     .pulse1_i  (pulse1_i),
     .pulse1_q  (pulse1_q),
     .in_valid  (filter_valid),
-    .in_first  (filter_first),
     .in_odd    (filter_odd),
     .in_half   (filter_half),
     .branch    (branch),
     .gap       (gap),
     .out_valid (branch_valid),
-    .out_first (branch_first),
     .out_half  (branch_half)
   );
 
   // ACS
-  logic [STATES-1:0][METRIC_BITS-1:0] metric;
+  logic [STATES-1:0][METRIC_BITS-1:0] final_metric;
   logic [31:0]                        acs_word;
   logic [8:0]                         acs_step;
   logic                               acs_valid;
   logic                               acs_half;
 
   acs_unit u_acs (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .branch    (branch),
-    .gap       (gap),
-    .in_valid  (branch_valid),
-    .in_first  (branch_first),
-    .in_half   (branch_half),
-    .metric    (metric),
-    .word      (acs_word),
-    .step      (acs_step),
-    .out_valid (acs_valid),
-    .out_half  (acs_half)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .branch       (branch),
+    .gap          (gap),
+    .in_valid     (branch_valid),
+    .in_half      (branch_half),
+    .word         (acs_word),
+    .step         (acs_step),
+    .out_valid    (acs_valid),
+    .out_half     (acs_half),
+    .final_metric (final_metric)
   );
 
   // TRACEBACK
@@ -176,7 +170,7 @@ module sova_partition
   traceback_control u_trace_control (
     .clk           (clk),
     .rst_n         (rst_n),
-    .metric        (metric),
+    .final_metric  (final_metric),
     .step          (acs_step),
     .step_valid    (acs_valid),
     .step_half     (acs_half),

@@ -6,7 +6,7 @@ module traceback_control
   input  logic                               rst_n,
 
   // ACS
-  input  logic [STATES-1:0][METRIC_BITS-1:0] metric,
+  input  logic [STATES-1:0][METRIC_BITS-1:0] final_metric,
   input  logic [8:0]                         step,
   input  logic                               step_valid,
   input  logic                               step_half,
@@ -35,9 +35,9 @@ module traceback_control
 
   assign window_end = step_valid & (step == LAST_STEP);
 
-  // LARGEST METRIC, FIRST HALF
-  // The metrics are captured here because step 0 of the next window can
-  // overwrite them in the following cycle. A tie keeps the lower index.
+  // LARGEST METRIC
+  // final_metric holds still until the next window ends, so the second
+  // compare selects its winners from it again. A tie keeps the lower index.
   logic                   pair_valid;
   logic                   pair_half;
   logic                   low_index;
@@ -51,21 +51,19 @@ module traceback_control
       pair_half <= 1'b0;
       low_index <= 1'b0;
       high_index <= 1'b0;
-      low_metric <= '0;
-      high_metric <= '0;
     end else begin
       pair_valid <= window_end;
       if (window_end) begin
         pair_half <= step_half;
-        low_index <= greater(metric[1], metric[0]);
-        high_index <= greater(metric[3], metric[2]);
-        low_metric <= greater(metric[1], metric[0]) ? metric[1] : metric[0];
-        high_metric <= greater(metric[3], metric[2]) ? metric[3] : metric[2];
+        low_index <= greater(final_metric[1], final_metric[0]);
+        high_index <= greater(final_metric[3], final_metric[2]);
       end
     end
   end
 
-  // LARGEST METRIC, SECOND HALF
+  assign low_metric = final_metric[{1'b0, low_index}];
+  assign high_metric = final_metric[{1'b1, high_index}];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_state <= '0;
