@@ -141,7 +141,7 @@ class FrontEnd:
         self.timing_freq_log = []
         self.carrier_freq_log = []
 
-    # Helpers
+    # Datapath
     def strobes(self):
         positions = []
         p = self.pos
