@@ -26,7 +26,7 @@ if {[llength $abc_buffers] > 0} {
 # OUTLINE
 # The pin edge is at the bottom and the inner end, which faces the top's centre, at the right.
 set die_width 1840.0
-set die_height 800.0
+set die_height 840.0
 set margin_x 3.84
 set margin_y 3.78
 initialize_floorplan -site CoreSite \
@@ -101,12 +101,14 @@ place_macro -macro_name [$traceback_1 getName] -orientation MX -exact \
 set halo 10.0
 cut_rows -halo_width_x 0 -halo_width_y $halo
 
-# The slots between the top-row SRAMs lead nowhere, so only repair buffers may use them.
-set slot_bottom [expr {$core_top - $window_height - $halo}]
-set x [expr {$core_left + $traceback_width}]
-for {set slot 0} {$slot < 2} {incr slot} {
-  create_blockage -soft -region [list $x $slot_bottom [expr {$x + $gap}] $core_top]
-  set x [expr {$x + $gap + $window_width}]
+# The slots between the top-row SRAMs lead nowhere, so only repair buffers and ties may use them. A slot
+# reaches down to the higher of its two neighbours' pin edges.
+foreach {left right} [list $traceback_0 $window_a $window_a $window_b] {
+  set left_box [$left getBBox]
+  set right_box [$right getBBox]
+  set slot_bottom [ord::dbu_to_microns [expr {max([$left_box yMin], [$right_box yMin])}]]
+  create_blockage -soft -region [list [ord::dbu_to_microns [$left_box xMax]] $slot_bottom \
+    [ord::dbu_to_microns [$right_box xMin]] $core_top]
 }
 
 # PINS

@@ -27,12 +27,15 @@ if {[string trim [utl::teeStringEnd]] ne ""} {
 }
 
 # REPORTS
+# Timing is reported as sign-off's functional mode sees it, with the test controls held.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 report_checks -path_delay max -corner slow -group_path_count 5 > $out/place_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 > $out/place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/place_electrical.rpt
-report_worst_slack -max
-report_tns
+report_worst_slack -max -digits 3
+report_tns -digits 3
 report_design_area
 
 write_db $out/placed.odb

@@ -13,9 +13,11 @@ foreach corner {slow fast} {
   }
 }
 
-# A constraint that names nothing stops the stage, rather than leaving a path unconstrained.
+# A constraint that names nothing stops the stage, rather than leaving a path unconstrained. The test
+# controls stay free in the flow.
 proc read_constraints {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  set ::flow_test_controls_free 1
   utl::teeStringBegin
   read_sdc flow/sdc/${::design}_func.sdc
   set messages [utl::teeStringEnd]

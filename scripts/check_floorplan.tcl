@@ -81,7 +81,7 @@ foreach inst $macros {
 }
 
 # KEEP-OUTS
-# No cell in front of an SRAM's pins, and only repair buffers in the soft blockages.
+# No cell in front of an SRAM's pins, and only repair buffers and ties in the soft blockages.
 set soft_boxes {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
@@ -100,7 +100,7 @@ foreach inst [$block getInsts] {
       incr in_halo
     }
   }
-  if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} continue
+  if {[regexp {^sg13g2_(buf_|inv_|tie)} [$master getName]]} continue
   foreach soft_box $soft_boxes {
     if {[overlaps $box $soft_box]} {
       incr in_soft
@@ -203,6 +203,27 @@ proc reaches_port {net port} {
   return 0
 }
 
+proc driven_by_port {net port} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set scan_flops 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
@@ -218,7 +239,6 @@ foreach inst [$block getInsts] {
 }
 result scan_replaced [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops flops left without scan"
 
-set enable_net [[$block findBTerm scan_en] getNet]
 set chained 0
 set lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -227,7 +247,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set ok 1
   while {[set iterm [next_scan_input $net]] ne ""} {
     set inst [$iterm getInst]
-    if {![reaches_port [[$inst findITerm SCE] getNet] scan_en] && [[$inst findITerm SCE] getNet] ne $enable_net} {
+    if {![driven_by_port [[$inst findITerm SCE] getNet] scan_en]} {
       set ok 0
     }
     incr length

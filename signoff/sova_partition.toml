@@ -12,6 +12,31 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.1, 4.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.1, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.1, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/sova_partition_func.sdc"]

@@ -21,6 +21,36 @@ lef = "build/sova_partition/sova_partition.lef"
 gds = "build/sova_partition/final.gds"
 lib = { slow = "build/sova_partition/sova_partition_slow.lib", typical = "build/sova_partition/sova_partition_typ.lib", fast = "build/sova_partition/sova_partition_fast.lib" }
 
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "pclk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["flow/sdc/weever_demod_func.sdc"]

@@ -25,8 +25,8 @@ set_input_delay {*}$core -max 3.4 [get_ports {smp_data* smp_valid}]
 set_input_delay {*}$core -min 0.0 [get_ports {smp_data* smp_valid}]
 set_input_delay {*}$core -max 4.25 [get_ports {rec_in_data* rec_in_valid}]
 set_input_delay {*}$core -min 0.0 [get_ports {rec_in_data* rec_in_valid}]
-set_input_delay {*}$core -max 4.25 [get_ports scan_in*]
-set_input_delay {*}$core -min 0.0 [get_ports scan_in*]
+set_input_delay {*}$core -max 4.25 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in* scan_en test_mode}]
 
 # EAST EDGE
 set_output_delay {*}$core -max 3.8 [get_ports {soft_data* soft_valid}]

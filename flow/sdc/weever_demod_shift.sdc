@@ -22,7 +22,7 @@ set apb [at_mean_arrival pclk]
 
 # SCAN PINS
 # Chains 0 to 7 shift on clk and chain 8 on pclk. A quarter of the period is left to the tester's side.
-set core_inputs [get_ports {smp_data* smp_valid rec_in_data* rec_in_valid scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_inputs [get_ports {smp_data* smp_valid rec_in_data* rec_in_valid scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {soft_data* soft_valid rec_out_data* rec_out_valid scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[8]}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[8]}]
