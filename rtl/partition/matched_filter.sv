@@ -121,7 +121,7 @@ module matched_filter
     end
   end
 
-  // Products, four adder levels and rounding.
+  // PIPELINE TAGS, PRODUCTS TO ROUNDING
   localparam int TAG_STAGES = 6;
 
   logic [2:0] tag [TAG_STAGES];     // {half, odd, valid}
