@@ -323,7 +323,7 @@ E\ :sub:`b`/N\ :sub:`0` from about 2·10\ :sup:`-4` to about
 - Re{conj(a0) y0} otherwise
 
 where Re{conj(j\ :sup:`q`) y} is yI, yQ, -yI or -yQ for q = 0 to 3. The
-metric is a 9-bit value.
+metric is a 10-bit value, since -(-128 - 128) is 256.
 
 - Path metrics are 14-bit, added modulo 2\ :sup:`14`. At step 0 of a window
   every metric is 0 before the branch metric is added.

@@ -101,7 +101,7 @@ Partition ports
      - coefficient write; ``cfg_addr`` is {pulse, tap}
    * - ``cfg_rdata[7:0]``
      - out
-     - coefficient at ``cfg_addr``, one cycle later
+     - coefficient at ``cfg_addr``, two cycles later (registered at both edges)
    * - ``soft_bit[5:0]``, ``soft_valid``, ``soft_last``
      - out
      - soft bits of steps 383 down to 128, one a cycle; ``soft_last`` with

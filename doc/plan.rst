@@ -109,9 +109,10 @@ repacker empty.
 ``FRONT_LATENCY`` is therefore 10 cycles from ``smp_data`` to the partition
 input register.
 
-The timing loop runs from the interpolators' outputs through the Gardner
-detector, the proportional-integral loop filter and the NCO that places the
-strobes. Up to five strobes can fall in one cycle while the loop's jitter
+The timing loop runs from the derotator outputs through a decision-directed
+Gardner detector, the proportional-integral loop filter and the NCO that
+places the strobes, 10 steps in all. A Gardner detector on the interpolator
+outputs would see a constant envelope and give almost no error signal. Up to five strobes can fall in one cycle while the loop's jitter
 shortens their spacing below one input sample, so five interpolators are
 built and the repacker accepts five samples a cycle. The repacker emits a
 word when it holds four samples, and its buffer covers the loop's peak
@@ -309,3 +310,144 @@ Clocks, resets and test
   through the top's own ``clk`` segment and then chain *k* of each partition
   in turn, with a lockup latch at every boundary. Chain 8 holds the ``pclk``
   flops. No chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The partition is drawn in its own frame, with the pin edge at the bottom and
+the inner end, which faces the centre of the top, at the right.
+``u_partition_0`` is placed as drawn and the other copies are mirrored, so
+every pin edge faces the spine.
+
+- Traceback RAM 0 and window RAMs A and B stand in a row along the top edge
+  from the left, in R0, with their pins facing down. Traceback RAM 1 stands on
+  the bottom edge under traceback RAM 0, in MX, with its pins facing up. Every
+  SRAM backs onto the core edge and sits on the manufacturing grid.
+- The logic fills the band between the two rows. It is 456 um tall at the
+  left, between the traceback RAMs, and 623 um tall under the window RAMs.
+- The two slots between the top-row SRAMs are 22 um wide and lead nowhere.
+  They are soft blockages, so only repair buffers and tie cells go there.
+- Rows stop 10 um short of each SRAM's pin edge, which keeps the pin escapes
+  free of cells. The other edges of an SRAM face the core edge or a slot and
+  need no halo.
+- The 116 signal pins lie on the bottom edge between x = 1,520 um and
+  1,820 um, on Metal2 and Metal4, four tracks apart. From left to right they
+  are scan, soft bits, configuration, sample bus, reset and clock, so the
+  clock pin is nearest the corner.
+- Signals are routed on Metal2 to Metal5. Metal1 carries the rails and the
+  cells' own pins, and TopMetal1 carries only the grid.
+
+Outline
+~~~~~~~
+
+Utilization is the area of the standard cells and the macros over the core
+area, as in the first estimate. We count the cells of the synthesized netlist
+without the buffers that ABC adds, because the flow removes them at the
+floorplan, and with every flop already a scan flop (14.5 um² more each). The
+matched-filter length moves the size most, so the partition was synthesized
+at three values of ``MF_TAPS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MF_TAPS``
+     - Cells
+     - Flops
+     - Cell area with scan (um²)
+     - Outline at 53% (um)
+   * - 6
+     - 18,732
+     - 1,833
+     - 276,260
+     - 1,840 x 768
+   * - 8
+     - 23,547
+     - 2,297
+     - 352,774
+     - 1,840 x 847
+   * - 10
+     - 27,599
+     - 2,489
+     - 404,088
+     - 1,840 x 900
+
+The cell counts include the tie cells and the four SRAMs. ``MF_TAPS`` = 6 is
+the nearest to the 16,000 cells of the first estimate, and every value stays
+within the 32,000 of the partition's limits. The outline below is drawn for
+the package's present value, 8. Another value changes only the height.
+
+- The SRAMs take 2 x 150,650 + 2 x 79,720 = 460,740 um².
+- At 53%, the core needs (352,774 + 460,740) / 0.53 = 1,534,932 um².
+- The top row sets the core width. Its SRAMs are 416.64 + 2 x 685.49 =
+  1,787.62 um wide, and two slots of 22.27 um make 1,832.16 um.
+- The core height is then 837.8 um, which rounds up to 222 rows of 3.78 um
+  (839.16 um).
+- A margin of 3.84 um at each side and 3.78 um at the bottom and 4.06 um at
+  the top gives a die of 1,840 x 847 um at 52.9% utilization.
+
+Power grid
+~~~~~~~~~~
+
+- Metal1 rails run along every row.
+- TopMetal1 straps, 2.2 um wide at a 75.6 um pitch, meet the rails through
+  stacked vias. They are the partition's supply pins, which the top reaches
+  from TopMetal2.
+- Over each SRAM, Metal5 straps 2.2 um wide at a 15.12 um pitch cross the
+  macro's Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and rise to
+  the TopMetal1 straps. ``VDDARRAY!`` is joined to ``VDD``.
+
+Scan chains
+~~~~~~~~~~~
+
+Every flop becomes a muxed-D scan flop at the floorplan, before the grid is
+built. After a first global placement the scan flops are split into eight
+strips of equal count from left to right. Each chain climbs the left half of
+its strip in bands of 20 um and comes back down the right half, so both of
+its ends lie near the pin edge. The chains differ in length by one flop at
+most. The partition holds no synchronizer, so no chain can end on one.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition port is registered on both sides, so each path across the
+edge runs from a register of the top to a register of the partition or back.
+The top's side is long: its distributor and configuration registers sit at
+the centre of the spine, and the broadcast bus drives the pins of four
+partitions. The partition's side is a port buffer and a short wire to its edge
+register. We therefore give the top 5.0 ns of the period and leave the
+partition 3.25 ns after the setup uncertainty. The reset is the exception,
+because its tree inside the partition reaches every flop. It gets 4.0 ns
+outside, which leaves the partition's own tree about 4 ns.
+
+In shift mode the top's lockup latch at each chain boundary passes data on
+the falling edge, so half of the 40 ns period is outside for every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay, min and max (ns)
+     - Output delay, min and max (ns)
+   * - ``smp_bus_*``, ``window_start``, ``cfg_wr``, ``cfg_addr``,
+       ``cfg_wdata``, ``scan_en``, ``test_mode``, ``scan_in``
+     - ``func``
+     - 0.1, 5.0
+     -
+   * - ``cfg_rdata``, ``soft_*``, ``scan_out``
+     - ``func``
+     -
+     - 0.0, 5.0
+   * - ``rst_n``
+     - ``func``
+     - 0.1, 4.0
+     -
+   * - every port
+     - ``shift``
+     - 0.1, 20.0
+     - 0.0, 20.0
+
+The minimum input delay is the clock-to-output time of the top's fastest
+register at the fast corner. At both levels every data input is driven by
+``sg13g2_buf_4``, every clock input by ``sg13g2_buf_8``, and every output
+drives 10 fF. The delays count from the mean clock arrival at the registers.
