@@ -14,7 +14,7 @@ module sova_partition
   input  logic        cfg_wr,
   input  logic [4:0]  cfg_addr,         // {pulse, tap}
   input  logic [7:0]  cfg_wdata,
-  output logic [7:0]  cfg_rdata,        // coefficient at cfg_addr, one cycle later
+  output logic [7:0]  cfg_rdata,        // coefficient at cfg_addr, two cycles later
 
   // SOFT BITS, LAST FIRST
   output logic [5:0]  soft_bit,
