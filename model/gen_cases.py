@@ -8,8 +8,20 @@ import transmitter as tx
 import weever_model as wm
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+PACKAGE = os.path.join(HERE, "..", "rtl", "common", "weever_pkg.sv")
 CASES = os.path.join(HERE, "..", "tests", "cases")
 TRACES = os.path.join(HERE, "..", "build", "model")
+
+
+
+def package_mf_taps():
+    """MF_TAPS of the committed package, which every case but the variants uses."""
+    with open(PACKAGE) as package:
+        for line in package:
+            if "localparam int MF_TAPS" in line and "`" not in line:
+                return int(line.split("=")[1].split(";")[0])
+    raise SystemExit("MF_TAPS not found in " + PACKAGE)
+
 
 # name: stimulus, MF_TAPS, TIMING_STEP, transmitter settings
 SPECS = {
@@ -20,6 +32,7 @@ SPECS = {
     "lowrate": dict(cycles=3000, seed=31, ebn0_db=12.0, samples_per_bit=4.0, timing_step=0x8000),
     "overflow": dict(cycles=2400, seed=41, ebn0_db=15.0, rate_offset=-0.005),
     "workload_mf6": dict(cycles=2400, seed=11, ebn0_db=12.0, mf_taps=6),
+    "workload_mf8": dict(cycles=2400, seed=11, ebn0_db=12.0, mf_taps=8),
     "workload_mf10": dict(cycles=2400, seed=11, ebn0_db=12.0, mf_taps=10),
 }
 
@@ -38,7 +51,7 @@ def build(name):
     cycles = spec.pop("cycles")
     seed = spec.pop("seed")
     gaps = spec.pop("gaps", False)
-    mf_taps = spec.pop("mf_taps", 8)
+    mf_taps = spec.pop("mf_taps", package_mf_taps())
     timing_step = spec.pop("timing_step", 0x4000)
     samples_per_bit = spec.get("samples_per_bit", 2.0)
     rate_offset = spec.get("rate_offset", 0.0)

@@ -5,7 +5,7 @@ package weever_pkg;
 `ifdef WEEVER_MF_TAPS
   localparam int MF_TAPS = `WEEVER_MF_TAPS;
 `else
-  localparam int MF_TAPS = 8;            // taps per pulse, 6 to 10
+  localparam int MF_TAPS = 6;            // taps per pulse, 6 to 10
 `endif
   localparam int MF_SPAN = 10;           // pipeline and centre are fixed for this length
   localparam int MF_COEF_BITS = 8;
