@@ -63,7 +63,7 @@ $(PARTITION)/placed.odb: $(PARTITION)/placed.sha
 	$(call OPENROAD,sova_partition,place,flow/place.tcl)
 
 $(PARTITION)/placed.png: $(PARTITION)/placed.odb flow/picture.py
-	klayout -zz -rd def_file=$(PARTITION)/placed.def -rd png_file=$@ -rd width=1600 -rd aspect=0.45 \
+	klayout -zz -rd def_file=$(PARTITION)/placed.def -rd png_file=$@ -rd width=1600 -rd aspect=0.47 \
 	  -rd layer_props=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r flow/picture.py
 
 # TOP
