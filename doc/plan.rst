@@ -323,8 +323,8 @@ every pin edge faces the spine.
   from the left, in R0, with their pins facing down. Traceback RAM 1 stands on
   the bottom edge under traceback RAM 0, in MX, with its pins facing up. Every
   SRAM backs onto the core edge and sits on the manufacturing grid.
-- The logic fills the band between the two rows. It is 456 um tall at the
-  left, between the traceback RAMs, and 623 um tall under the window RAMs.
+- The logic fills the band between the two rows. It is 377 um tall at the
+  left, between the traceback RAMs, and 540 um tall under the window RAMs.
 - The two slots between the top-row SRAMs are 22 um wide and lead nowhere.
   They are soft blockages, so only repair buffers and tie cells go there.
 - Rows stop 10 um short of each SRAM's pin edge, which keeps the pin escapes
@@ -373,17 +373,17 @@ at three values of ``MF_TAPS``.
 
 The cell counts include the tie cells and the four SRAMs. ``MF_TAPS`` = 6 is
 the nearest to the 16,000 cells of the first estimate, and every value stays
-within the 32,000 of the partition's limits. The outline below is drawn for
-the package's present value, 8. Another value changes only the height.
+within the 32,000 of the partition's limits. The package uses 6, and the
+outline is drawn for it. Another value changes only the height.
 
 - The SRAMs take 2 x 150,650 + 2 x 79,720 = 460,740 um².
-- At 53%, the core needs (352,774 + 460,740) / 0.53 = 1,534,932 um².
+- At 53%, the core needs (276,260 + 460,740) / 0.53 = 1,390,566 um².
 - The top row sets the core width. Its SRAMs are 416.64 + 2 x 685.49 =
   1,787.62 um wide, and two slots of 22.27 um make 1,832.16 um.
-- The core height is then 837.8 um, which rounds up to 222 rows of 3.78 um
-  (839.16 um).
-- A margin of 3.84 um at each side and 3.78 um at the bottom and 4.06 um at
-  the top gives a die of 1,840 x 847 um at 52.9% utilization.
+- The core height is then 759.0 um, which rounds up to 201 rows of 3.78 um
+  (759.78 um).
+- A margin of 3.84 um at each side, 3.78 um at the bottom and 4.44 um at the
+  top gives a die of 1,840 x 768 um at 52.9% utilization.
 
 Power grid
 ~~~~~~~~~~

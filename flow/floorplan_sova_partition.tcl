@@ -26,7 +26,7 @@ if {[llength $abc_buffers] > 0} {
 # OUTLINE
 # The pin edge is at the bottom and the inner end, which faces the top's centre, at the right.
 set die_width 1840.0
-set die_height 847.0
+set die_height 768.0
 set margin_x 3.84
 set margin_y 3.78
 initialize_floorplan -site CoreSite \
