@@ -1,4 +1,3 @@
-# Stitches every scan flop into the partition's chains by location, after a first global placement.
 set block [ord::get_db_block]
 set chain_count 8
 set band_height 20.0

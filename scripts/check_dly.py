@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Fails unless every DLY pin of every SRAM instance in the netlists is tied high."""
 import re
 import sys
 

@@ -1,4 +1,3 @@
-# Holds the partition's floorplan and placed database to their targets. Prints PASS or FAIL for each.
 set out $::env(OUT)
 set failures 0
 

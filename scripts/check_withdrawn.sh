@@ -1,5 +1,4 @@
 #!/bin/sh
-# Fails when a netlist instantiates the SRAM that the memory release withdrew.
 set -eu
 
 withdrawn=RM_IHPSG13_2P_1024x32_c2_bm_bist

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Runs every CI step, even after a failure, and closes with the count.
 set -u
 
 THREADS=${THREADS:-8}

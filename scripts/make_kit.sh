@@ -1,5 +1,4 @@
 #!/bin/sh
-# Writes build/kit/kit.tcl, the cell and macro views that every tool of the flow reads.
 set -eu
 
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref

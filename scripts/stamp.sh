@@ -1,8 +1,9 @@
 #!/bin/sh
-# Usage: stamp.sh STAMP FILE... [-- VALUE...]
-# Rewrites STAMP only when the hash of the files' contents and the values changes, so that make reruns a
-# stage on content rather than dates.
 set -eu
+
+# stamp.sh STAMP FILE... [-- VALUE...]
+# STAMP is rewritten only when the hash of the files and values changes, so make reruns a stage on
+# content rather than on dates.
 
 stamp=$1
 shift
