@@ -12,6 +12,10 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# The top's reorder RAMs stand in the bench that tests the partition in place.
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
 [[timing.port]]
 name = "clk"
 driver = "sg13g2_buf_8"
