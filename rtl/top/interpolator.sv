@@ -13,9 +13,17 @@ module interpolator (
 );
 
   // LOOK-AHEAD
+  // The sample offset is kept one-hot so the selection ahead of the multipliers is a single AND-OR level.
   logic            valid_ahead;
-  logic [1:0]      offset_ahead;
+  logic [3:0]      offset_ahead;
   logic [3:0][7:0] tap_ahead;
+  logic [3:0]      offset_decoded;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      offset_decoded[j] = strobe_sample == 2'(j);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -24,7 +32,7 @@ module interpolator (
       tap_ahead <= '0;
     end else if (advance) begin
       valid_ahead <= strobe_valid;
-      offset_ahead <= strobe_sample;
+      offset_ahead <= offset_decoded;
       tap_ahead <= coef[32 * strobe_phase +: 32];
     end
   end
@@ -37,7 +45,10 @@ module interpolator (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      source[i] = window[3'(offset_ahead) + 3'(i)];
+      source[i] = '0;
+      for (int j = 0; j < 4; j++) begin
+        source[i] = source[i] | (window[i + j] & {16{offset_ahead[j]}});
+      end
     end
   end
 
