@@ -523,7 +523,7 @@ files. The input amplitude is 90, with the stated E\ :sub:`b`/N\ :sub:`0`.
    * - ``workload``
      - 2400
      - 2176
-     - zero offsets, 12 dB, valid every cycle, ``MF_TAPS`` 8
+     - zero offsets, 12 dB, valid every cycle, the package's ``MF_TAPS``
    * - ``gaps``
      - 2485
      - 2176
@@ -538,17 +538,18 @@ files. The input amplitude is 90, with the stated E\ :sub:`b`/N\ :sub:`0`.
    * - ``lowrate``
      - 3000
      - 1280
-     - one bit a cycle, ``TIMING_STEP`` 0x8000, 12 dB
+     - one bit a cycle, ``TIMING_STEP`` 0x8000, 10 dB, so that a quarter of
+       the soft bits lie below full reliability (2 bit errors in 2560)
    * - ``overflow``
      - 2400
      - 2176
      - bit rate 0.5% above two a cycle, 15 dB. The first sample is dropped
        in step 801, so ``STATUS.overflow`` sets, and windows 0 to 4 decode
        without error.
-   * - ``workload_mf6``, ``workload_mf10``
+   * - ``workload_mf6``, ``workload_mf8``, ``workload_mf10``
      - 2400
      - 2176
-     - the ``workload`` stimulus, expected soft words for ``MF_TAPS`` 6 and
+     - the ``workload`` stimulus, expected soft words for ``MF_TAPS`` 6, 8 and
        10 with the reset coefficients of that count
 
 Each case has three files for ``$readmemh``:

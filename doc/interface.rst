@@ -120,7 +120,9 @@ Registers
 
 Every register lives in the ``clk`` domain. Addresses are byte addresses of
 32-bit words. Bits not listed read 0 and ignore writes. An access to an
-address not listed completes with ``apb_pslverr`` and no effect.
+address not listed, an unaligned one included, completes with
+``apb_pslverr`` and no effect. The reset values that the table gives by
+reference are those of the generated package ``weever_coef_pkg``.
 
 .. list-table::
    :header-rows: 1

@@ -29,7 +29,7 @@ SPECS = {
     "gaps": dict(cycles=2400, seed=11, ebn0_db=12.0, gaps=True),
     "offsets": dict(cycles=4000, seed=23, ebn0_db=15.0, rate_offset=0.003, timing_phase=0.3,
                     carrier_phase=0.35, carrier_frequency=1e-4),
-    "lowrate": dict(cycles=3000, seed=31, ebn0_db=12.0, samples_per_bit=4.0, timing_step=0x8000),
+    "lowrate": dict(cycles=3000, seed=31, ebn0_db=10.0, samples_per_bit=4.0, timing_step=0x8000),
     "overflow": dict(cycles=2400, seed=41, ebn0_db=15.0, rate_offset=-0.005),
     "workload_mf6": dict(cycles=2400, seed=11, ebn0_db=12.0, mf_taps=6),
     "workload_mf8": dict(cycles=2400, seed=11, ebn0_db=12.0, mf_taps=8),

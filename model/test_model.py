@@ -119,11 +119,12 @@ class Stream(unittest.TestCase):
         self.assertAlmostEqual(carrier, spec["carrier_frequency"] * 65536, delta=2)
         self.assertFalse(res.overflow)
 
-    def test_lowrate_decodes_every_bit(self):
+    def test_lowrate_decodes(self):
+        # The case runs at 10 dB so that reliabilities spread below saturation.
         case, res = result("lowrate")
         errors, bits = gen_cases.bit_errors(case, res)
         self.assertGreaterEqual(bits, 8 * 256)
-        self.assertEqual(errors, 0)
+        self.assertLessEqual(errors, bits // 500)
 
     def test_overflow_sets(self):
         case, res = result("overflow")
