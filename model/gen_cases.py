@@ -31,6 +31,7 @@ SPECS = {
                     carrier_phase=0.35, carrier_frequency=1e-4),
     "lowrate": dict(cycles=3000, seed=31, ebn0_db=10.0, samples_per_bit=4.0, timing_step=0x8000),
     "overflow": dict(cycles=2400, seed=41, ebn0_db=15.0, rate_offset=-0.005),
+    "noisy": dict(cycles=2400, seed=53, ebn0_db=6.0, control=0x0),
     "workload_mf6": dict(cycles=2400, seed=11, ebn0_db=12.0, mf_taps=6),
     "workload_mf8": dict(cycles=2400, seed=11, ebn0_db=12.0, mf_taps=8),
     "workload_mf10": dict(cycles=2400, seed=11, ebn0_db=12.0, mf_taps=10),
@@ -53,6 +54,7 @@ def build(name):
     gaps = spec.pop("gaps", False)
     mf_taps = spec.pop("mf_taps", package_mf_taps())
     timing_step = spec.pop("timing_step", 0x4000)
+    control = spec.pop("control", 0x3)
     samples_per_bit = spec.get("samples_per_bit", 2.0)
     rate_offset = spec.get("rate_offset", 0.0)
 
@@ -83,8 +85,9 @@ def build(name):
     case.words = words
     case.valid = valid
     case.burst = burst
-    case.config = wm.Config(mf_taps=mf_taps, timing_step=timing_step)
+    case.config = wm.Config(mf_taps=mf_taps, timing_step=timing_step, control=control)
     case.timing_step = timing_step
+    case.control = control
     return case
 
 
@@ -97,7 +100,7 @@ def write(case, result, folder):
         for word in result.soft_words:
             f.write("%03x\n" % word)
     with open(base + ".len", "w") as f:
-        f.write("%x\n%x\n%x\n" % (len(case.words), len(result.soft_words), case.timing_step))
+        f.write("%x\n%x\n%x\n%x\n" % (len(case.words), len(result.soft_words), case.timing_step, case.control))
 
 
 def bit_errors(case, result, skip_windows=0):

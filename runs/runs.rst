@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slack is at the slow corner with 5% derates and the 255 ps setup
+uncertainty, on ideal clocks before the clock tree. Hold is at the fast
+corner. Overflow is the placer's estimate (share of overflowed tiles); no
+global route has been run yet. A dash means the stage did not produce the
+figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Record
+   * - p01
+     - ``sova_partition``, ``MF_TAPS`` 8, 1,840 x 840 um
+     - global placement
+     - +0.748
+     - 0
+     - not reported
+     - 6.5% of tiles
+     - -
+     - 834,207 (54%)
+     - *p01 and p02: partition placement*
+   * - p02
+     - ``sova_partition``, ``MF_TAPS`` 6, 1,840 x 768 um
+     - global placement
+     - +0.716
+     - 0
+     - -0.303 (no hold repair yet)
+     - 7.4% of tiles
+     - -
+     - 754,820 (54.2%)
+     - *p01 and p02: partition placement*
+   * - m01
+     - both levels, sign-off ``mutants``
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - *m01 and m02: mutants*
