@@ -540,6 +540,12 @@ files. The input amplitude is 90, with the stated E\ :sub:`b`/N\ :sub:`0`.
      - 1280
      - one bit a cycle, ``TIMING_STEP`` 0x8000, 10 dB, so that a quarter of
        the soft bits lie below full reliability (2 bit errors in 2560)
+   * - ``noisy``
+     - 2400
+     - 2176
+     - zero offsets, 6 dB, both loops held (``CONTROL`` 0), so that about a
+       quarter of the soft bits lie below full reliability (23 bit errors in
+       4352)
    * - ``overflow``
      - 2400
      - 2176
@@ -559,10 +565,12 @@ Each case has three files for ``$readmemh``:
   bench drives after reset.
 - ``NAME.soft`` has one line for each expected ``soft_data`` word in order,
   3 hex digits.
-- ``NAME.len`` holds three hex lines: the number of ``.smp`` lines, the
-  number of ``.soft`` lines and the ``TIMING_STEP`` value.
+- ``NAME.len`` holds four hex lines: the number of ``.smp`` lines, the
+  number of ``.soft`` lines, the ``TIMING_STEP`` value and the ``CONTROL``
+  value.
 
-The bench must write ``TIMING_STEP`` before it drives the first line and
+The bench must write ``TIMING_STEP`` and ``CONTROL`` before it drives the
+first line and
 hold ``smp_valid`` low after the last. The last few words then stay in the
 front end, so ``.soft`` holds exactly the windows whose 256 bus words reach
 the partitions.
