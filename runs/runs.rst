@@ -50,4 +50,24 @@ figure.
      - -
      - -
      - -
-     - *m01 and m02: mutants*
+     - *m01 and m02: mutants* (top 24/30, partition 22/30)
+   * - m02
+     - both levels, sign-off ``mutants``, bench with 12 runs
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - *m01 and m02: mutants* (top 24/30, partition 22/30)
+   * - c01
+     - both levels, sign-off ``coverage``, bench with 12 runs
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - lines 99.5% and branches 99.1% (top), 99.4% and 99.2% (partition)
