@@ -58,17 +58,22 @@
       "tb/weever_demod_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_partition_0",
     "plusargs": [
       "+test=workload",
       "+test=gaps",
       "+test=offsets",
       "+test=lowrate",
+      "+test=noisy",
       "+test=overflow",
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
       "+test=reset_transfer"
     ]
   },

@@ -70,16 +70,21 @@
       "tb/weever_demod_tb.sv"
     ],
     "inc": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=gaps",
       "+test=offsets",
       "+test=lowrate",
+      "+test=noisy",
       "+test=overflow",
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
       "+test=reset_transfer"
     ]
   },

@@ -451,3 +451,118 @@ The minimum input delay is the clock-to-output time of the top's fastest
 register at the fast corner. At both levels every data input is driven by
 ``sg13g2_buf_4``, every clock input by ``sg13g2_buf_8``, and every output
 drives 10 fF. The delays count from the mean clock arrival at the registers.
+
+Top level
+~~~~~~~~~
+
+The four partitions sit two north and two south of a horizontal spine that
+holds the top's own logic. Each partition is mirrored so that its pin edge
+faces the spine and its inner end faces the centre, which puts the four pin
+groups around the north channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Place
+     - Orientation
+   * - ``u_partition_0``
+     - north-west
+     - R0
+   * - ``u_partition_1``
+     - north-east
+     - MY
+   * - ``u_partition_2``
+     - south-west
+     - MX
+   * - ``u_partition_3``
+     - south-east
+     - R180
+
+The outline follows from the top's synthesized netlist with the formula of
+the first estimate. The top synthesizes to 47,783 cells without ABC's
+buffers, far above the 17,000 of the first estimate. Most of the difference
+is the forty multipliers of the interpolators and the sixteen of the
+derotators.
+
+- The top's cells take 607,250 um² without ABC's buffers. Its 3,652 flops
+  become scan flops, which adds 53,009 um² and gives 660,259 um².
+- The two reorder RAMs take 2 x 88,482 = 176,963 um².
+- At 52%, the top's own area is (660,259 + 176,963) / 0.52 = 1,610,043 um².
+- The four partitions take 4 x 1,840 x 768 = 5,652,480 um², so the core
+  needs 7,262,523 um². At 2:1 this is 3,811.2 x 1,905.6 um.
+- The height is rounded down to 504 rows of 3.78 um (1,905.12 um) and the
+  width set to twice that (3,810.24 um, 7,938 sites). The own area is then
+  1,606,484 um² and its utilization 52.1%.
+- A margin of 10.08 um at the sides and 11.34 um at the top and bottom gives
+  a die of 3,830.40 x 1,927.80 um. The margin is where a supply ring would
+  go, but the grid has none (see below).
+
+Two partitions and a 40 um channel take 3,720 um of the width, which leaves
+an end strip of 45.12 um at the west and east ends of each row. The spine is
+1,905.12 - 2 x 768 = 369.12 um tall. This is more than the reorder RAMs plus
+30 um (249.77 um), so the RAMs stay against ``u_partition_1`` and the logic
+uses the 149 um below them as well.
+
+Top placement
+~~~~~~~~~~~~~
+
+- The spine holds, from west to east, the input registers and recorder
+  stage 1, timing and carrier recovery, the distributor and the APB block
+  under the north channel, and the reorder RAMs with recorder stage 2 at the
+  east end.
+- The reorder RAMs stand side by side in R0, pins south, with their east
+  edge on that of ``u_partition_1``. They back onto that partition's
+  pinless stretch with no halo. Rows stop 10 um short of their pin edge.
+- Rows stop 5 um short of every partition edge that faces the spine.
+- The 85 APB, clock and reset pins lie on the north edge over the channel
+  between the northern partitions, one track apart on Metal2 and Metal4. A
+  placement blockage fills the channel, so only those pins' nets run down
+  it. Their port buffers stand in the spine below.
+- Samples, recorder in and scan inputs (205 pins) lie on the west edge and
+  soft bits, recorder out and scan outputs (151 pins) on the east edge. They
+  are spread evenly over the spine's height, less 10 um at each end, on
+  Metal3 and Metal5 in turn.
+- The input registers and recorder stage 1 (194 flops) are placed in the
+  rows behind their west pins, within 60 um of the core edge, and recorder
+  stage 2 (129 flops) in the east end strip beside the RAMs and the rows
+  below it. Global placement leaves them where they are. Between the stages
+  the recorder has one cycle for 3.7 mm, which the placer could otherwise
+  split either way.
+- The end strips beside the partitions and the south channel are placement
+  blockages. They count in the own area, but they lie up to 768 um from the
+  spine, and logic that the placer spread into them stretched the front
+  end's multipliers. The spine then holds the cells and RAMs at
+  (661,554 + 176,963) / (3,810.24 x 369.12) = 59.6% before repair.
+- Top signals are routed on Metal2 to TopMetal1 outside the partitions. The
+  partition's abstract obstructs Metal1 to TopMetal1 over its whole outline,
+  and TopMetal2 carries only the grid.
+
+.. image:: images/weever_demod_placed.png
+   :width: 100%
+   :alt: placed top level, with the four partitions, the spine and the reorder RAMs at its east end
+
+Top power grid
+~~~~~~~~~~~~~~
+
+- Metal1 rails run along every row and meet TopMetal1 straps, 2.2 um wide at
+  a 75.6 um pitch, through stacked vias.
+- TopMetal2 straps, 4 um wide at a 60 um pitch, cross the whole die and are
+  the top's supply pins.
+- Each partition's TopMetal1 straps are its supply pins. A macro grid with
+  only a TopMetal1 to TopMetal2 connection places the vias where the top's
+  TopMetal2 straps cross them.
+- Over the reorder RAMs, Metal5 straps 2.2 um wide at a 15.12 um pitch cross
+  the RAMs' Metal4 supply pins and rise to the TopMetal1 straps.
+- A TopMetal1 and TopMetal2 ring in the die margin left the rails of the end
+  strips and channels unconnected in the grid check (PSM-0069), so the top
+  has no ring.
+
+Partition views
+~~~~~~~~~~~~~~~
+
+The top reads the partition as an abstract LEF and one Liberty model for
+each corner, written from the placed partition. Each model is written in a
+session with that corner alone, from constraints without a driving cell on
+the clock. The models use placement parasitics and ideal clocks, so their
+figures are estimates until the partition is routed and its tree is built.

@@ -1,3 +1,4 @@
+import os
 import re
 import pya
 
@@ -5,6 +6,8 @@ kit = open("build/kit/kit.tcl").read()
 lefs = re.findall(r"^set kit_tech_lef (\S+)$", kit, re.M)
 lefs += re.findall(r"^set kit_cell_lef (\S+)$", kit, re.M)
 lefs += re.findall(r"^set kit_macro_lef\(\S+\) (\S+)$", kit, re.M)
+if "extra_lef" in globals():
+    lefs.append(os.path.abspath(extra_lef))
 
 # Cells take their LEF shapes, and each gets an outline.
 options = pya.LoadLayoutOptions()

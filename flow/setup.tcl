@@ -13,6 +13,15 @@ foreach corner {slow fast} {
   }
 }
 
+# PARTITION VIEWS
+# The top times the partition by the views of its placed database, one corner each.
+set partition_lef build/sova_partition/sova_partition.lef
+if {$design eq "weever_demod"} {
+  foreach corner {slow fast} {
+    read_liberty -corner $corner build/sova_partition/sova_partition_$corner.lib
+  }
+}
+
 # A constraint that names nothing stops the stage, rather than leaving a path unconstrained. The test
 # controls stay free in the flow.
 proc read_constraints {} {

@@ -29,13 +29,17 @@ step kit make kit
 step signoff_partition signoff_only sova_partition
 step signoff_top signoff_only weever_demod
 step partition_flow make THREADS="$THREADS" place picture
+step partition_views make THREADS="$THREADS" views
 step top_synthesis make THREADS="$THREADS" top-synth
 step withdrawn_macro scripts/check_withdrawn.sh build/sova_partition/synth.v build/weever_demod/synth.v
 step dly_pins python3 scripts/check_dly.py build/sova_partition/synth.v build/weever_demod/synth.v
+step top_flow make THREADS="$THREADS" top-place top-picture
 step floorplan_targets env DESIGN=sova_partition OUT=build/sova_partition THREADS="$THREADS" \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step top_floorplan_targets env DESIGN=weever_demod OUT=build/weever_demod CHECK_DB=placed THREADS="$THREADS" \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step early_partition signoff run signoff/sova_partition.toml --early build/sova_partition/placed.odb -j "$THREADS"
-step early_top signoff run signoff/weever_demod.toml --early build/weever_demod/synth.v -j "$THREADS"
+step early_top signoff run signoff/weever_demod.toml --early build/weever_demod/placed.odb -j "$THREADS"
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"

@@ -7,9 +7,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # TEST CONTROLS
-# Functional mode holds scan shift off and the clock gates and reset bypasses in their functional state.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# The flow leaves these free, so that repair buffers the scan enable and sees the shift paths.
+if {![info exists ::flow_test_controls_free]} {
+  # Functional mode holds scan shift off and the clock gates and reset bypasses in their functional state.
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk pclk}]
