@@ -531,8 +531,8 @@ Top placement
   split either way.
 - The end strips beside the partitions and the south channel are placement
   blockages. They count in the own area, but they lie up to 768 um from the
-  spine, and logic that the placer spread into them stretched the front
-  end's multipliers. The spine then holds the cells and RAMs at
+  spine, and logic that the placer spread into them put long wires on the
+  front end's multiplier paths. The spine then holds the cells and RAMs at
   (661,554 + 176,963) / (3,810.24 x 369.12) = 59.6% before repair.
 - Top signals are routed on Metal2 to TopMetal1 outside the partitions. The
   partition's abstract obstructs Metal1 to TopMetal1 over its whole outline,

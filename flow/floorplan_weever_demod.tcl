@@ -124,7 +124,7 @@ set channel_left [expr {$west_x + $partition_width}]
 create_blockage -region [list $channel_left $spine_top $east_x $core_top]
 
 # The end strips beside the partitions and the south channel lie up to 768 um from the spine. Logic that
-# the placer spread into them stretched the front end's multipliers by several ns, so they stay empty.
+# the placer spread into them put long wires on the front end's multiplier paths, so they stay empty.
 set east_end [expr {$east_x + $partition_width}]
 foreach region [list \
   [list $channel_left $core_bottom $east_x $spine_bottom] \
