@@ -130,6 +130,13 @@ detailed_placement -max_displacement {1000 1000}
 check_placement
 global_connect
 
+# Every endpoint must be constrained, the partitions' pins by their views.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints
+if {[string trim [utl::teeStringEnd]] ne ""} {
+  error "unconstrained endpoints after placement"
+}
+
 # REPORTS
 # Timing is reported as sign-off's functional mode sees it, with the test controls held.
 set_case_analysis 0 [get_ports scan_en]
