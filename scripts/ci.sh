@@ -22,12 +22,16 @@ step() {
 }
 
 signoff_only() {
-  signoff run "signoff/$1.toml" --only lock,design,bench -j "$THREADS" --out "build/$1/signoff_ci"
+  signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j "$THREADS" --out "build/$1/signoff_ci"
 }
 
 step kit make kit
 step signoff_partition signoff_only sova_partition
 step signoff_top signoff_only weever_demod
+step model_self_test python3 model/test_model.py
+step unit_front_end make -C tb/unit/front_end
+step unit_partition make -C tb/unit/partition
+step unit_infra make -C tb/unit/infra
 step partition_flow make THREADS="$THREADS" place picture
 step partition_views make THREADS="$THREADS" views
 step top_synthesis make THREADS="$THREADS" top-synth
