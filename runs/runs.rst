@@ -71,3 +71,13 @@ figure.
      - -
      - -
      - lines 99.5% and branches 99.1% (top), 99.4% and 99.2% (partition)
+   * - t01
+     - ``weever_demod``, 3,830.40 x 1,927.80 um, partitions by their placed views
+     - global placement
+     - -0.418
+     - -1.034
+     - -0.19 (no hold repair yet)
+     - not reported
+     - -
+     - own area 56.4% after placement
+     - *t01: top placement*
