@@ -60,8 +60,8 @@ module interpolator (
     end else if (advance) begin
       valid_product <= valid_ahead;
       for (int i = 0; i < 4; i++) begin
-        product_i[i] <= $signed(tap_ahead[i]) * $signed(source[i][7:0]);
-        product_q[i] <= $signed(tap_ahead[i]) * $signed(source[i][15:8]);
+        product_i[i] <= $signed(tap_ahead[i]) * $signed(8'(source[i]));
+        product_q[i] <= $signed(tap_ahead[i]) * $signed(8'(source[i] >> 8));
       end
     end
   end

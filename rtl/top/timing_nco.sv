@@ -60,7 +60,7 @@ module timing_nco (
   always_comb begin
     pos_next = '0;
     for (int k = 1; k <= 5; k++) begin
-      pos_next = pos_next | (candidate[k][15:0] & {16{first_beyond[k]}});
+      pos_next = pos_next | (16'(candidate[k]) & {16{first_beyond[k]}});
     end
   end
 
@@ -73,15 +73,14 @@ module timing_nco (
   end
 
   // STROBES OF THIS CYCLE
-  assign strobe_valid[0] = advance;
-  assign strobe_sample[0] = pos[15:14];
-  assign strobe_phase[0] = pos[13:10];
-
   always_comb begin
+    strobe_valid[0] = advance;
+    strobe_sample[0] = pos[15:14];
+    strobe_phase[0] = pos[13:10];
     for (int k = 1; k <= 4; k++) begin
       strobe_valid[k] = advance & ~beyond[k];
-      strobe_sample[k] = candidate[k][15:14];
-      strobe_phase[k] = candidate[k][13:10];
+      strobe_sample[k] = 2'(candidate[k] >> 14);
+      strobe_phase[k] = 4'(candidate[k] >> 10);
     end
   end
 
