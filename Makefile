@@ -16,9 +16,9 @@ PARTITION_RTL := $(call design_files,designs/sova_partition.json)
 TOP_RTL := $(call design_files,designs/weever_demod.json)
 
 .DELETE_ON_ERROR:
-.PHONY: all kit partition synth floorplan pdn place picture views top top-synth top-floorplan top-pdn top-place \
-  top-picture checks top-checks early mf-trials ci clean FORCE
-all: partition views top
+.PHONY: all kit partition partition-final synth floorplan pdn place picture views top top-synth top-floorplan top-pdn \
+  top-place top-picture top-final top-views handoff signoff checks top-checks early mf-trials ci clean FORCE
+all: partition-final views top-final
 
 # KIT
 kit: $(KIT)/kit.tcl
@@ -27,6 +27,53 @@ $(KIT)/kit.sha: FORCE
 $(KIT)/kit.tcl: $(KIT)/kit.sha
 	scripts/make_kit.sh $(KIT)
 
+# BACK END
+# Clock tree, global route, detailed route, the ECO and the final database, netlist, parasitics and GDS of one
+# level: $(1) is its build folder, $(2) its name, $(3) what its GDS merges beyond the kit, $(4) the aspect
+# of its picture and $(5) what its scan chains run through.
+define back_end
+$(1)/cts.sha: $(1)/placed.odb FORCE
+	@$$(STAMP) $$@ $(1)/placed.odb flow/setup.tcl flow/cts.tcl flow/sdc/$(2)_func.sdc
+$(1)/cts.odb: $(1)/cts.sha
+	$$(call OPENROAD,$(2),cts,flow/cts.tcl)
+
+$(1)/grt.sha: $(1)/cts.odb FORCE
+	@$$(STAMP) $$@ $(1)/cts.odb flow/setup.tcl flow/global_route.tcl flow/sdc/$(2)_func.sdc
+$(1)/grt.odb: $(1)/grt.sha
+	$$(call OPENROAD,$(2),grt,flow/global_route.tcl)
+
+$(1)/routed.sha: $(1)/grt.odb FORCE
+	@$$(STAMP) $$@ $(1)/grt.odb flow/setup.tcl flow/detail_route.tcl
+$(1)/routed.odb: $(1)/routed.sha
+	$$(call OPENROAD,$(2),route,flow/detail_route.tcl)
+
+# The last timing misses are mended on the routed database, with extracted wires.
+$(1)/eco.sha: $(1)/routed.odb FORCE
+	@$$(STAMP) $$@ $(1)/routed.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/sdc/$(2)_func.sdc
+$(1)/eco.odb: $(1)/eco.sha
+	$$(call OPENROAD,$(2),extract,flow/extract.tcl)
+	$$(call OPENROAD,$(2),eco,flow/eco.tcl)
+
+$(1)/final.sha: $(1)/eco.odb $(5) FORCE
+	@$$(STAMP) $$@ $(1)/eco.odb flow/setup.tcl flow/finish.tcl flow/sdc/$(2)_func.sdc $(5)
+$(1)/final.odb: $(1)/final.sha
+	$$(call OPENROAD,$(2),finish,flow/finish.tcl)
+$(1)/final.v $(1)/final.def $(1)/$(2)_scan_chains.txt $(1)/final_slow.spef $(1)/final_typ.spef $(1)/final_fast.spef: $(1)/final.odb
+	@test -f $$@
+
+$(1)/gds.sha: $(1)/final.def $(3) FORCE
+	@$$(STAMP) $$@ $(1)/final.def flow/gds.py $(3)
+$(1)/final.gds: $(1)/gds.sha
+	klayout -zz -rd design=$(2) -rd def_file=$(1)/final.def -rd gds_file=$$@ \
+	  -rd extra_lef="$(filter %.lef,$(3))" -rd extra_gds="$(filter %.gds,$(3))" -r flow/gds.py >$(1)/gds.log 2>&1 \
+	  || { tail -20 $(1)/gds.log; exit 1; }
+
+$(1)/routed.png: $(1)/final.def flow/picture.py $(filter %.lef,$(3))
+	klayout -zz -rd def_file=$(1)/final.def -rd png_file=$$@ -rd width=1600 -rd aspect=$(4) -rd wires=1 \
+	  -rd extra_lef="$(filter %.lef,$(3))" \
+	  -rd layer_props=$$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r flow/picture.py
+endef
+
 # PARTITION
 partition: place picture
 synth: $(PARTITION)/synth.v
@@ -34,6 +81,7 @@ floorplan: $(PARTITION)/floorplan.odb
 pdn: $(PARTITION)/pdn.odb
 place: $(PARTITION)/placed.odb
 picture: $(PARTITION)/placed.png
+partition-final: $(PARTITION)/final.gds $(PARTITION)/routed.png
 
 $(PARTITION)/synth.sha: $(KIT)/kit.tcl FORCE
 	@$(STAMP) $@ $(PARTITION_RTL) designs/sova_partition.json flow/synth.tcl flow/abc.script $(KIT)/kit.tcl -- $(PERIOD_PS)
@@ -67,17 +115,27 @@ $(PARTITION)/placed.png: $(PARTITION)/placed.odb flow/picture.py
 	klayout -zz -rd def_file=$(PARTITION)/placed.def -rd png_file=$@ -rd width=1600 -rd aspect=0.47 \
 	  -rd layer_props=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r flow/picture.py
 
-# PARTITION VIEWS
-# Each corner's timing model is written in a session of its own. The abstract comes from the slow one.
-VIEW_CORNERS := slow typ fast
-PARTITION_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(PARTITION)/sova_partition_$(corner).lib) $(PARTITION)/sova_partition.lef
-views: $(PARTITION_VIEWS)
+$(eval $(call back_end,$(PARTITION),sova_partition,,0.47))
 
-$(PARTITION)/views.sha: $(PARTITION)/placed.odb FORCE
-	@$(STAMP) $@ $(PARTITION)/placed.odb flow/views_sova_partition.tcl flow/sdc/sova_partition_views.sdc
-$(PARTITION)/sova_partition_%.lib: $(PARTITION)/views.sha
-	CORNER=$* $(call OPENROAD,sova_partition,views_$*,flow/views_sova_partition.tcl)
-$(PARTITION)/sova_partition.lef: $(PARTITION)/sova_partition_slow.lib
+# PARTITION VIEWS
+# Each corner's timing model is written in a session of its own, and the abstract comes from the slow
+# one. The top is built on the routed partition's views; VIEW_SOURCE=placed gives a quick look at the top
+# before the partition is routed.
+VIEW_SOURCE ?= final
+VIEW_CORNERS := slow typ fast
+VIEWS := $(PARTITION)/views_$(VIEW_SOURCE)
+export PARTITION_VIEWS := $(VIEWS)
+PARTITION_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/sova_partition_$(corner).lib) $(VIEWS)/sova_partition.lef
+views: $(PARTITION_VIEW_FILES)
+
+$(VIEWS)/views.sha: $(PARTITION)/$(VIEW_SOURCE).odb FORCE
+	@$(STAMP) $@ $(PARTITION)/$(VIEW_SOURCE).odb flow/views_sova_partition.tcl flow/sdc/sova_partition_views.sdc \
+	  $(if $(filter final,$(VIEW_SOURCE)),$(foreach corner,$(VIEW_CORNERS),$(PARTITION)/final_$(corner).spef))
+$(VIEWS)/sova_partition_%.lib: $(VIEWS)/views.sha
+	CORNER=$* VIEW_SOURCE=$(VIEW_SOURCE) DESIGN=sova_partition OUT=$(PARTITION) THREADS=$(THREADS) \
+	  openroad -no_init -no_splash -exit flow/views_sova_partition.tcl >$(VIEWS)/views_$*.log 2>&1 \
+	  || { tail -30 $(VIEWS)/views_$*.log; exit 1; }
+$(VIEWS)/sova_partition.lef: $(VIEWS)/sova_partition_slow.lib
 	@test -f $@
 
 # TOP
@@ -87,6 +145,7 @@ top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/placed.odb
 top-picture: $(TOP)/placed.png
+top-final: $(TOP)/final.gds $(TOP)/routed.png
 
 $(TOP)/synth.sha: $(KIT)/kit.tcl FORCE
 	@$(STAMP) $@ $(TOP_RTL) designs/weever_demod.json flow/synth.tcl flow/abc.script $(KIT)/kit.tcl -- $(PERIOD_PS)
@@ -97,8 +156,8 @@ $(TOP)/synth.v: $(TOP)/synth.sha
 	$(PYTHON) scripts/check_dly.py $@
 	@cat $(@D)/synth_cells.txt
 
-$(TOP)/floorplan.sha: $(TOP)/synth.v $(PARTITION_VIEWS) FORCE
-	@$(STAMP) $@ $(TOP)/synth.v $(PARTITION_VIEWS) flow/setup.tcl flow/floorplan_weever_demod.tcl \
+$(TOP)/floorplan.sha: $(TOP)/synth.v $(PARTITION_VIEW_FILES) FORCE
+	@$(STAMP) $@ $(TOP)/synth.v $(PARTITION_VIEW_FILES) flow/setup.tcl flow/floorplan_weever_demod.tcl \
 	  flow/sdc/weever_demod_func.sdc $(KIT)/kit.tcl
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sha
 	$(call OPENROAD,weever_demod,floorplan,flow/floorplan_weever_demod.tcl)
@@ -109,14 +168,54 @@ $(TOP)/pdn.odb: $(TOP)/pdn.sha
 	$(call OPENROAD,weever_demod,pdn,flow/pdn_weever_demod.tcl)
 
 $(TOP)/placed.sha: $(TOP)/pdn.odb FORCE
-	@$(STAMP) $@ $(TOP)/pdn.odb flow/setup.tcl flow/place_weever_demod.tcl flow/sdc/weever_demod_func.sdc
+	@$(STAMP) $@ $(TOP)/pdn.odb flow/setup.tcl flow/place_weever_demod.tcl flow/scan_chains_weever_demod.tcl \
+	  flow/sdc/weever_demod_func.sdc
 $(TOP)/placed.odb: $(TOP)/placed.sha
 	$(call OPENROAD,weever_demod,place,flow/place_weever_demod.tcl)
 
 $(TOP)/placed.png: $(TOP)/placed.odb flow/picture.py
 	klayout -zz -rd def_file=$(TOP)/placed.def -rd png_file=$@ -rd width=1600 -rd aspect=0.5 \
-	  -rd extra_lef=$(PARTITION)/sova_partition.lef \
+	  -rd extra_lef=$(VIEWS)/sova_partition.lef \
 	  -rd layer_props=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r flow/picture.py
+
+$(eval $(call back_end,$(TOP),weever_demod,$(VIEWS)/sova_partition.lef $(PARTITION)/final.gds,0.5,$(PARTITION)/sova_partition_scan_chains.txt))
+
+# TOP VIEWS
+TOP_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP)/views_final/weever_demod_$(corner).lib) $(TOP)/views_final/weever_demod.lef
+top-views: $(TOP_VIEWS)
+
+$(TOP)/views_final/views.sha: $(TOP)/final.odb FORCE
+	@$(STAMP) $@ $(TOP)/final.odb flow/views_weever_demod.tcl flow/sdc/weever_demod_views.sdc \
+	  $(foreach corner,$(VIEW_CORNERS),$(TOP)/final_$(corner).spef $(VIEWS)/sova_partition_$(corner).lib)
+$(TOP)/views_final/weever_demod_%.lib: $(TOP)/views_final/views.sha
+	CORNER=$* DESIGN=weever_demod OUT=$(TOP) THREADS=$(THREADS) \
+	  openroad -no_init -no_splash -exit flow/views_weever_demod.tcl >$(TOP)/views_final/views_$*.log 2>&1 \
+	  || { tail -30 $(TOP)/views_final/views_$*.log; exit 1; }
+$(TOP)/views_final/weever_demod.lef: $(TOP)/views_final/weever_demod_slow.lib
+	@test -f $@
+
+# HAND-OFF
+# GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and the SDC of each mode, by level.
+HANDOFF := $(BUILD)/handoff
+handoff: $(PARTITION)/final.gds $(TOP)/final.gds $(PARTITION_VIEW_FILES) $(TOP_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/sova_partition $(HANDOFF)/weever_demod
+	cp $(PARTITION)/final.gds $(HANDOFF)/sova_partition/sova_partition.gds
+	cp $(PARTITION)/final.v $(HANDOFF)/sova_partition/sova_partition.v
+	cp $(PARTITION_VIEW_FILES) $(HANDOFF)/sova_partition/
+	for corner in $(VIEW_CORNERS); do cp $(PARTITION)/final_$$corner.spef $(HANDOFF)/sova_partition/sova_partition_$$corner.spef; done
+	cp flow/sdc/sova_partition_func.sdc flow/sdc/sova_partition_shift.sdc $(HANDOFF)/sova_partition/
+	cp $(TOP)/final.gds $(HANDOFF)/weever_demod/weever_demod.gds
+	cp $(TOP)/final.v $(HANDOFF)/weever_demod/weever_demod.v
+	cp $(TOP_VIEWS) $(HANDOFF)/weever_demod/
+	for corner in $(VIEW_CORNERS); do cp $(TOP)/final_$$corner.spef $(HANDOFF)/weever_demod/weever_demod_$$corner.spef; done
+	cp flow/sdc/weever_demod_func.sdc flow/sdc/weever_demod_shift.sdc $(HANDOFF)/weever_demod/
+	@ls -l $(HANDOFF)/*
+
+# SIGN-OFF
+# Hours long, so outside CI: every level rebuilt to GDS, the sign-off command and the own checks.
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh
 
 # MATCHED-FILTER TRIALS
 # The package takes WEEVER_MF_TAPS from the command line, so each trial synthesises the committed RTL.

@@ -7,7 +7,7 @@ lefs = re.findall(r"^set kit_tech_lef (\S+)$", kit, re.M)
 lefs += re.findall(r"^set kit_cell_lef (\S+)$", kit, re.M)
 lefs += re.findall(r"^set kit_macro_lef\(\S+\) (\S+)$", kit, re.M)
 if "extra_lef" in globals():
-    lefs.append(os.path.abspath(extra_lef))
+    lefs += [os.path.abspath(path) for path in extra_lef.split()]
 
 # Cells take their LEF shapes, and each gets an outline.
 options = pya.LoadLayoutOptions()
@@ -26,19 +26,22 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("min-inst-label-size", "100000")
 
-# Rails and cell-internal Metal1 hide the placement, so the cells show as filled outlines instead.
+# Rails and cell-internal Metal1 hide the placement, so the cells show as filled outlines instead. A
+# routed level is filled wall to wall, so its picture shows the wires above Metal1 without outlines.
+wires = globals().get("wires", "0") == "1"
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()
-    if node.source.startswith("7/") or node.source.startswith("20/"):
+    if node.source.startswith("7/") or node.source.startswith("20/") or (wires and node.source.startswith("8/")):
         node.visible = False
     iterator.next()
-outline = pya.LayerPropertiesNode()
-outline.source = "20/0"
-outline.fill_color = 0x4070b0
-outline.frame_color = 0x1a3a80
-outline.dither_pattern = 1
-view.insert_layer(view.end_layers(), outline)
+if not wires:
+    outline = pya.LayerPropertiesNode()
+    outline.source = "20/0"
+    outline.fill_color = 0x4070b0
+    outline.frame_color = 0x1a3a80
+    outline.dither_pattern = 1
+    view.insert_layer(view.end_layers(), outline)
 
 view.zoom_fit()
 view.save_image(png_file, int(width), int(int(width) * float(aspect)))

@@ -14,11 +14,13 @@ foreach corner {slow fast} {
 }
 
 # PARTITION VIEWS
-# The top times the partition by the views of its placed database, one corner each.
-set partition_lef build/sova_partition/sova_partition.lef
+# The top times the partition by its views, one corner each, from the routed partition or, for a quick
+# check of the top's floorplan, from the placed one.
+set partition_views $::env(PARTITION_VIEWS)
+set partition_lef $partition_views/sova_partition.lef
 if {$design eq "weever_demod"} {
   foreach corner {slow fast} {
-    read_liberty -corner $corner build/sova_partition/sova_partition_$corner.lib
+    read_liberty -corner $corner $partition_views/sova_partition_$corner.lib
   }
 }
 

@@ -1,0 +1,130 @@
+source flow/setup.tcl
+read_db $out/placed.odb
+read_constraints
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
+
+# SRAM CLOCK PINS
+# The tree builder would give the RAMs a tree of their own, balanced only by their Liberty, so their clock
+# pins leave the net now and join the register tree once it is built.
+set ram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![string match {[AB]_CLK} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName] has no net on [[$iterm getMTerm] getName]"
+    }
+    lappend ram_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "sram clock pins held out of the tree: [llength $ram_clock_pins]"
+
+# CLOCK TREE
+# The kit's Liberty allows a fanout of 8, clock nets included.
+set_wire_rc -clock -layer Metal4
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 150 -repair_clock_nets
+
+# Each RAM clock pin goes to the nearest leaf net of its own clock that has a load to spare.
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc clock_nets_below {net} {
+  set found [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_slgcp_* $master]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend found {*}[clock_nets_below [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+proc leaf_nets {root_name} {
+  set leaves {}
+  foreach net [clock_nets_below [$::block findNet $root_name]] {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm Q] ne "NULL"} {
+        incr flops
+      }
+    }
+    if {$flops > 0} {
+      lappend leaves $net $driver
+    }
+  }
+  return $leaves
+}
+
+set leaves_of {}
+foreach pair $ram_clock_pins {
+  lassign $pair iterm root_name
+  if {![dict exists $leaves_of $root_name]} {
+    dict set leaves_of $root_name [leaf_nets $root_name]
+  }
+  lassign [pin_center $iterm] pin_x pin_y
+  set best ""
+  set best_distance 0
+  foreach {net driver} [dict get $leaves_of $root_name] {
+    if {[llength [$net getITerms]] - 1 >= 8} continue
+    lassign [pin_center $driver] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $root_name has a load to spare for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts "sram clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName],\
+    [format %.1f [ord::dbu_to_microns $best_distance]] um from its buffer"
+}
+
+# TIMING REPAIR
+# The port budgets follow the built tree, so the constraints are read again.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.15
+detailed_placement
+check_placement
+global_connect
+
+# REPORTS
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $out/cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $out/cts_hold.rpt
+report_clock_skew > $out/cts_skew.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+
+write_db $out/cts.odb

@@ -1,0 +1,90 @@
+source flow/setup.tcl
+read_db $out/routed.odb
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+if {$design eq "sova_partition"} {
+  set top_layer Metal5
+} else {
+  set top_layer TopMetal1
+}
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+
+# EXTRACTED PARASITICS
+# The routed wires come from an extraction of their own, so repair sees what sign-off will see.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/routed_$corner.spef
+}
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR
+# Unchanged cells are locked, so only new and resized cells move. Their nets lose their wires and are
+# routed again.
+set positions {}
+foreach inst [$block getInsts] {
+  dict set positions [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
+
+proc changed_cells {positions} {
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $positions $name] &&
+        [dict get $positions $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend changed $inst
+  }
+  return $changed
+}
+
+set touched [changed_cells $positions]
+puts "eco: [llength $touched] cells added or resized"
+
+if {[llength $touched] > 0} {
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $touched $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Every net on a cell that was added, resized or moved loses its wires.
+  set touched [changed_cells $positions]
+  puts "eco: [llength $touched] cells added, resized or moved"
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $nets] nets to route again"
+  global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  check_antennas -report_file $out/eco_antennas.rpt
+}
+
+write_db $out/eco.odb

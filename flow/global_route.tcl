@@ -1,0 +1,82 @@
+source flow/setup.tcl
+read_db $out/cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ROUTING RESOURCES
+# Metal2 carries most pin access, so it keeps the largest reserve. The partition stops at Metal5 and the
+# top reaches TopMetal1.
+if {$design eq "sova_partition"} {
+  set top_layer Metal5
+} else {
+  set top_layer TopMetal1
+}
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$top_layer 0.15
+
+# BOUNDARY DIODES
+# An abstract carries no antenna figures, so every input of a partition gets a diode at its first gate.
+proc add_diode {iterm name} {
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set inst [odb::dbInst_create $::block $master $name]
+  set box [[$iterm getInst] getBBox]
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$iterm getNet]
+}
+set diodes 0
+if {$design eq "sova_partition"} {
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        add_diode $iterm "port_diode_$diodes"
+        incr diodes
+      }
+    }
+  }
+}
+puts "boundary diodes: $diodes"
+detailed_placement
+global_connect
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement
+check_antennas -report_file $out/grt_antennas.rpt
+global_connect
+
+# REPORTS
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {fanout cap slew} > $out/grt_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $out/grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/grt_electrical.rpt
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_design_area
+
+write_guides $out/route.guide
+write_db $out/grt.odb
