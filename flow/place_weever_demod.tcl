@@ -4,26 +4,6 @@ read_constraints
 set block [ord::get_db_block]
 set density 0.7
 
-# SCAN HOLD
-# The top's chains are not stitched yet. Each scan flop takes its own output as scan data and the scan
-# enable from its port, so no scan pin floats and shift mode holds the top's flops.
-set enable_net [[$block findBTerm scan_en] getNet]
-set held 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master findMTerm SCD] eq "NULL" || [$master findMTerm SCE] eq "NULL"} continue
-  set output [$inst findITerm Q]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
-    $output connect $net
-  }
-  [$inst findITerm SCD] connect $net
-  [$inst findITerm SCE] connect $enable_net
-  incr held
-}
-puts "scan hold: $held flops"
-
 # EDGE REGISTERS
 # The recorder's 3.7 mm between its stages is one cycle whichever way the placer splits it, so the input
 # registers and recorder stage 1 are lined up at their west pins and recorder stage 2 at its east pins,
@@ -113,6 +93,11 @@ foreach inst [$block getInsts] {
 # The east end strip beside the RAMs is 45 um wide.
 line_up $west_pairs west 60.0
 line_up $east_pairs east 40.0
+
+# FIRST PLACEMENT
+# Only the chains need it, so it is quick and wirelength-driven.
+global_placement -density $density
+source flow/scan_chains_weever_demod.tcl
 
 # GLOBAL PLACEMENT
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO

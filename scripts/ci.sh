@@ -32,12 +32,14 @@ step model_self_test python3 model/test_model.py
 step unit_front_end make -C tb/unit/front_end
 step unit_partition make -C tb/unit/partition
 step unit_infra make -C tb/unit/infra
+step reset_four_state make -C tb/reset_x
+step latency python3 scripts/check_latency.py --taps 6 8 10
 step partition_flow make THREADS="$THREADS" place picture
-step partition_views make THREADS="$THREADS" views
+step partition_views make THREADS="$THREADS" VIEW_SOURCE=placed views
 step top_synthesis make THREADS="$THREADS" top-synth
 step withdrawn_macro scripts/check_withdrawn.sh build/sova_partition/synth.v build/weever_demod/synth.v
 step dly_pins python3 scripts/check_dly.py build/sova_partition/synth.v build/weever_demod/synth.v
-step top_flow make THREADS="$THREADS" top-place top-picture
+step top_flow make THREADS="$THREADS" VIEW_SOURCE=placed top-place top-picture
 step floorplan_targets env DESIGN=sova_partition OUT=build/sova_partition THREADS="$THREADS" \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step top_floorplan_targets env DESIGN=weever_demod OUT=build/weever_demod CHECK_DB=placed THREADS="$THREADS" \

@@ -17,9 +17,9 @@ name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "sova_partition"
-lef = "build/sova_partition/sova_partition.lef"
+lef = "build/sova_partition/views_final/sova_partition.lef"
 gds = "build/sova_partition/final.gds"
-lib = { slow = "build/sova_partition/sova_partition_slow.lib", typical = "build/sova_partition/sova_partition_typ.lib", fast = "build/sova_partition/sova_partition_fast.lib" }
+lib = { slow = "build/sova_partition/views_final/sova_partition_slow.lib", typical = "build/sova_partition/views_final/sova_partition_typ.lib", fast = "build/sova_partition/views_final/sova_partition_fast.lib" }
 
 [[timing.port]]
 name = "clk"
@@ -58,6 +58,11 @@ sdc = ["flow/sdc/weever_demod_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/weever_demod_shift.sdc"]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold each scan chain's bit for half a cycle where it enters and leaves a partition"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
