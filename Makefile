@@ -84,7 +84,7 @@ picture: $(PARTITION)/placed.png
 partition-final: $(PARTITION)/final.gds $(PARTITION)/routed.png
 
 $(PARTITION)/synth.sha: $(KIT)/kit.tcl FORCE
-	@$(STAMP) $@ $(PARTITION_RTL) designs/sova_partition.json flow/synth.tcl flow/abc.script $(KIT)/kit.tcl -- $(PERIOD_PS)
+	@$(STAMP) $@ $(PARTITION_RTL) flow/synth.tcl flow/abc.script $(KIT)/kit.tcl -- $(PERIOD_PS) $(PARTITION_RTL)
 $(PARTITION)/synth.v: $(PARTITION)/synth.sha
 	DESIGN=sova_partition OUT=$(@D) DESIGN_JSON=designs/sova_partition.json PERIOD_PS=$(PERIOD_PS) \
 	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl >/dev/null || { tail -30 $(@D)/synth.log; exit 1; }
@@ -92,7 +92,8 @@ $(PARTITION)/synth.v: $(PARTITION)/synth.sha
 	$(PYTHON) scripts/check_dly.py $@
 	@cat $(@D)/synth_cells.txt
 
-# Each stage keeps its own log; a failing one prints its tail.
+# Each stage keeps its own log; a failing one prints its tail. Synthesis follows the design's file list
+# and the files' content, not the rest of its design file, which also holds the bench.
 OPENROAD = DESIGN=$(1) OUT=$(@D) THREADS=$(THREADS) openroad -no_init -no_splash -exit $(3) >$(@D)/$(2).log 2>&1 \
   || { tail -30 $(@D)/$(2).log; exit 1; }
 
@@ -148,7 +149,7 @@ top-picture: $(TOP)/placed.png
 top-final: $(TOP)/final.gds $(TOP)/routed.png
 
 $(TOP)/synth.sha: $(KIT)/kit.tcl FORCE
-	@$(STAMP) $@ $(TOP_RTL) designs/weever_demod.json flow/synth.tcl flow/abc.script $(KIT)/kit.tcl -- $(PERIOD_PS)
+	@$(STAMP) $@ $(TOP_RTL) flow/synth.tcl flow/abc.script $(KIT)/kit.tcl -- $(PERIOD_PS) $(TOP_RTL)
 $(TOP)/synth.v: $(TOP)/synth.sha
 	DESIGN=weever_demod OUT=$(@D) DESIGN_JSON=designs/weever_demod.json PERIOD_PS=$(PERIOD_PS) HARD_BLOCKS=sova_partition \
 	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl >/dev/null || { tail -30 $(@D)/synth.log; exit 1; }

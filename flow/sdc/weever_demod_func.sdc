@@ -7,12 +7,13 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # TEST CONTROLS
-# The flow leaves these free, so that repair buffers the scan enable and sees the shift paths.
+# Functional mode holds scan shift off and the clock gates and reset bypasses in their functional state.
+# The flow leaves the scan enable free, so that repair buffers it and sees the shift paths. test_mode
+# stays held there too, because its reset bypass would otherwise be timed at the functional period.
 if {![info exists ::flow_test_controls_free]} {
-  # Functional mode holds scan shift off and the clock gates and reset bypasses in their functional state.
   set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
 }
+set_case_analysis 0 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk pclk}]
@@ -28,16 +29,27 @@ set_input_delay {*}$core -max 3.4 [get_ports {smp_data* smp_valid}]
 set_input_delay {*}$core -min 0.0 [get_ports {smp_data* smp_valid}]
 set_input_delay {*}$core -max 4.25 [get_ports {rec_in_data* rec_in_valid}]
 set_input_delay {*}$core -min 0.0 [get_ports {rec_in_data* rec_in_valid}]
-set_input_delay {*}$core -max 4.25 [get_ports {scan_in* scan_en test_mode}]
-set_input_delay {*}$core -min 0.0 [get_ports {scan_in* scan_en test_mode}]
+# Chains 0 to 7 shift on clk and chain 8 on pclk, so each scan port is timed against its own clock.
+set_input_delay {*}$core -max 4.25 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] test_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] test_mode}]
+
+# The flow times the free scan enable from the clock edge, because its tree reaches the pclk flops too,
+# where the 4.25 ns budget and the crossing bound leave it no time. Shift mode times it at 40 ns.
+if {[info exists ::flow_test_controls_free]} {
+  set_input_delay -clock clk -max 0.0 [get_ports scan_en]
+  set_input_delay -clock clk -min 0.0 [get_ports scan_en]
+} else {
+  set_input_delay {*}$core -max 4.25 [get_ports scan_en]
+  set_input_delay {*}$core -min 0.0 [get_ports scan_en]
+}
 
 # EAST EDGE
 set_output_delay {*}$core -max 3.8 [get_ports {soft_data* soft_valid}]
 set_output_delay {*}$core -min 0.0 [get_ports {soft_data* soft_valid}]
 set_output_delay {*}$core -max 4.25 [get_ports {rec_out_data* rec_out_valid}]
 set_output_delay {*}$core -min 0.0 [get_ports {rec_out_data* rec_out_valid}]
-set_output_delay {*}$core -max 4.25 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+set_output_delay {*}$core -max 4.25 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
@@ -46,6 +58,10 @@ set_input_delay {*}$apb -max 10.0 $apb_inputs
 set_input_delay {*}$apb -min 0.0 $apb_inputs
 set_output_delay {*}$apb -max 10.0 $apb_outputs
 set_output_delay {*}$apb -min 0.0 $apb_outputs
+set_input_delay {*}$apb -max 4.25 [get_ports {scan_in[8]}]
+set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[8]}]
+set_output_delay {*}$apb -max 4.25 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[8]}]
 
 # RESETS
 # Both reset pins are asynchronous and meet only their synchronizers, so they get a bound and no hold check.
