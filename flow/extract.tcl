@@ -1,11 +1,11 @@
 source flow/setup.tcl
 read_db $out/routed.odb
 
-# The kit's rules give the typical corner, scaled by 11% each way for the slow and fast ones. Extraction
-# changes the router's wires, so this session writes no database.
+# The kit's rules are nominal. The slow and fast corners take their capacitance times 1.12 and 0.88, as
+# sign-off does. Extraction changes the router's wires, so this session writes no database.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $out/routed_slow.spef
-adjust_rc -res_factor 0.8018 -cc_factor 0.8018 -gndc_factor 0.8018
+adjust_rc -res_factor 1.0 -cc_factor 0.7857 -gndc_factor 0.7857
 write_spef $out/routed_fast.spef

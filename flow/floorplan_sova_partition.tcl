@@ -97,9 +97,11 @@ place_macro -macro_name [$traceback_1 getName] -orientation MX -exact \
   -location [list [on_grid $core_left] [on_grid $core_bottom]]
 
 # KEEP-OUTS
-# Rows end 10 um short of every SRAM's pin edge, which leaves room for the pin escapes.
+# Rows end 10 um short of every SRAM's pin edge, which leaves room for the pin escapes, and 5 um short of
+# its sides, because a cell's well abutting an SRAM breaks the kit's Metal1, NWell and buried-layer
+# spacing rules (up to 3.2 um).
 set halo 10.0
-cut_rows -halo_width_x 0 -halo_width_y $halo
+cut_rows -halo_width_x 5.0 -halo_width_y $halo
 
 # The slots between the top-row SRAMs lead nowhere, so only repair buffers and ties may use them. A slot
 # reaches down to the higher of its two neighbours' pin edges.

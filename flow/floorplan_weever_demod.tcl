@@ -108,9 +108,10 @@ foreach inst [list $reorder_a $reorder_b] {
 }
 
 # KEEP-OUTS
-# Rows stop 5 um short of the partitions' pin edges and of the RAMs' pin edge. The RAMs' upper edge
-# abuts u_partition_1, so it needs none.
-cut_rows -halo_width_x 0 -halo_width_y 5.0
+# Rows stop 5 um short of the partitions' pin edges, of the RAMs' pin edge and of every macro's sides,
+# because a cell's well abutting an SRAM breaks the kit's well spacing rules. The RAMs' upper edge abuts
+# u_partition_1, so it needs none.
+cut_rows -halo_width_x 5.0 -halo_width_y 5.0
 
 # The RAMs' pin escapes get 10 um in all, as in the partition.
 set ram_box [$reorder_a getBBox]
