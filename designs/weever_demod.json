@@ -78,9 +78,9 @@
       "+test=gaps",
       "+test=offsets",
       "+test=lowrate",
-      "+test=noisy",
+      "+test=noisy,blend",
       "+test=overflow",
-      "+test=apb",
+      "+test=apb,apb_ratio",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min +seed=1",

@@ -546,6 +546,14 @@ files. The input amplitude is 90, with the stated E\ :sub:`b`/N\ :sub:`0`.
      - zero offsets, 6 dB, both loops held (``CONTROL`` 0), so that about a
        quarter of the soft bits lie below full reliability (23 bit errors in
        4352)
+   * - ``blend``
+     - 1300
+     - 1152
+     - no noise, both loops held. Over six stretches the sent bits are
+       mixed with a copy that inverts every other bit, so that two paths
+       compete without sharing a trellis state and deep tracers and the
+       best-state choice set soft bits. The stretches and weights were chosen
+       on the model for this draw of coefficients and ``MF_TAPS`` 6.
    * - ``overflow``
      - 2400
      - 2176
@@ -558,7 +566,8 @@ files. The input amplitude is 90, with the stated E\ :sub:`b`/N\ :sub:`0`.
      - the ``workload`` stimulus, expected soft words for ``MF_TAPS`` 6, 8 and
        10 with the reset coefficients of that count
 
-Each case has three files for ``$readmemh``:
+Each case has three files for ``$readmemh``, each with a first line that
+names its generator:
 
 - ``NAME.smp`` has one line a cycle, 17 hex digits
   {3'b000, ``smp_valid``, ``smp_data[63:0]``}, from the first cycle the

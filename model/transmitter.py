@@ -107,6 +107,17 @@ class Burst:
     def waveform(self, t):
         return np.exp(1j * self.phase(t))
 
+    def inverted(self, numbers):
+        """The same burst with the bits of the given numbers inverted."""
+        other = Burst.__new__(Burst)
+        other.first_bit = self.first_bit
+        other.bits = self.bits.copy()
+        for n in numbers:
+            other.bits[n - self.first_bit] ^= 1
+        other.q = phase_index(other.bits, other.first_bit)
+        other.alpha = ternary(other.q)
+        return other
+
 
 def sample_times(count, samples_per_bit=2.0, rate_offset=0.0, timing_phase=0.0):
     """Sample k at bit time -128 + LOCK_PHASE + timing_phase/samples_per_bit + k/(samples_per_bit/(1-rate_offset)).
@@ -117,6 +128,27 @@ def sample_times(count, samples_per_bit=2.0, rate_offset=0.0, timing_phase=0.0):
     k = np.arange(count)
     rate = samples_per_bit / (1.0 - rate_offset)
     return -128.0 + LOCK_PHASE + timing_phase / samples_per_bit + k / rate
+
+
+# A blend stretch covers its bits and the pulse overlap on either side.
+BLEND_MARGIN = 6
+
+
+def blend(burst, stretches, count, amplitude=AMPLITUDE):
+    """count 8-bit complex samples of burst, mixed over each stretch with a second burst.
+
+    A stretch is (first bit, length in bits, weight of burst). The second burst inverts the
+    stretch's first bit and every other bit after it, so both bursts stay in different trellis
+    states over the whole stretch and differ on one rail only.
+    """
+    numbers = [first + k for first, length, _ in stretches for k in range(0, length, 2)]
+    other = burst.inverted(numbers)
+    t = sample_times(count)
+    weight = np.ones(count)
+    for first, length, share in stretches:
+        weight[(t >= first - BLEND_MARGIN) & (t <= first + length + BLEND_MARGIN)] = share
+    z = amplitude * (weight * burst.waveform(t) + (1.0 - weight) * other.waveform(t))
+    return quantize(z)
 
 
 def quantize(z):

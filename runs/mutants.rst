@@ -49,3 +49,101 @@ the first kept soft bit. The design is left as it is, and both levels stay
 listed in ``signoff/pending``. Not yet done: a directed stimulus that forces
 long divergent paths, and a reset test with the clock stopped, which the
 specification does not allow.
+
+m03: mutants
+============
+
+Both levels ran ``signoff run CONFIG --only bench,mutants -j 2`` with the
+default draw, so the mutants are those of m01 and m02. The bench still has
+twelve runs, and they take under 3 s together.
+
+The bench gained two tests, each added to an existing run:
+
+- ``blend`` runs after ``noisy`` (``+test=noisy,blend``). The case holds
+  the loops (``CONTROL`` 0) and has no noise. Over six stretches it mixes
+  the sent bits with a second sequence that inverts every other bit, so the
+  two paths differ on one rail only and never share a trellis state. The
+  weights put paths that left the survivor 13 to 16 steps back at the
+  reliability minimum in windows 4, 5, 6 and 8, leave the best states of the
+  two halves one apart at the end of window 2 with separate survivors down to
+  the kept bits, and keep two paths apart through the acquisition of window 1
+  (the first window of ``u_partition_1``), so that its first steps still
+  reach kept bits.
+- ``apb_ratio`` runs after ``apb`` (``+test=apb,apb_ratio``). With ``pclk``
+  at 20 ns, ``clk`` is slowed to 1.5 and then 2.5 times its period, and
+  every register is read right after a write to it and after a read of
+  ``ID``. At 8.51 ns even an acknowledge sent as the request arrives reaches
+  the pclk side after the read data of a coefficient is stored.
+
+Every file in ``tests/cases`` now starts with a comment line naming
+``model/gen_cases.py``. ``$readmemh`` skips it, and the bench's own reader
+skips comment lines as well. The data lines of the existing cases are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - m02 all
+     - m03 all
+     - m03 control
+   * - ``weever_demod``
+     - 24 of 30
+     - 27 of 30
+     - 18 of 20
+   * - ``sova_partition``
+     - 22 of 30 (5 proved equivalent)
+     - 24 of 30 (5 proved equivalent)
+     - 17 of 20
+
+From the m03 reports::
+
+    weever_demod    all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+    sova_partition  all: 80 % (at least 85), 24 of 30 caught (5 others proved equivalent)
+
+``blend`` catches the tracer survivor (``tracer_level[14]``), the group
+minimum of tracers 4 to 7, the zero-fill at step 0 of ``u_partition_1`` and
+the best-state choice of ``u_partition_2``. ``apb_ratio`` catches the
+acknowledge condition. We first replayed the four stream survivors on the
+mutant benches of m02 with the case in place of ``noisy``. The unmutated
+design passes every run.
+
+The top meets its bar, so its row in ``signoff/pending`` has to go. The
+partition does not, and cannot with this draw. Of its six survivors, five
+change no output that the top's ports can show under the specification:
+
+- The lost resets on ``ram_valid``, ``ram_half`` and ``cfg_wr_q`` load a
+  value at every ``clk`` edge from registers that are held in reset. The
+  partition's reset is the top's synchronized core reset, which stays low
+  for at least two ``clk`` edges, and the registers that follow them are in
+  reset too, so the old value is gone before any of them is released.
+- ``cfg_rdata`` without a reset holds the coefficient at address 0 during
+  core reset. The top reads it only for an ``MF_COEF`` read, and the
+  handshake refuses every access until the sixth ``clk`` edge after release,
+  by which time the register has been loaded again.
+- The best-state subtraction with bit 9 stuck at 0 differs only when the
+  best upper-half metric leads the best lower-half metric by exactly 512.
+  The lower state that shares the predecessor of the best upper state trails
+  it by at most the difference of their two branches at step 511, which is
+  254 + 254 = 508 with 8-bit filter outputs, whatever the coefficients.
+
+The sixth survivor inverts bit 0 of tracer 2's level in the comparison with
+tracer 3. It shows only when the path that left the survivor 4 steps back
+sets the minimum and the path that left 3 steps back is exactly one level
+above it, at an odd level. The top's survivor in ``u_partition_3``
+(tracer 13 against tracer 12, with bit 1 forced) needs a similar coincidence.
+We tried blends with rung patterns of period 2 to 4, weight ramps and noisy
+streams from -1 dB to 8 dB over several thousand windows of the model, and
+none met either condition, so both stay open.
+
+The other two survivors of the top are also out of reach. The request
+synchronizer without a reset refills from a request flag that the pclk side
+clears while the core-reset flag is up, so it holds the same value as the
+reset version before the flush ends. The inverted read clock of a window RAM
+makes its output change half a cycle early, but the pin register keeps the
+early word only in cycles where ``pin_load`` is low, because reads come at
+most every other cycle.
+
+Not checked: ``apb_ratio`` runs ``clk`` below its specified frequency only,
+and no run slows ``pclk``. The ``blend`` case is absent from the case table
+of *Weever-DEMOD arithmetic*, section Cases.
