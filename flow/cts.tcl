@@ -107,11 +107,11 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
-detailed_placement
+detailed_placement -max_displacement {1000 1000}
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.15
-detailed_placement
+detailed_placement -max_displacement {1000 1000}
 check_placement
 global_connect
 

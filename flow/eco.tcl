@@ -54,7 +54,7 @@ if {[llength $touched] > 0} {
     }
   }
   global_route -start_incremental
-  detailed_placement
+  detailed_placement -max_displacement {1000 1000}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
       $inst setPlacementStatus PLACED

@@ -41,8 +41,27 @@ if {$design eq "sova_partition"} {
     }
   }
 }
+
+# At the top, every gate that a partition drives gets one too.
+if {$design eq "weever_demod"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sova_partition"} continue
+    foreach pin [$inst getITerms] {
+      if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+      foreach iterm [[$pin getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sova_partition"} {
+          add_diode $iterm "partition_diode_$diodes"
+          incr diodes
+        }
+      }
+    }
+  }
+}
 puts "boundary diodes: $diodes"
-detailed_placement
+
+# Repair buffers on wires across a partition can land far from a row, so legalization may move a cell
+# up to 1 mm, as after placement.
+detailed_placement -max_displacement {1000 1000}
 global_connect
 
 # GLOBAL ROUTE
@@ -57,7 +76,7 @@ repair_design
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.15
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1000 1000}
 global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
 
 # ANTENNAS

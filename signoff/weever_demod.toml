@@ -64,6 +64,49 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold each scan chain's bit for half a cycle where it enters and leaves a partition"
 
+# CROSSINGS
+# The register handshake is the only path between clk and pclk. The request and acknowledge toggles take
+# three stages, one more than the other side's reset flag, so a request that a reset clears is never seen
+# before the flag that freezes its side.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request$*"]
+stages = 3
+reason = "request toggle of the register handshake, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.acknowledge$*"]
+stages = 3
+reason = "acknowledge toggle of the register handshake, into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.apb_active$*", "u_handshake.core_busy$*"]
+reason = "each side's reset flag, seen by the other side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_addr*", "u_apb_slave.request_wdata*", "u_apb_slave.request_write*"]
+reason = "address, data and direction held from the request toggle until its acknowledge, taken in clk when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data*", "u_registers.read_error*"]
+reason = "read data held from the acknowledge toggle until the next request, taken in pclk when the synchronized acknowledge changes"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset reaches only its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan shift test_mode takes each reset straight from its pin past the synchronizer, and both stay released"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,109 @@
+r01 to r03: partition clock tree, routing and first sign-off
+============================================================
+
+The partition runs from its placed database (p02) through ``flow/cts.tcl``,
+``flow/global_route.tcl``, ``flow/detail_route.tcl``, ``flow/eco.tcl`` and
+``flow/finish.tcl`` on 8 threads. Timing in this record is the flow's own,
+at the slow corner for setup and the fast one for hold, from the kit's
+nominal extraction rules scaled per corner.
+
+r01: hold margin of 0.03 ns
+---------------------------
+
+The clock tree put 1,737 registers and the 12 clock gates on one tree from
+``clk``, with leaf clusters of at most 8 sinks. The six SRAM clock pins were
+held out of the tree and then joined the nearest leaf net with a load to
+spare, 81 to 252 um from its buffer. Hold repair at a margin of 0.03 ns added
+124 buffers after the tree and 22 after global route. Global route found no
+overflow on any layer (Metal2 41%, Metal3 36%), and the detailed router
+reached zero markers in its fifth pass, about 3 minutes in. Nine antenna
+violations after routing were mended in one round of diodes.
+
+Extracted, the layout missed hold at the window RAMs' data inputs::
+
+    u_window.u_ram_b.u_macro/A_DIN[24] (RM_IHPSG13_2P_512x32_c2_bm_bist)
+      0.33    1.03   library hold time
+     -0.13   slack (VIOLATED)
+
+The RAM's clock pin hangs on a leaf net about 150 um from its buffer, so with
+real wires its clock arrives later than the placement estimate said, and the
+RAM's own hold time (0.33 ns at the fast corner) takes the rest.
+
+r02: hold margin of 0.15 ns and an ECO
+--------------------------------------
+
+We raised the hold margin of both repair steps to 0.15 ns, which added 443
+buffers after the tree and 30 after global route, and added a scripted ECO
+on the routed database. It extracts the wires in a session of its own
+(extraction changes the router's wires, and an ECO that extracted in its own
+session stopped on non-orthogonal wires, DRT-1010), repairs setup and hold,
+legalizes only the new and resized cells, and routes again the nets that
+they touch. It found -0.023 ns of hold, added 3 buffers and rerouted 12 nets
+with no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - clock tree, r01
+     - +0.213
+     - +0.030
+   * - routed, r01
+     - +0.747
+     - -0.147
+   * - clock tree, r02
+     - +0.213
+     - +0.150
+   * - global route, r02
+     - +0.333
+     - +0.150
+   * - before the ECO, r02
+     - +0.608
+     - -0.023
+   * - final, r02
+     - +0.650
+     - +0.014
+
+The scan chains hold 1,833 flops (seven of 229 and one of 230), and the
+shift simulation of the final netlist passes on every chain. The physical
+report gives 56.2% utilization, and register clock arrivals of 1.451 to
+1.661 ns at the slow corner (0.210 ns of spread).
+
+r02: first whole sign-off run
+-----------------------------
+
+``signoff run signoff/sova_partition.toml -j 4`` on r02 passed lock, design,
+size, bench, coverage, constrained, exceptions and sdc. Slack, corners,
+clocks, electrical, routing, antenna, grid, placement, macros, equiv, rtl,
+lvs, ir and power found nothing to fail, so their pending rows had to go.
+Two results were not judged: the test cases were being regenerated during
+the run, so every gate-level and mutant bench run stopped on a short
+lengths file, and the run is repeated.
+
+KLayout's DRC found the faults that the router's checker does not see, all
+along the SRAMs' sides, where fill cells abutted the macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Count
+     - Where
+   * - M1.b (Metal1 space 0.18 um)
+     - 172
+     - right edge of both traceback RAMs
+   * - NW.f, NW.d, NW.a
+     - 257
+     - right edge of both traceback RAMs
+   * - NBL.d, NBL.b, NBL.c, NW.b1
+     - 61
+     - between the window RAMs and beside window RAM A
+
+r03: rows stop short of the macros' sides
+-----------------------------------------
+
+The rows were cut only above and below each SRAM. They now stop 5 um short
+of every macro's sides as well, more than the widest of these rules (NBL.c,
+3.2 um), at both levels.
