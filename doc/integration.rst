@@ -71,9 +71,54 @@ Data flow
   decodes without configuration. ``TIMING_STEP`` must be written before the
   stream starts when the bit rate is below two a cycle.
 
+Scan
+----
+
+Nine chains run from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on
+the east edge. Chains 0 to 7 shift on ``clk`` and hold 445 of the top's flops
+and 229 or 230 of each partition's, with a lockup latch where each chain
+enters a partition. Chain 8 shifts on ``pclk`` through the 92 APB-side flops.
+The flow writes each chain's exact length to
+``build/weever_demod/weever_demod_scan_chains.txt``, and the shift
+simulation checks the final netlist against it.
+
+Hand-off views
+--------------
+
+``make handoff`` collects the views of both levels in ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``sova_partition``
+     - ``weever_demod``
+   * - Layout
+     - ``sova_partition.gds``
+     - ``weever_demod.gds``, with the partitions' layout inside
+   * - Abstract
+     - ``sova_partition.lef``, Metal1 to Metal5 obstructed
+     - ``weever_demod.lef``, Metal1 to TopMetal1 obstructed
+   * - Timing
+     - ``sova_partition_{slow,typ,fast}.lib``
+     - ``weever_demod_{slow,typ,fast}.lib``
+   * - Netlist
+     - ``sova_partition.v``
+     - ``weever_demod.v``
+   * - Parasitics
+     - ``sova_partition_{slow,typ,fast}.spef``
+     - ``weever_demod_{slow,typ,fast}.spef``
+   * - Constraints
+     - ``sova_partition_func.sdc``, ``sova_partition_shift.sdc``
+     - ``weever_demod_func.sdc``, ``weever_demod_shift.sdc``
+
+Each Liberty view is written from one corner's session, with that corner's
+extracted parasitics and propagated clocks. The slow and fast parasitics
+scale the kit's nominal capacitance by 1.12 and 0.88. The supply pins are
+the TopMetal2 straps, which cover the die at a 60 um pitch.
+
 Status of the views
 -------------------
 
-The partition is placed, and the top level is being floorplanned. Clock
-trees, routing, GDS and sign-off are not done yet, so no view in the build is
-a hand-off view. The README gives the current figures and what is open.
+The views are built from the routed layouts, which are not signed off. The
+README gives the sign-off verdict of each level and what is open.

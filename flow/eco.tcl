@@ -84,6 +84,16 @@ if {[llength $touched] > 0} {
   global_connect
   check_placement
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+
+  # Rerouted nets can break an antenna rule again, so the routing stage's rounds are repeated.
+  for {set round 1} {$round <= 3} {incr round} {
+    if {[check_antennas -report_file $out/eco_antennas_$round.rpt] == 0} break
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  }
   check_antennas -report_file $out/eco_antennas.rpt
 }
 

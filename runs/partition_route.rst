@@ -107,3 +107,53 @@ r03: rows stop short of the macros' sides
 The rows were cut only above and below each SRAM. They now stop 5 um short
 of every macro's sides as well, more than the widest of these rules (NBL.c,
 3.2 um), at both levels.
+
+The rerun from the floorplan ended at +0.653 ns of setup and +0.055 ns of
+hold in the flow. Its whole sign-off run (``-j 6``, 48 minutes, most of it in
+DRC) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r02
+     - r03
+   * - DRC violations
+     - 490 (M1.b, NW, NBL)
+     - 0
+   * - LVS
+     - match
+     - match
+   * - Setup slack, func, slow (ns)
+     - +0.713
+     - +0.667
+   * - Hold slack, func, fast (ns)
+     - +0.055
+     - +0.090
+   * - Hold slack, shift, fast (ns)
+     - not recorded
+     - +0.090
+   * - Clock skew, latency at slow (ns)
+     - not recorded
+     - 0.158, 1.485
+   * - Static IR drop
+     - not recorded
+     - 0.083% (1.0 mV)
+   * - Power, workload (mW)
+     - 29.4
+     - 29.4
+   * - Utilization
+     - 56.2%
+     - 56.2%
+   * - Router markers
+     - 0
+     - 0
+
+Every check passed in r03 except two. Mutants stay open at 24 of 30 (run m03),
+and the antenna check found one net that the hold ECO rerouted::
+
+    fail nets: 1 nets break an antenna rule: bus_data[5] on Metal3 at
+    hold5888/A (ratio 294.83, at most 200.00)
+
+The routing stage repairs antennas in rounds, but the ECO only checked them.
+It now repeats the same rounds after its own routing.

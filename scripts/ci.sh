@@ -22,7 +22,7 @@ step() {
 }
 
 signoff_only() {
-  signoff run "signoff/$1.toml" --only lock,design,bench,mutants -j "$THREADS" --out "build/$1/signoff_ci"
+  signoff run "signoff/$1.toml" --only lock,design,bench,mutants,coverage -j "$THREADS" --out "build/$1/signoff_ci"
 }
 
 step kit make kit

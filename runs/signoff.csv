@@ -1,0 +1,16 @@
+name,figure,value
+sova_partition,bench_cycles,4271
+sova_partition,bench_latency_cycles,867
+sova_partition,bench_soft_bits_per_cycle,2
+sova_partition,cell_area_um2,322065
+sova_partition,core_area_um2,1.39204e+06
+sova_partition,die_area_um2,1.41312e+06
+sova_partition,excepted_endpoints,0
+sova_partition,exceptions,4
+sova_partition,hold_slack_ns,0.090161
+sova_partition,period_ns,8.51
+sova_partition,power_mw,29.36
+sova_partition,setup_slack_ns,0.667366
+sova_partition,synth_cells,19780
+sova_partition,timed_endpoints,11462
+sova_partition,wire_length_um,870734
