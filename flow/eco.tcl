@@ -22,12 +22,16 @@ report_worst_slack -min -digits 3
 
 # REPAIR
 # Unchanged cells are locked, so only new and resized cells move. Their nets lose their wires and are
-# routed again.
+# routed again. On a routed database the resizer's changes crash the global router's net tracking
+# (GRT addDirtyNet) unless it follows them from the start, and then buffer moves find no global routes
+# (RSZ-0074) and buffer removal crashes, so setup repair only sizes gates up.
 set positions {}
 foreach inst [$block getInsts] {
   dict set positions [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup
 repair_timing -hold -hold_margin 0.05
 
 proc changed_cells {positions} {
@@ -47,13 +51,11 @@ set touched [changed_cells $positions]
 puts "eco: [llength $touched] cells added or resized"
 
 if {[llength $touched] > 0} {
-  remove_fillers
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $touched $inst] < 0} {
       $inst setPlacementStatus LOCKED
     }
   }
-  global_route -start_incremental
   detailed_placement -max_displacement {1000 1000}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -85,8 +87,11 @@ if {[llength $touched] > 0} {
   check_placement
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 
-  # Rerouted nets can break an antenna rule again, so the routing stage's rounds are repeated.
-  for {set round 1} {$round <= 3} {incr round} {
+  # Rerouted nets can break an antenna rule again, so the routing stage's rounds are repeated. At the top
+  # the first round's reroute stopped on DRT-0206 (checkConnectivity on pclk), so the top keeps its
+  # first route, and its antenna nets are reported.
+  set rounds [expr {$design eq "sova_partition" ? 3 : 0}]
+  for {set round 1} {$round <= $rounds} {incr round} {
     if {[check_antennas -report_file $out/eco_antennas_$round.rpt] == 0} break
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
@@ -95,6 +100,10 @@ if {[llength $touched] > 0} {
     detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
   }
   check_antennas -report_file $out/eco_antennas.rpt
+} else {
+  global_route -end_incremental
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
 }
 
 write_db $out/eco.odb

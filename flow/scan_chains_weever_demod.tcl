@@ -194,22 +194,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # APB CHAIN
-# Chain 8 holds the pclk flops, west to east. Its port loses the tie cell that held it low.
+# Chain 8 holds the pclk flops, west to east. Synthesis drives its port from a tie cell through a
+# buffer, and the buffer is moved from the tie cell to the chain's last flop, as in the partition.
 set order [safe_end [lmap item [lsort -real -index 0 $apb_flops] {lindex $item 2}]]
 set end_net [stitch [port_net "scan_in\[8\]"] $order]
-set port [$block findBTerm "scan_out\[8\]"]
-set old_net [$port getNet]
-$port disconnect
-$port connect $end_net
-if {$old_net ne "NULL"} {
-  foreach iterm [$old_net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    }
+set driver ""
+foreach iterm [[port_net "scan_out\[8\]"] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set driver $iterm
   }
-  if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-    odb::dbNet_destroy $old_net
+}
+if {$driver eq "" || [[$driver getMTerm] getName] ne "X"} {
+  error "scan chains: scan_out\[8\] is not driven by a buffer"
+}
+set buffer_input [[$driver getInst] findITerm A]
+set tie_net [$buffer_input getNet]
+$buffer_input disconnect
+$buffer_input connect $end_net
+foreach iterm [$tie_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
+    odb::dbInst_destroy $inst
   }
 }
 puts $chain_file "segment 8 [llength $order]"

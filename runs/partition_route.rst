@@ -157,3 +157,13 @@ and the antenna check found one net that the hold ECO rerouted::
 
 The routing stage repairs antennas in rounds, but the ECO only checked them.
 It now repeats the same rounds after its own routing.
+
+r04 and r05: antenna rounds in the ECO
+--------------------------------------
+
+With the ECO repeating the antenna rounds, the partition's whole run r04
+passed every check but mutants, and failed only on the antenna row that
+``signoff/pending`` still held. With the row removed, r05 gave
+``SIGNOFF OPEN sova_partition (not signed off): 27 passed; open: mutants``,
+with the figures of r03 (setup +0.667 ns, hold +0.090 ns, DRC 0, IR drop
+0.083%).

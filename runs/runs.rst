@@ -3,10 +3,11 @@ Runs
 
 Each row is one run of the flow or of the sign-off command that decided
 something. Slack is at the slow corner with 5% derates and the 255 ps setup
-uncertainty, on ideal clocks before the clock tree. Hold is at the fast
-corner. Overflow is the placer's estimate (share of overflowed tiles); no
-global route has been run yet. A dash means the stage did not produce the
-figure.
+uncertainty, on ideal clocks before the clock tree and propagated after it.
+Hold is at the fast corner. Overflow is the placer's estimate (share of
+overflowed tiles) for runs that end at placement, and the global router's
+for the others. DRC counts KLayout's markers in the sign-off run. A dash
+means the stage did not produce the figure.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +82,93 @@ figure.
      - -
      - own area 56.4% after placement
      - *t01: top placement*
+   * - m03
+     - both levels, sign-off ``mutants``, bench with ``blend`` and ``apb_ratio``
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - *m01 and m02: mutants*, section m03 (top 27/30, partition 24/30)
+   * - r01
+     - ``sova_partition``, hold margin 0.03 ns
+     - routed
+     - +0.747
+     - 0
+     - -0.147
+     - none
+     - -
+     - 56%
+     - *r01 to r03: partition routing*
+   * - r02
+     - ``sova_partition``, hold margin 0.15 ns and ECO, sign-off run
+     - GDS
+     - +0.713 (sign-off)
+     - 0
+     - +0.055 (sign-off)
+     - none
+     - 490
+     - 56.2%
+     - *r01 to r03: partition routing*
+   * - r03
+     - ``sova_partition``, rows 5 um off the macros' sides, sign-off run
+     - GDS
+     - +0.667 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - none
+     - 0
+     - 56.2%
+     - *r01 to r03*; one antenna net after the ECO
+   * - r04
+     - ``sova_partition``, ECO with antenna rounds, sign-off runs r04 and r05
+     - GDS
+     - +0.667 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - none
+     - 0
+     - 56.2%
+     - every check passes but mutants; see the README
+   * - t02
+     - ``weever_demod``, test controls free in the flow
+     - global route
+     - -0.522 after the tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - *t02 to t05: top routing*
+   * - t03
+     - ``weever_demod``, ``test_mode`` held, chain 8 on ``pclk``
+     - clock tree
+     - -0.448
+     - -
+     - -
+     - -
+     - -
+     - -
+     - *t02 to t05*
+   * - t04
+     - ``weever_demod``, scan enable timed from the clock edge
+     - global route
+     - -0.044 after the tree
+     - -
+     - -
+     - cleared
+     - -
+     - -
+     - *t02 to t05*; DPL-0036
+   * - t05
+     - ``weever_demod`` on partition r03's views, r04's from the ECO on, ECO by sizing
+     - GDS
+     - -0.630 (flow)
+     - -1.315 (flow)
+     - +0.112 (flow)
+     - none
+     - see README
+     - own area, see README
+     - *t02 to t05*

@@ -2,7 +2,7 @@ name,figure,value
 sova_partition,bench_cycles,4271
 sova_partition,bench_latency_cycles,867
 sova_partition,bench_soft_bits_per_cycle,2
-sova_partition,cell_area_um2,322065
+sova_partition,cell_area_um2,322071
 sova_partition,core_area_um2,1.39204e+06
 sova_partition,die_area_um2,1.41312e+06
 sova_partition,excepted_endpoints,0
@@ -13,4 +13,4 @@ sova_partition,power_mw,29.36
 sova_partition,setup_slack_ns,0.667366
 sova_partition,synth_cells,19780
 sova_partition,timed_endpoints,11462
-sova_partition,wire_length_um,870734
+sova_partition,wire_length_um,870745

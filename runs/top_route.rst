@@ -83,3 +83,108 @@ hold after repair, with no overflow on any layer.
      - scan enable timed from the clock edge
      - -0.044
      - DPL-0036; with the wider legalization -0.139, hold +0.099
+
+t05: the top on the routed partition
+------------------------------------
+
+t05 runs from the floorplan with the rows held 5 um off every macro's side
+and with the views of partition r03 (r04's, which differ only by one antenna diode, from the ECO on). After the tree it stood at -0.097 ns of
+setup with 1,071 hold buffers. Global route cleared its overflow in 16 extra
+iterations and ended with none on any layer (Metal2 56%, Metal3 54%), which
+covers the north channel and the reorder RAM strip of review rows R6 and R7.
+Repair then reached -0.029 ns of setup and +0.149 ns of hold on the global
+routes. The detailed router reached zero markers. Three antenna rounds left
+one net, ``apb_pwdata[17]``, whose long wire from the north pin to its input
+buffer no diode could mend.
+
+Extracted, the routed top was far from the global-route estimate::
+
+    u_front_end.in_data[23]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)   0.184 pF   1.007
+    _174897_/Y (sg13g2_a221oi_1)                                0.055 pF   1.355
+    ...
+    _175571_/Y (sg13g2_o21ai_1)                                 0.100 pF   1.190
+    u_front_end.g_interpolator[4].u_interpolator.product_i[62]$_DFFE_PN0P_/D
+    -0.956   slack (VIOLATED)
+
+Weak gates drive long wires from the input registers at the west pins and
+across the front end into interpolator 4's multiplier. The ECO on the routed
+database met three faults of the resizer there: a pin swap crashed the
+global router's net tracking (GRT addDirtyNet), buffering along global routes
+found none (RSZ-0074), and buffer removal crashed. The ECO therefore only
+sizes gates up for setup. It resized 87 cells and left 4 endpoints failing.
+Its antenna rounds at the top stopped on DRT-0206 (checkConnectivity on
+``pclk``), so the top keeps its first reroute and three nets break an antenna
+rule (``apb_pwdata[17]``, ``net15429``, and the step of derotator 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - clock tree
+     - -0.097
+     - +0.148
+   * - global route, after repair
+     - -0.029
+     - +0.149
+   * - routed, extracted
+     - -0.956
+     - +0.112
+   * - after the ECO's sizing
+     - -0.550
+     - +0.112
+   * - final (flow's extraction)
+     - -0.630 (TNS -1.315)
+     - +0.112
+
+The final netlist also has four output port buffers with slews of 4.2 to
+5.3 ns against 2.51, the ``pclk`` tree's root driving 16 buffers, and one
+``clk`` tree buffer driving 9 loads, against the kit's fanout limit of 8.
+
+Next: repair at global route with a setup margin that covers the 0.9 ns
+between estimate and extraction, upsized input registers and port buffers
+ahead of routing, and a fanout repair of both trees after the clock tree
+stage.
+
+t05: whole sign-off run
+-----------------------
+
+``signoff run signoff/weever_demod.toml -j 6`` on t05 passed lock, design,
+size, bench, coverage, mutants (27 of 30), constrained, exceptions and sdc.
+Crossings, grid, placement, parasitics, corners, macros, power, gatesim,
+routing and ir found nothing to fail beyond their stale pending rows. It left
+open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What the run printed
+   * - slack
+     - setup/func/slow -0.387 ns, ``in_data[3]`` to interpolator 4's
+       ``product_i[62]``, 2 of 7,778 endpoints
+   * - electrical
+     - 6 pins over slew, 11 over capacitance (``output1101/X`` 842 fF),
+       ``clkbuf_0_pclk/X`` fanout 16
+   * - clocks
+     - one pin at 266 ps of slew at the typical corner
+   * - antenna
+     - 3 nets, ratios 859, 336 and 310
+   * - structure
+     - ``apb_penable`` unread (by design, now listed), ``scan_out[8]`` with
+       two drivers
+   * - equiv, rtl
+     - 32 partition ``scan_in`` pins behind the lockup latches
+   * - lvs
+     - the partition's GDS is not yet signed off
+
+Hold was +0.269 ns in functional mode and +0.129 ns in shift mode at the
+fast corner, and the static IR drop 0.27% on VDD and 0.25% on VSS. The run's
+DRC had not finished when the session ended. The project's physical report
+gives 60.6% of the own area, ``clk`` register arrivals of 2.258 to 2.826 ns
+at the slow corner (0.569 ns of spread) and the partitions' clock pins at
+0.75 to 0.94 ns, so the partitions' registers, 1.49 ns further in, sit at the
+top's mean arrival. The scan shift simulation passed chains 0 to 7 and failed
+chain 8 on the two drivers of ``scan_out[8]``, and the flat timing script
+stopped on the same net.
