@@ -19,8 +19,10 @@ end, the two reorder RAMs.*
 **Status: not signed off.** Both levels are routed to GDS. The partition's
 whole sign-off run passes every check but mutants (run r05). The top's whole
 run passed 19 checks and left 8 open, the largest being setup timing, and its
-DRC had not finished when the session ended (run t05). The RTL is frozen at commit `d01b9fe`. The figures below come from
-commit TOP_COMMIT and the runs named, which `runs/runs.rst` lists.
+DRC had not finished when the session ended (run t05). The RTL is frozen at commit `d01b9fe`. The figures below come from the
+runs named, which `runs/runs.rst` lists, built with the flow of commit
+`877d577`, except that t05 was placed before the chain 8 stitch was fixed
+and r05's ECO ran before setup repair there was limited to sizing.
 
 ## Targets and results
 
