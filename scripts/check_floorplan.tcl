@@ -280,11 +280,17 @@ if {$::env(DESIGN) eq "weever_demod"} {
   }
 
   # SCAN CELLS
+  # Lockup latches stand where each clk chain enters a partition, one for each chain and partition.
   set plain_flops 0
   set scan_flops 0
+  set lockups 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isSequential] || [string match sg13g2_slgcp* [$master getName]]} continue
+    if {[string match sg13g2_dllrq* [$master getName]] && [string match scan_lockup_* [$inst getName]]} {
+      incr lockups
+      continue
+    }
     if {[$master findMTerm SCD] eq "NULL"} {
       incr plain_flops
     } else {
@@ -292,6 +298,7 @@ if {$::env(DESIGN) eq "weever_demod"} {
     }
   }
   result scan_replaced [expr {$plain_flops == 0 && $scan_flops > 0}] "$scan_flops scan flops, $plain_flops flops left without scan"
+  result lockup_latches [expr {$lockups == 32}] "$lockups lockup latches, 32 expected (8 chains into 4 partitions)"
 
   puts "check_floorplan: $failures failed"
   exit [expr {$failures > 0}]
