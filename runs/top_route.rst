@@ -172,10 +172,12 @@ open:
    * - antenna
      - 3 nets, ratios 859, 336 and 310
    * - structure
-     - ``apb_penable`` unread (by design, now listed), ``scan_out[8]`` with
-       two drivers
+     - ``apb_penable`` unread (by design, now listed, which a run of
+       structure alone confirmed), ``scan_out[8]`` with two drivers
    * - equiv, rtl
-     - 32 partition ``scan_in`` pins behind the lockup latches
+     - 32 partition ``scan_in`` pins behind the lockup latches. Listing them
+       under ``[[inserted]]`` stopped both checks: it takes top-level ports
+       only
    * - lvs
      - the partition's GDS is not yet signed off
 

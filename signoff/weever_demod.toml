@@ -114,6 +114,6 @@ reason = "the slave acts on apb_psel alone and answers it with apb_pready even w
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_partition_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains and lockup latches are added after synthesis, and a latch feeds each partition's scan_in; the RTL ties scan_out low"
+reason = "scan chains and lockup latches are added after synthesis; the RTL ties scan_out low"

@@ -72,7 +72,8 @@ Every open item stands in `signoff/pending` with its figure and run.
   shift simulation and the flat timing script all show. The stitch is fixed
   in the flow, and the top is not rebuilt with it yet.
 - **Top equivalence** sees the lockup latches on the partitions' `scan_in`
-  pins. They are now listed as inserted, which no run has checked.
+  pins, which the RTL ties low. The sign-off configuration can list only
+  top-level ports as inserted by scan.
 - **Top DRC** had not finished when the session ended, and the top's LVS
   waits for the partition to be signed off.
 - **Partition mutants.** 24 of 30; the six survivors and why each is out of
