@@ -328,8 +328,9 @@ every pin edge faces the spine.
 - The two slots between the top-row SRAMs are 22 um wide and lead nowhere.
   They are soft blockages, so only repair buffers and tie cells go there.
 - Rows stop 10 um short of each SRAM's pin edge, which keeps the pin escapes
-  free of cells. The other edges of an SRAM face the core edge or a slot and
-  need no halo.
+  free of cells, and 5 um short of its sides. A cell's well that abuts an
+  SRAM breaks the kit's Metal1, NWell and buried-layer spacing rules, the
+  widest of which (NBL.c) is 3.2 um.
 - The 116 signal pins lie on the bottom edge between x = 1,520 um and
   1,820 um, on Metal2 and Metal4, four tracks apart. From left to right they
   are scan, soft bits, configuration, sample bus, reset and clock, so the
@@ -529,7 +530,8 @@ Top placement
 - The reorder RAMs stand side by side in R0, pins south, with their east
   edge on that of ``u_partition_1``. They back onto that partition's
   pinless stretch with no halo. Rows stop 10 um short of their pin edge.
-- Rows stop 5 um short of every partition edge that faces the spine.
+- Rows stop 5 um short of every partition edge that faces the spine, and
+  of the sides of every macro, as in the partition.
 - The 85 APB, clock and reset pins lie on the north edge over the channel
   between the northern partitions, one track apart on Metal2 and Metal4. A
   placement blockage fills the channel, so only those pins' nets run down
