@@ -42,7 +42,7 @@ and r05's ECO ran before setup repair there was limited to sizing.
 | Outline | 2:1, long side west to east | top die 3,830.40 x 1,927.80 um; partition 1,840 x 768 um | t05 |
 | Channels between partitions | at most 40 um | 40 um; global route without overflow | t05 |
 | Static IR drop | 3% (1.5% a level) | partition 0.083% (from its pins); top 0.27% (VDD), 0.25% (VSS) from its TopMetal2 straps | r05, t05 |
-| DRC and LVS | clean, no waiver | partition 0 DRC violations, LVS match; top DRC not finished, LVS waits for the partition's sign-off | r05, t05 |
+| DRC and LVS | clean, no waiver | partition 0 DRC violations, LVS match; top DRC not finished (its wells deck ended clean), LVS waits for the partition's sign-off | r05, t05 |
 | Clock tree | fanout at most 8 | partition skew 0.158 ns, latency 1.49 ns; top skew 0.57 ns over 3,592 registers, `pclk` root fanout 16 | r05, t05 |
 | Cells | partition 16,000, top 17,000 (estimates) | partition 18,726 logic cells (22,082 placed); top 47,783 logic cells (59,289 placed) | r05, t05 |
 | SRAM macros | 18, no 2P 1024x32 | 16 in partitions + 2 at the top; the withdrawn-macro check passes on every netlist | `scripts/check_withdrawn.sh` |
