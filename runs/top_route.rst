@@ -181,8 +181,7 @@ open:
    * - lvs
      - the partition's GDS is not yet signed off
 
-Hold was +0.269 ns in functional mode and +0.129 ns in shift mode at the
-fast corner, and the static IR drop 0.27% on VDD and 0.25% on VSS. The run's
+Hold was +0.129 ns in both modes at the fast corner, and the static IR drop 0.27% on VDD and 0.25% on VSS. The run's
 DRC had not finished when the session ended. The project's physical report
 gives 60.6% of the own area, ``clk`` register arrivals of 2.258 to 2.826 ns
 at the slow corner (0.569 ns of spread) and the partitions' clock pins at

@@ -30,9 +30,9 @@ and r05's ECO ran before setup repair there was limited to sizing.
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS at both levels | partition OPEN: 27 checks pass, mutants open; top not finished: 19 checks pass, 8 open, DRC still running when the session ended | r05, t05 |
 | Core clock, setup | 117.5 MHz (8.51 ns), slow corner | partition +0.667 ns; top -0.387 ns on 2 of 7,778 endpoints | r05, t05 |
-| Hold, 50 ps uncertainty | fast corner | partition +0.090 ns (func and shift); top +0.269 ns (func), +0.129 ns (shift) | r05, t05 |
+| Hold, 50 ps uncertainty | fast corner | partition +0.090 ns (func and shift); top +0.129 ns (func and shift) | r05, t05 |
 | APB clock | 50 MHz, asynchronous | timed in both modes; its paths are not among the failing ones | t05 |
-| Scan shift | 25 MHz, full scan | shift setup +16.8 ns (partition), +17.8 ns (top); 9 chains at the top (1,361 to 1,365 flops on `clk`, 92 on `pclk`), 8 in each partition (229 and 230) | r05, t05 |
+| Scan shift | 25 MHz, full scan | shift setup +16.8 ns (partition), +15.4 ns (top); 9 chains at the top (1,361 to 1,365 flops on `clk`, 92 on `pclk`), 8 in each partition (229 and 230) | r05, t05 |
 | Scan shift simulation | every chain of the final netlists | partition 8 of 8 pass; top 8 of 9 pass, chain 8 fails (two drivers on `scan_out[8]`) | `scripts/scan_shift.py` on r04, t05 |
 | Throughput | 2 soft bits a cycle | 2.000 | bench `workload` |
 | Latency | 867 cycles (specification) | 867 cycles for every soft word, at 6, 8 and 10 taps | `scripts/check_latency.py` |
