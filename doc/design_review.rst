@@ -48,7 +48,7 @@ Bench runs are named by their plusargs (``+test=NAME``).
      - The first accepted sample is bit -128, so window 0 starts on it. Path
        metrics are set to zero at every window start.
      - ``reset_core`` (window 0 compared with the model); the four-state
-       reset simulation
+       reset simulation (``tb/reset_x``, no unknown control value)
    * - R4
      - A 3,740 x 1,860 um die less four 1,840 x 800 um partitions gives the
        top 48.4% instead of 52%.
@@ -72,7 +72,7 @@ Bench runs are named by their plusargs (``+test=NAME``).
        APB, clock and reset pins sit one track apart on Metal2 and Metal4
        over the channel, and nothing else is routed down it.
      - the floorplan check script (pin sides and layers); the top's global
-       route without overflow in the channel
+       route without overflow in the channel (run t05, none on any layer)
    * - R7
      - A 219.77 um reorder RAM with halos on both sides leaves about 10 um of
        the 250 um spine for its registers and about 35 hold buffers.
@@ -81,7 +81,7 @@ Bench runs are named by their plusargs (``+test=NAME``).
        at most 5 um on ``u_partition_3``, and the recorder bus crosses them on
        Metal5.
      - the floorplan check script (keep-outs and orientation); the top's
-       global route at the strip
+       global route at the strip (run t05, no overflow)
    * - R8
      - ``B_DLY`` of the two-port RAMs is left untied. The model ignores it, so
        simulation, equivalence and timing all pass.
