@@ -70,7 +70,8 @@ Every open item stands in `signoff/pending` with its figure and run.
 - **Top antenna.** Three nets over the ratio of 200.
 - **Top `scan_out[8]`** has two drivers, which the structure check, the scan
   shift simulation and the flat timing script all show. The stitch is fixed
-  in the flow, and the top is not rebuilt with it yet.
+  in the flow, and a placement with it has one driver there, but the top is
+  not routed with it yet.
 - **Top equivalence** sees the lockup latches on the partitions' `scan_in`
   pins, which the RTL ties low. The sign-off configuration can list only
   top-level ports as inserted by scan.
