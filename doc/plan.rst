@@ -506,6 +506,24 @@ buffers, far above the 17,000 of the first estimate. Most of the difference
 is the forty multipliers of the interpolators and the sixteen of the
 derotators.
 
+The planned sizes follow from that. The specification's planned size for
+the top's own logic is corrected to 48,000 cells, which counts the forty
+interpolator and sixteen derotator multipliers. The partition's stays at
+16,000 cells. The size ceiling of each level is twice its planned size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned size (cells)
+     - Ceiling (cells)
+   * - ``sova_partition``
+     - 16,000
+     - 32,000
+   * - ``weever_demod``, own logic
+     - 48,000
+     - 96,000
+
 - The top's cells take 607,250 um² without ABC's buffers. Its 3,652 flops
   become scan flops, which adds 53,009 um² and gives 660,259 um².
 - The two reorder RAMs take 2 x 88,482 = 176,963 um².
