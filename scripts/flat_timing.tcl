@@ -11,8 +11,27 @@ set report $out/${mode}_$corner.rpt
 set instances {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
 
 # INPUTS
-set inputs [list build/kit/kit.tcl $partition/final.v $partition/final_$corner.spef \
-  $top/final.v $top/final_$corner.spef $sdc]
+# By default each level's netlist and parasitics are the ones that its sign-off run wrote (layout/final.v
+# and parasitics/CORNER.spef under build/signoff/NAME), so flat timing sees sign-off's extraction.
+# PARASITICS=flow takes the flow's own final.v and final_CORNER.spef instead.
+set source [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "signoff"}]
+array set corner_name {slow slow_1p08V_125C fast fast_1p32V_m40C}
+if {$source eq "signoff"} {
+  set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "build/signoff/sova_partition"}]
+  set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "build/signoff/weever_demod"}]
+  set partition_netlist $partition/layout/final.v
+  set partition_spef $partition/parasitics/$corner_name($corner).spef
+  set top_netlist $top/layout/final.v
+  set top_spef $top/parasitics/$corner_name($corner).spef
+} elseif {$source eq "flow"} {
+  set partition_netlist $partition/final.v
+  set partition_spef $partition/final_$corner.spef
+  set top_netlist $top/final.v
+  set top_spef $top/final_$corner.spef
+} else {
+  error "PARASITICS must be signoff or flow, not '$source'"
+}
+set inputs [list build/kit/kit.tcl $partition_netlist $partition_spef $top_netlist $top_spef $sdc]
 foreach file $inputs {
   if {![file isfile $file]} {
     error "missing $file"
@@ -60,8 +79,8 @@ foreach macro $kit_macros {
 
 # NETLISTS
 # Linking leaves a warning, not an error, for a pin or cell that does not resolve. Either stops the session.
-checked {^(Warning|Error).*} [list read_verilog $partition/final.v]
-checked {^(Warning|Error).*} [list read_verilog $top/final.v]
+checked {^(Warning|Error).*} [list read_verilog $partition_netlist]
+checked {^(Warning|Error).*} [list read_verilog $top_netlist]
 if {![checked {^(Warning|Error).*} {link_design -no_black_boxes weever_demod}]} {
   error "link_design weever_demod failed"
 }
@@ -76,9 +95,9 @@ foreach name $instances {
 # PARASITICS
 # The top goes first. Each partition's SPEF then joins its half of every boundary net to the top's half,
 # whereas a top SPEF read afterwards would replace the joined nets with its own halves.
-checked {^(Warning|Error).*} [list read_spef $top/final_$corner.spef]
+checked {^(Warning|Error).*} [list read_spef $top_spef]
 foreach name $instances {
-  checked {^(Warning|Error).*} [list read_spef -path $name $partition/final_$corner.spef]
+  checked {^(Warning|Error).*} [list read_spef -path $name $partition_spef]
 }
 
 # OpenSTA lists every driver without parasitics, loaded or not. Only a loaded one is a gap.
@@ -184,8 +203,8 @@ proc write_worst {title args} {
 
 set channel [open $report w]
 puts $channel "Flat timing of weever_demod, mode $mode, corner $corner"
-puts $channel "Top $top/final.v with $top/final_$corner.spef"
-puts $channel "Partitions $partition/final.v with $partition/final_$corner.spef at [join $instances {, }]"
+puts $channel "Top $top_netlist with $top_spef"
+puts $channel "Partitions $partition_netlist with $partition_spef at [join $instances {, }]"
 puts $channel "Constraints $sdc"
 puts $channel ""
 puts $channel [format "%-22s %10s" "setup WNS (ns)" $setup]
@@ -196,6 +215,18 @@ puts $channel [format "%-22s %10s" "failing hold ends" $hold_failing]
 foreach clock [all_clocks] {
   puts $channel [format "%-22s %10.3f" "[get_name $clock] mean arrival (ns)" [mean_clock_arrival [get_name $clock]]]
 }
+close $channel
+
+# The spread of clock arrivals over the registers of both levels, partitions' included.
+set channel [open $report a]
+puts $channel "\nCLOCK LATENCY AND SKEW OVER BOTH LEVELS\n"
+close $channel
+sta::redirect_file_append_begin $report
+report_clock_latency -digits 3
+report_clock_skew -setup -digits 3
+sta::redirect_file_end
+
+set channel [open $report a]
 puts $channel "\nColumns: slack (ns), start side, end side, launch clock, capture clock, startpoint -> endpoint"
 close $channel
 
