@@ -154,10 +154,12 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+move_off_macros
 detailed_placement -max_displacement {1000 1000}
 estimate_parasitics -placement
 repair_setup 0.05
 repair_timing -hold -hold_margin 0.15
+move_off_macros
 detailed_placement -max_displacement {1000 1000}
 check_placement
 global_connect

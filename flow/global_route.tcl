@@ -100,6 +100,7 @@ if {$design eq "weever_demod"} {
 }
 repair_timing -hold -hold_margin 0.15
 global_route -start_incremental
+move_off_macros
 detailed_placement -max_displacement {1000 1000}
 global_route -end_incremental -congestion_report_file $out/grt_congestion_repair.rpt
 

@@ -134,6 +134,7 @@ puts "port buffers sized for long wires: $resized"
 foreach inst $edge_registers {
   $inst setPlacementStatus PLACED
 }
+move_off_macros
 detailed_placement -max_displacement {1000 1000}
 check_placement
 global_connect

@@ -29,16 +29,26 @@ if {$design eq "weever_demod"} {
 proc read_constraints {} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
-  # Long wires in the top's spine came out of extraction with 1.5 to 1.9 times the capacitance that these
-  # figures give at global route (run t05), so the top's estimates take 1.5 times the wire capacitance.
+  # The top's estimates take the capacitance per um of each layer that a fit against sign-off's extraction
+  # of the routed top gave (scripts/rc_correlation.py on run t06e: Metal5 0.19 fF/um where the platform
+  # has 0.086, Metal2 and Metal3 below it), times 1.12 at the slow corner and 0.88 at the fast one, as
+  # sign-off scales its extraction. Resistance stays the platform's. Placement, which knows no layers,
+  # takes the fit's mean over the routed length (0.171 fF/um).
   if {$::design eq "weever_demod"} {
-    foreach {layer resistance capacitance} {
-      Metal2 2.53519E-03 1.69121E-04 Metal3 1.54329E-03 1.82832E-04 Metal4 6.31424E-04 1.66454E-04
-      Metal5 6.84051E-04 8.57431E-05 TopMetal1 1.28049E-05 1.10850E-04
-    } {
-      set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {1.5 * $capacitance}]
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+      foreach {layer resistance capacitance} {
+        Metal2 2.53519E-03 1.384E-04 Metal3 1.54329E-03 1.628E-04 Metal4 6.31424E-04 1.719E-04
+        Metal5 6.84051E-04 1.905E-04 TopMetal1 1.28049E-05 1.139E-04
+      } {
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+          -capacitance [expr {$scale * $capacitance}]
+      }
+      set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {$scale * 1.707E-04}]
     }
-    set_wire_rc -signal -resistance 2.07259E-03 -capacitance [expr {1.5 * 1.73072E-04}]
+    # The platform gives each via 2 ohm; the technology LEF, which extraction reads, and the fit give 20.
+    foreach {via resistance} {Via1 2.0E-2 Via2 2.0E-2 Via3 2.0E-2 Via4 2.0E-2 TopVia1 4.0E-3 TopVia2 2.2E-3} {
+      set_layer_rc -via $via -resistance $resistance
+    }
   }
   set ::flow_test_controls_free 1
   utl::teeStringBegin
@@ -47,4 +57,60 @@ proc read_constraints {} {
   if {[regexp {not found} $messages]} {
     error "flow/sdc/${::design}_func.sdc names an object that does not exist"
   }
+}
+
+# REPAIR CELLS OVER MACROS
+# Repair at global route buffers long wires along their routes, and a route that crosses a partition on
+# TopMetal1 puts its buffers over the partition, where no row lies and legalization may fail (run t07:
+# DPL-0036 on wire34258). Each placed standard cell whose centre lies over a macro or its 6 um halo moves
+# straight out to the nearest edge that stays in the core, so that it lands in the channel or spine
+# beside the route.
+proc move_off_macros {} {
+  set block [ord::get_db_block]
+  set halo [ord::microns_to_dbu 6.0]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  set moved {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if {$cx <= $x0 || $cx >= $x1 || $cy <= $y0 || $cy >= $y1} continue
+      # Candidate lower-left corners just outside each edge, nearest first, inside the core.
+      set candidates [list \
+        [list [expr {$cx - $x0}] [expr {$x0 - $width}] [$box yMin]] \
+        [list [expr {$x1 - $cx}] $x1 [$box yMin]] \
+        [list [expr {$cy - $y0}] [$box xMin] [expr {$y0 - $height}]] \
+        [list [expr {$y1 - $cy}] [$box xMin] $y1]]
+      set target ""
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance x y
+        if {$x >= [$core xMin] && $x + $width <= [$core xMax] && $y >= [$core yMin] && $y + $height <= [$core yMax]} {
+          set target [list $x $y]
+          break
+        }
+      }
+      if {$target eq ""} {
+        error "[$inst getName] lies over a macro with no edge inside the core"
+      }
+      $inst setLocation {*}$target
+      lappend moved [$inst getName]
+      break
+    }
+  }
+  puts "cells moved off macros: [llength $moved][expr {[llength $moved] > 0 ? " ([join [lrange $moved 0 9] {, }])" : ""}]"
+  return [llength $moved]
 }
