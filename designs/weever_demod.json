@@ -80,7 +80,7 @@
       "+test=lowrate",
       "+test=noisy,blend",
       "+test=overflow",
-      "+test=apb,apb_ratio",
+      "+test=apb,apb_ratio,apb_protocol",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_min +seed=1",
