@@ -65,6 +65,32 @@ if {$design eq "weever_demod"} {
     }
   }
 
+  # TEST MODE
+  # buffer_ports skips an input under case analysis, so test_mode reaches its 48 loads straight from the
+  # pin (run t08: 4.67 ns of slew at global route). A buf_16 at the loads' centre drives them, and a diode
+  # beside it guards the long wire from the pin, which has no other gate.
+  set net [[$block findBTerm test_mode] getNet]
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + [$box xMin]}]
+    set y [expr {$y + [$box yMin]}]
+    incr loads
+  }
+  if {$loads == 0} {
+    error "test_mode has no load"
+  }
+  set location [list [ord::dbu_to_microns [expr {$x / $loads}]] [ord::dbu_to_microns [expr {$y / $loads}]]]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets test_mode] -location $location \
+    -buffer_name eco_test_mode -net_name eco_test_mode_net
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_test_mode_diode]
+  $diode setLocation {*}[lmap value $location {ord::microns_to_dbu $value}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  puts "eco: eco_test_mode drives the $loads loads of test_mode from $location"
+
   # WEAK DRIVERS
   # A gate of the smallest sizes that drives a wire of over 100 um, on a path within 0.3 ns of failing, gets
   # a buffer beside it (run t06: an a221oi_1, which has no larger size, took 1.25 ns into 60 fF of wire).

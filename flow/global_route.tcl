@@ -81,6 +81,20 @@ puts "boundary diodes: $diodes"
 detailed_placement -max_displacement {1000 1000}
 global_connect
 
+# CLOCK RULES
+# At the top, repair's incremental reroute of a gated clock's root stopped on GRT-0183 (heap underflow,
+# run t08), so the tree's root nets route without their double-spacing rule there.
+if {$design eq "weever_demod"} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "clock nets without their non-default rule: $cleared"
+}
+
 # GLOBAL ROUTE
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
