@@ -3,44 +3,206 @@ Weever-DEMOD integration notes
 
 Weever-DEMOD is delivered as one hardened block, ``weever_demod``, with its
 four ``sova_partition`` instances and 18 SRAM macros inside. These notes say
-what the chip needs to provide around it. The ports and registers are
-specified in *Weever-DEMOD interface*.
+what a chip needs to place it, connect its grid, clock it, reset it and test
+it, and what the hand-off holds. The ports and registers are specified in
+*Weever-DEMOD interface*, and the floorplan of both levels in *Weever-DEMOD
+specification*, section "Floorplan".
 
-Clocks and resets
------------------
+The hand-off views come from top run t06e, which places the partition of run
+r06. Run t06e is not signed off (equivalence and RTL stay open), so these
+views serve integration trials, not tape-out. The top will be rebuilt from
+the RTL with the lockup latches between the partitions (run t07 reached
+global route), which changes the scan chains as described under "Scan".
 
-- ``clk`` runs at 117.5 MHz (8.51 ns) and ``pclk`` at 50 MHz (20 ns). They
-  are asynchronous to each other, and every crossing between them is inside
-  the block.
-- In scan shift both clocks run at 25 MHz (40 ns) with ``scan_en`` and
-  ``test_mode`` high. In functional mode both must be held low.
-- ``rst_n`` and ``presetn`` are asserted low asynchronously and may be
-  released at any time. Each must stay low for at least 80 ns while both
-  clocks run. Either may be asserted alone.
-- After ``rst_n`` rises, the first sample is accepted at the third ``clk``
-  edge. That sample is taken as the first sample of bit -128, so the sample
-  source must start its stream there or hold ``smp_valid`` low until it
-  does.
+Outline, pins and keep-outs
+---------------------------
 
-Interface budgets
------------------
+The block is a rectangle of 3,830.40 x 1,927.80 um with its origin at the
+lower left. Its signal pins lie on three edges, and its supply pins are
+TopMetal2 straps over the whole core. The figures below are read from the
+abstract and database of run t06e.
 
-The budgets count from the mean clock arrival at the block's port
-registers. Inputs are taken as driven by ``sg13g2_buf_4`` and outputs as
-loaded with 10 fF.
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span of pin centres (um)
+   * - north
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``apb_*``
+     - 85
+     - Metal2 (75), Metal4 (10)
+     - x = 1,897.4 to 1,933.0
+   * - west
+     - ``smp_*``, ``rec_in_*``, ``scan_en``, ``test_mode``, ``scan_in``
+     - 205
+     - Metal3 (103), Metal5 (102)
+     - y = 790.0 to 1,137.8
+   * - east
+     - ``soft_*``, ``rec_out_*``, ``scan_out``
+     - 151
+     - Metal3 (76), Metal5 (75)
+     - y = 790.4 to 1,137.4
+
+The north pins sit over the 40 um channel between the two northern
+partitions, and the west and east pins face the spine that holds the top's
+own logic. The south edge has no pin.
+
+The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
+outline, so the chip routes no signal across the block. The supply straps
+are the only shapes on TopMetal2 that the chip may touch. Each port has a
+buffer inside the block, and each input whose pin lies over 200 um from its
+first gate has an antenna diode there.
+
+The partition
+~~~~~~~~~~~~~
+
+The partition is 1,840 x 768 um. Its 116 signal pins lie on the south edge
+of its own frame, all on Metal2, 1.92 um (four tracks) apart between
+x = 1,520.6 and 1,741.4 um, with ``clk`` nearest the corner. Its abstract
+obstructs Metal1 to TopMetal1 over the whole outline, and its supply pins are
+its TopMetal1 straps. The top places it four times, each copy with its pin
+edge facing the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - ``u_partition_0``
+     - R0
+     - (55.2, 1,148.46)
+   * - ``u_partition_1``
+     - MY
+     - (1,935.2, 1,148.46)
+   * - ``u_partition_2``
+     - MX
+     - (55.2, 11.34)
+   * - ``u_partition_3``
+     - R180
+     - (1,935.2, 11.34)
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The
+SRAMs' array supply is joined to ``VDD`` inside, as the macros' datasheets
+allow for one-supply use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Supply pins
+     - Direction
+     - Width and pitch
+     - Count
+   * - ``weever_demod``
+     - TopMetal2 straps
+     - west to east, from x = 10.08 to 3,820.32 um
+     - 4 um, 60 um for each net, the nets 30 um apart
+     - 31 ``VDD``, 32 ``VSS``
+   * - ``sova_partition``
+     - TopMetal1 straps
+     - south to north in its own frame
+     - 2.2 um, 75.6 um
+     - 25 ``VDD``, 27 ``VSS``
+
+The chip connects to the top's TopMetal2 straps. They end at the core edge,
+10.08 um inside the block's west and east edges and within the obstruction,
+so the chip extends each strap on TopMetal2 from its own grid or ring at the
+west and east edges to the pin. TopMetal2 is the kit's last metal, so no
+layer above can drop vias onto the straps.
+
+Inside the block, the top's TopMetal1 straps (2.2 um at 75.6 um) meet the
+Metal1 rails of the spine through stacked vias and rise to the TopMetal2
+straps. Over each partition the top's TopMetal2 straps cross the partition's
+TopMetal1 straps, and a macro grid places only the vias at the crossings, so
+each partition strap meets a strap of its own net every 60 um.
+Over the two reorder RAMs, Metal5 straps cross the RAMs' Metal4 supply pins
+and rise to TopMetal1. A TopMetal1 and TopMetal2 ring in the die margin left
+the rails of the end strips and channels unconnected in the grid check, so
+the block has no ring.
+
+IR drop
+~~~~~~~
+
+The requirement allows a static drop of 3%, 1.5% at each level. Each figure
+counts from that level's own supply pins. The chip's drop up to the top's
+TopMetal2 straps comes on top of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Allowed
+     - Measured
+     - Run
+   * - ``sova_partition``, from its TopMetal1 straps
+     - 1.5%
+     - 0.083% (1.0 mV)
+     - r06
+   * - ``weever_demod``, from its TopMetal2 straps
+     - 1.5%
+     - 0.28% (3.4 mV)
+     - t06e
+
+The workload draws 174.7 mW in the block (t06e), 118.2 mW of it in the
+partitions and RAMs, and 29.4 mW in each partition (r06).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode ``func``
+     - Mode ``shift``
+     - Domain
+   * - ``clk``
+     - 8.51 ns (117.5 MHz)
+     - 40 ns
+     - core, every partition, the reorder RAMs
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - the APB slave and its side of the register handshake
+
+The two clocks are asynchronous. Every crossing between them is inside the
+block, through the register handshake's toggle synchronizers, and the SDC
+bounds it at 8 ns with no hold check. Both clocks are timed with 255 ps of
+setup and 50 ps of hold uncertainty and with 5% derates, early and late. Each
+clock pin is taken as driven by ``sg13g2_buf_8``.
+
+``clk`` enters at the north edge, runs down the channel between the northern
+partitions and is rooted at the centre of the spine. In run t06e its
+registers see their clock 2.28 to 2.68 ns after the pin at the slow corner,
+and each partition's registers sit about 1.49 ns behind its clock pin.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the block's registers, as
+if the chip's registers were clocked at the same time. Inputs are taken as
+driven by ``sg13g2_buf_4`` and outputs as loaded with 10 fF. The minimum
+input delay and the minimum output delay are both 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay (ns)
-     - Output delay (ns)
+     - Input delay, max (ns)
+     - Output delay, max (ns)
    * - ``smp_*``
      - ``clk``
      - 3.4
      -
-   * - ``rec_in_*``
+   * - ``rec_in_*``, ``scan_en``, ``test_mode``, ``scan_in[7:0]``
      - ``clk``
      - 4.25
      -
@@ -48,7 +210,7 @@ loaded with 10 fF.
      - ``clk``
      -
      - 3.8
-   * - ``rec_out_*``
+   * - ``rec_out_*``, ``scan_out[7:0]``
      - ``clk``
      -
      - 4.25
@@ -56,6 +218,108 @@ loaded with 10 fF.
      - ``pclk``
      - 10.0
      - 10.0
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``pclk``
+     - 4.25
+     - 4.25
+
+In mode ``shift`` every port has 10 ns, a quarter of the period, against its
+own clock. ``rst_n`` and ``presetn`` have no budget against a clock. They
+meet only their synchronizers, so each gets a bound of 8 ns (20 ns in
+``shift``) and no hold check.
+
+The reference of the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's SDCs give each budget against the register whose clock
+arrival is nearest the mean over all of the clock's registers, taken from
+the layout and its parasitics by a helper of the sign-off tool. The hand-off
+SDCs hold the result as numbers instead: each port delay is the budget plus
+that register's clock arrival, late for a maximum and early for a minimum,
+and carries ``-network_latency_included``. An output delay takes the
+arrival off in the same way. The arrival moves with the corner, so there is
+one SDC for each mode and corner, and each file names its register and
+arrivals in its first lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and clock
+     - Slow, late and early (ns)
+     - Typical
+     - Fast
+   * - ``weever_demod``, ``clk``
+     - 2.462, 2.177
+     - 1.598, 1.406
+     - 1.106, 0.965
+   * - ``weever_demod``, ``pclk``
+     - 0.600, 0.526
+     - 0.395, 0.344
+     - 0.270, 0.233
+   * - ``sova_partition``, ``clk``
+     - 1.577, 1.392
+     - 1.015, 0.891
+     - 0.696, 0.606
+
+These arrivals come from the flow's parasitics of runs t06e and r06. A chip
+that times the block with other parasitics, or with ideal clocks, should
+know that the numbers already include the block's clock latency.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Every partition port is registered on both sides. The top takes 5.0 ns of
+each path outside the partition, and 4.0 ns of the reset, so that the
+partition's reset tree keeps about 4 ns. In mode ``shift`` half of the
+40 ns period is outside, because the top's lockup latch at each chain
+boundary passes data on the falling edge. The minimum input delay is 0.1 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input delay, min and max (ns)
+     - Output delay, min and max (ns)
+   * - ``smp_bus_*``, ``window_start``, ``cfg_wr``, ``cfg_addr``,
+       ``cfg_wdata``, ``scan_en``, ``test_mode``, ``scan_in``
+     - ``func``
+     - 0.1, 5.0
+     -
+   * - ``cfg_rdata``, ``soft_*``, ``scan_out``
+     - ``func``
+     -
+     - 0.0, 5.0
+   * - ``rst_n``
+     - ``func``
+     - 0.1, 4.0
+     -
+   * - every port
+     - ``shift``
+     - 0.1, 20.0
+     - 0.0, 20.0
+
+Resets
+------
+
+- ``rst_n`` resets the ``clk`` domain, the partitions included, and
+  ``presetn`` the ``pclk`` domain. Both are active low, asserted
+  asynchronously and released at the second rising edge of their own clock
+  after the pin rises.
+- Each must stay low for at least 80 ns (four ``pclk`` periods) while both
+  clocks run. This covers each domain's synchronizer, the flag that tells
+  the other domain, and the handshake's synchronizers, which must refill
+  before the next register access. Either reset may be asserted alone.
+- After ``rst_n`` rises, the first sample is accepted at the third ``clk``
+  edge. That sample is taken as the first sample of bit -128, so the sample
+  source must start its stream there or hold ``smp_valid`` low until it
+  does.
+- The partitions have no synchronizer of their own. Each takes the top's
+  synchronized core reset on its ``rst_n`` pin.
+
+With ``test_mode`` high, each synchronizer is bypassed and the reset goes
+straight from the pin to the flops. The tester holds both resets high
+through scan shift.
 
 Data flow
 ---------
@@ -74,19 +338,58 @@ Data flow
 Scan
 ----
 
-Nine chains run from ``scan_in[k]`` on the west edge to ``scan_out[k]`` on
-the east edge. Chains 0 to 7 shift on ``clk``. Each runs through 229 or 230
-flops of each partition in turn, from ``u_partition_0`` to ``u_partition_3``,
-and then through 445 of the top's flops, with a lockup latch where it leaves
-each partition. Chain 8 shifts on ``pclk`` through the 92 APB-side flops.
-The flow writes each chain's exact length to
-``build/weever_demod/weever_demod_scan_chains.txt``, and the shift
-simulation checks the final netlist against it.
+Every flop is a muxed-D scan flop. In functional mode ``scan_en`` and
+``test_mode`` are held low. Scan shift runs with both high and both clocks at
+40 ns:
+
+- ``scan_en`` selects the scan input of every flop.
+- ``test_mode`` makes every clock gate (``sg13g2_slgcp_1``) transparent and
+  takes both resets from their pins, which stay high.
+- Each chain shifts one bit a rising edge of its clock, from ``scan_in[k]``
+  on the west edge to ``scan_out[k]`` on the east edge. Chain 8 shifts on
+  ``pclk`` and the others on ``clk``.
+
+The chains of run t06e are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Path
+   * - 0 to 6
+     - ``clk``
+     - 1,361
+     - 445 of the top's flops, then 229 in each partition from
+       ``u_partition_0`` to ``u_partition_3``
+   * - 7
+     - ``clk``
+     - 1,365
+     - 445 of the top's flops, then 230 in each partition
+   * - 8
+     - ``pclk``
+     - 92
+     - the APB-side flops, west to east
+
+Each partition has 8 chains of its own, seven of 229 flops and one of 230,
+between ``scan_in[k]`` and ``scan_out[k]`` on its pin edge. A lockup latch
+(``sg13g2_dllrq_1``, open while ``clk`` is low) stands where each chain
+enters a partition, 32 in all, so a partition clocked later than the logic
+before it still takes the right bit. A latch adds no shift cycle.
+``u_partition_3`` drives ``scan_out[k]`` through buffers, so each port is
+launched on the rising edge. No chain ends on a synchronizer's first stage.
+
+The RTL since commit ``b33ce90`` reverses the order of each ``clk`` chain:
+the four partitions come first, with the 24 latches between them in the RTL,
+and the top's segment follows behind a fourth latch that the flow adds. The
+lengths stay the same. The hand-off views do not have this order yet.
 
 Hand-off views
 --------------
 
-``make handoff`` collects the views of both levels in ``build/handoff``:
+``make handoff`` collects the views of both levels in ``build/handoff``, one
+folder for each level, and checks them.
 
 .. list-table::
    :header-rows: 1
@@ -98,28 +401,113 @@ Hand-off views
      - ``sova_partition.gds``
      - ``weever_demod.gds``, with the partitions' layout inside
    * - Abstract
-     - ``sova_partition.lef``, Metal1 to Metal5 obstructed
-     - ``weever_demod.lef``, Metal1 to TopMetal1 obstructed
-   * - Timing
+     - ``sova_partition.lef``
+     - ``weever_demod.lef``
+   * - Timing models
      - ``sova_partition_{slow,typ,fast}.lib``
      - ``weever_demod_{slow,typ,fast}.lib``
    * - Netlist
      - ``sova_partition.v``
      - ``weever_demod.v``
+   * - Netlist with supplies
+     - ``sova_partition_pg.v``
+     - ``weever_demod_pg.v``
    * - Parasitics
      - ``sova_partition_{slow,typ,fast}.spef``
      - ``weever_demod_{slow,typ,fast}.spef``
    * - Constraints
-     - ``sova_partition_func.sdc``, ``sova_partition_shift.sdc``
-     - ``weever_demod_func.sdc``, ``weever_demod_shift.sdc``
+     - ``sova_partition_{func,shift}_{slow,typ,fast}.sdc``
+     - ``weever_demod_{func,shift}_{slow,typ,fast}.sdc``
 
-Each Liberty view is written from one corner's session, with that corner's
-extracted parasitics and propagated clocks. The slow and fast parasitics
-scale the kit's nominal capacitance by 1.12 and 0.88. The supply pins are
-the TopMetal2 straps, which cover the die at a 60 um pitch.
+Beside the two folders, ``slacks.txt`` gives the worst slacks that each SDC
+gives on its own level's netlist and parasitics, and ``MANIFEST`` lists every
+file with its sha256 and size in bytes.
 
-Status of the views
--------------------
+- Each timing model is written in a session of its own corner, with that
+  corner's parasitics and propagated clocks, from constraints without a
+  driving cell on the clock and without derates, because the chip derates
+  the model's arcs again. The models list ``VDD`` and ``VSS`` as plain input
+  pins.
+- The parasitics are the flow's extraction with the kit's nominal rules.
+  The slow and fast files scale its capacitance by 1.12 and 0.88. On the
+  top's worst path it reads about 0.26 ns slower than the sign-off tool's
+  own extraction (t06e).
+- The netlists leave out the fill cells. The netlist with supplies connects
+  every cell's and macro's supply pins to ``VDD`` and ``VSS``.
+- The SDCs are generated and stand alone. Each holds the clocks, case
+  analysis, drivers, loads, derates, port delays and exceptions of its
+  mode as the flow reads them, with the port delays as numbers. They set the
+  clocks propagated, so they fit the parasitics that come with them.
 
-The views are built from the routed layouts, which are not signed off. The
-README gives the sign-off verdict of each level and what is open.
+Reading the views back
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check reads every view in a fresh session and stops with a non-zero
+exit on any view that is missing, unreadable, or different from its
+manifest entry. KLayout opens each layout and checks its one top cell and
+extent. OpenROAD reads each abstract and links each netlist with supplies
+against the cells' and abstracts' LEF. OpenSTA reads each timing model,
+links each netlist, annotates each SPEF (no loaded driver may lack
+parasitics) and reads each SDC, all without a warning. It then times each
+level at each mode and corner, the top with each partition as its timing
+model, and compares the worst slacks with ``slacks.txt``.
+
+For t06e with r06, timing the top through the partition models gives the
+same figures as the flat timing of both netlists with the flow's parasitics,
+except for setup at the fast corner. There the flat worst path runs from a
+lockup latch of the top into a scan flop of ``u_partition_0`` (+2.855 ns).
+The model times the partition's pins with its own arcs, and through it the
+worst setup slack is 0.10 ns larger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode ``func``
+     - Setup, through the models (ns)
+     - Hold, through the models (ns)
+     - Setup, flat (ns)
+     - Hold, flat (ns)
+   * - slow
+     - -0.029
+     - +0.210
+     - -0.029
+     - +0.210
+   * - typical
+     - +2.351
+     - +0.108
+     -
+     -
+   * - fast
+     - +2.958
+     - +0.048
+     - +2.855
+     - +0.048
+
+The slow corner misses by 29 ps on the flow's parasitics. The sign-off
+tool's own extraction gives +0.233 ns on the same layout.
+
+In mode ``shift``, OpenSTA's ``check_setup`` counts the four partition
+``rst_n`` pins as unconstrained, because with ``test_mode`` high they are
+reached only from the ``rst_n`` port, which has a 20 ns bound and no clock.
+The check accepts such an endpoint when a timed path reaches it.
+
+Rebuilding the views
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` needs the final layouts and views of both levels, and
+builds them first where they are out of date. It then runs
+``scripts/handoff.sh`` and ``scripts/handoff_check.sh``. The first copies the
+views, writes the SDCs with ``scripts/handoff_sdc.tcl`` in one OpenROAD
+session for each level, mode and corner, and writes ``slacks.txt`` and
+``MANIFEST``. The second reads everything back. Both run two sessions at a
+time with one thread each.
+
+Both scripts also run alone on an existing build, which is how a copy is
+checked without rebuilding::
+
+    HANDOFF=build/handoff scripts/handoff.sh
+    HANDOFF=build/handoff FLAT_TIMING=build/flat_timing scripts/handoff_check.sh
+
+``FLAT_TIMING`` names a folder of flat timing reports to print beside the
+top's own timing. ``LOGS`` moves the session logs, which go beside the
+hand-off folder by default.

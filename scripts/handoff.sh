@@ -1,0 +1,118 @@
+#!/bin/sh
+set -u
+
+handoff=${HANDOFF:-build/handoff}
+partition=${PARTITION:-build/sova_partition}
+top=${TOP:-build/weever_demod}
+partition_views=${PARTITION_VIEWS:-$partition/views_final}
+top_views=${TOP_VIEWS:-$top/views_final}
+logs=${LOGS:-$handoff.logs}
+limit=${TIMEOUT:-1800}
+corners="slow typ fast"
+modes="func shift"
+
+fail() {
+  echo "handoff: $*" >&2
+  exit 1
+}
+
+for tool in openroad timeout sha256sum; do
+  command -v "$tool" >/dev/null || fail "$tool is not installed"
+done
+
+# INPUTS
+# Each line is a source and its name in the hand-off.
+sources() {
+  for level in sova_partition weever_demod; do
+    if [ "$level" = sova_partition ]; then build=$partition; views=$partition_views; else build=$top; views=$top_views; fi
+    echo "$build/final.gds $level/$level.gds"
+    echo "$build/final.v $level/$level.v"
+    echo "$build/final_pg.v $level/${level}_pg.v"
+    echo "$views/$level.lef $level/$level.lef"
+    for corner in $corners; do
+      echo "$views/${level}_$corner.lib $level/${level}_$corner.lib"
+      echo "$build/final_$corner.spef $level/${level}_$corner.spef"
+    done
+  done
+}
+
+missing=$(sources | while read -r source name; do [ -s "$source" ] || echo "$source"; done)
+[ -z "$missing" ] || fail "missing or empty: $(echo $missing)"
+
+# VIEWS
+rm -rf "$handoff" "$logs"
+mkdir -p "$handoff/sova_partition" "$handoff/weever_demod" "$logs" || exit 1
+sources | while read -r source name; do
+  cp "$source" "$handoff/$name" || exit 1
+done || fail "copy failed"
+
+# CONSTRAINTS
+# One session a level, mode and corner, two at a time with a thread each. Each evaluates the flow's SDC on
+# the final database and parasitics and writes it with the reference pins as numbers.
+session() {
+  level=$1 mode=$2 corner=$3
+  if [ "$level" = sova_partition ]; then build=$partition; else build=$top; fi
+  LEVEL=$level MODE=$mode CORNER=$corner LEVEL_BUILD=$build PARTITION_VIEWS=$partition_views \
+    SDC="$handoff/$level/${level}_${mode}_$corner.sdc" \
+    timeout "$limit" openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl \
+    >"$logs/sdc_${level}_${mode}_$corner.log" 2>&1
+}
+
+jobs=""
+for level in sova_partition weever_demod; do
+  for mode in $modes; do
+    for corner in $corners; do
+      jobs="$jobs $level,$mode,$corner"
+    done
+  done
+done
+
+failed=""
+set -- $jobs
+while [ $# -gt 0 ]; do
+  first=$1
+  shift
+  session $(echo "$first" | tr , ' ') &
+  first_pid=$!
+  second=""
+  if [ $# -gt 0 ]; then
+    second=$1
+    shift
+    session $(echo "$second" | tr , ' ') &
+    second_pid=$!
+  fi
+  wait $first_pid || failed="$failed $first"
+  if [ -n "$second" ]; then
+    wait $second_pid || failed="$failed $second"
+  fi
+done
+
+if [ -n "$failed" ]; then
+  for job in $failed; do
+    log="$logs/sdc_$(echo "$job" | tr , _).log"
+    echo "handoff: SDC $job failed: $(grep -E '^Error|^\[ERROR|what\(\)|Segmentation' "$log" | tail -n 1) ($log)" >&2
+  done
+  exit 1
+fi
+
+# SLACKS
+# The worst slacks that each SDC gives on its own level's netlist and parasitics, as the flow evaluated
+# them. The read-back check must find the same.
+{
+  echo "# level mode corner, then worst slacks (ns) as name and value"
+  for job in $jobs; do
+    line=$(grep '^handoff_sdc ' "$logs/sdc_$(echo "$job" | tr , _).log" | tail -n 1)
+    [ -n "$line" ] || fail "no slack line in $logs/sdc_$(echo "$job" | tr , _).log"
+    echo "${line#handoff_sdc }"
+  done
+} >"$handoff/slacks.txt" || exit 1
+
+# MANIFEST
+(
+  cd "$handoff" || exit 1
+  find . -type f ! -name MANIFEST | sed 's|^\./||' | sort | while read -r name; do
+    printf '%s %12d %s\n' "$(sha256sum "$name" | cut -d' ' -f1)" "$(wc -c <"$name")" "$name"
+  done >MANIFEST
+) || fail "manifest failed"
+
+echo "handoff: $(wc -l <"$handoff/MANIFEST") files in $handoff, listed in $handoff/MANIFEST (sha256, bytes, name)"
