@@ -32,116 +32,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The partition's ports sit at its edge registers and its paths keep their margin, so only the top
-# takes these repairs.
-proc reach {net driver} {
-  set driver_box [$driver getBBox]
-  set reach 0
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    set reach [expr {max($reach, abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin]))}]
-  }
-  return $reach
+# At the top the routed database of run t08 met every slew and capacitance limit but those of test_mode,
+# which both of sign-off's modes hold constant, and any reroute of the north APB nets crossed the
+# partitions' obstructions (15 shorts after three passes). The top's ECO therefore changes no cell unless
+# hold fails. The partition keeps its setup sizing.
+if {$design eq "sova_partition"} {
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup
 }
-
-if {$design eq "weever_demod"} {
-  # PORT BUFFERS
-  # Placement legalizes the north pins' buffers up to 800 um below their pins, after the step that sizes
-  # them had measured them beside the pins (run t06: apb_prdata buffers at 1,172 fF against 300), so a
-  # port buffer that is still weak and far from its pin is sized up here.
-  set port_buffer [[ord::get_db] findMaster sg13g2_buf_8]
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
-    set pin_box [$bterm getBBox]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} continue
-      set box [$inst getBBox]
-      if {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) > [ord::microns_to_dbu 200]} {
-        $inst swapMaster $port_buffer
-        puts "eco: [$inst getName] sized for the wire to [$bterm getName]"
-      }
-    }
-  }
-
-  # TEST MODE
-  # buffer_ports skips an input under case analysis, so test_mode reaches its 48 loads straight from the
-  # pin (run t08: 4.67 ns of slew at global route). A buf_16 at the loads' centre drives them, and a diode
-  # beside it guards the long wire from the pin, which has no other gate.
-  set net [[$block findBTerm test_mode] getNet]
-  set x 0
-  set y 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + [$box xMin]}]
-    set y [expr {$y + [$box yMin]}]
-    incr loads
-  }
-  if {$loads == 0} {
-    error "test_mode has no load"
-  }
-  set location [list [ord::dbu_to_microns [expr {$x / $loads}]] [ord::dbu_to_microns [expr {$y / $loads}]]]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets test_mode] -location $location \
-    -buffer_name eco_test_mode -net_name eco_test_mode_net
-  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_test_mode_diode]
-  $diode setLocation {*}[lmap value $location {ord::microns_to_dbu $value}]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  puts "eco: eco_test_mode drives the $loads loads of test_mode from $location"
-
-  # WEAK DRIVERS
-  # A gate of the smallest sizes that drives a wire of over 100 um, on a path within 0.3 ns of failing, gets
-  # a buffer beside it (run t06: an a221oi_1, which has no larger size, took 1.25 ns into 60 fF of wire).
-  set weak {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} continue
-    set master [[[$driver getInst] getMaster] getName]
-    if {![regexp {^sg13g2_.*_[12]$} $master] || [string match sg13g2_buf_* $master]} continue
-    if {[reach $net $driver] <= [ord::microns_to_dbu 100]} continue
-    set pins [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    if {[llength $pins] != 1 || [get_property $pins slack_max] >= 0.3} continue
-    set box [$driver getBBox]
-    dict set weak [$net getName] [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-  }
-
-  # A RAM output pin allows 64 fF, so a RAM output with a wire of over 100 um gets a buffer beside the pin
-  # as well (run t06: 70 fF on a reorder RAM's B_DOUT[2]).
-  foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    foreach driver [$inst getITerms] {
-      set net [$driver getNet]
-      if {![$driver isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-      if {[reach $net $driver] > [ord::microns_to_dbu 100]} {
-        set box [$driver getBBox]
-        dict set weak [$net getName] [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-      }
-    }
-  }
-
-  set index 0
-  dict for {name location} $weak {
-    set nets [get_nets -quiet $name]
-    if {[llength $nets] != 1} {
-      puts "eco: no buffer on $name, which the timer does not find by that name"
-      continue
-    }
-    insert_buffer -buffer_cell sg13g2_buf_8 -net $nets -location $location \
-      -buffer_name eco_drive_$index -net_name eco_drive_net_$index
-    puts "eco: eco_drive_$index on $name at $location"
-    incr index
-  }
-}
-
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup
 repair_timing -hold -hold_margin 0.05
 
 proc changed_cells {positions} {
@@ -191,11 +88,37 @@ if {[llength $touched] > 0} {
     }
   }
   puts "eco: [dict size $nets] nets to route again"
-  global_route -end_incremental -congestion_report_file $out/eco_congestion.rpt
+  # The incremental reroute of the top's 253 nets stopped on GRT-0232 after 25 minutes of maze routing
+  # (run t08), so it keeps its overflow, which the report lists, and the detailed router resolves it.
+  global_route -end_incremental -allow_congestion -congestion_report_file $out/eco_congestion.rpt
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+
+  # At the top, the router's later iterations left the same 5 shorts for an hour (run t08), so each pass
+  # stops after its first tile iteration, and the nets of any marker left lose their wires and are routed
+  # again.
+  set passes [expr {$design eq "weever_demod" ? 3 : 1}]
+  set last_iteration [expr {$design eq "weever_demod" ? 5 : 64}]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $last_iteration -or_seed 1 -verbose 1
+    set marked {}
+    set report [open $out/eco_drc.rpt]
+    foreach line [split [read $report] \n] {
+      foreach token [regexp -all -inline {net:\S+} $line] {
+        dict set marked [string range $token 4 end] 1
+      }
+    }
+    close $report
+    puts "eco: routing pass $pass leaves markers on [dict size $marked] nets"
+    if {[dict size $marked] == 0} break
+    foreach name [dict keys $marked] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
 
   # Rerouted nets can break an antenna rule again, so the routing stage's rounds are repeated. At the top
   # the first round's reroute stopped on DRT-0206 (checkConnectivity on pclk), so the top keeps its
