@@ -17,7 +17,7 @@ TOP_RTL := $(call design_files,designs/weever_demod.json)
 
 .DELETE_ON_ERROR:
 .PHONY: all kit partition partition-final synth floorplan pdn place picture views top top-synth top-floorplan top-pdn \
-  top-place top-picture top-final top-views handoff signoff checks top-checks early mf-trials ci clean FORCE
+  top-place top-picture top-final top-views handoff signoff checks top-checks withdrawn early mf-trials ci clean FORCE
 all: partition-final views top-final
 
 # KIT
@@ -196,22 +196,13 @@ $(TOP)/views_final/weever_demod.lef: $(TOP)/views_final/weever_demod_slow.lib
 	@test -f $@
 
 # HAND-OFF
-# GDS, LEF, Liberty for each corner, netlist, SPEF for each corner and the SDC of each mode, by level.
+# GDS, abstract, Liberty and parasitics for each corner, the netlist with and without supplies, and a
+# stand-alone SDC for each mode and corner, by level, with a manifest of sizes and hashes. The check then
+# reads every view back in fresh sessions.
 HANDOFF := $(BUILD)/handoff
 handoff: $(PARTITION)/final.gds $(TOP)/final.gds $(PARTITION_VIEW_FILES) $(TOP_VIEWS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/sova_partition $(HANDOFF)/weever_demod
-	cp $(PARTITION)/final.gds $(HANDOFF)/sova_partition/sova_partition.gds
-	cp $(PARTITION)/final.v $(HANDOFF)/sova_partition/sova_partition.v
-	cp $(PARTITION_VIEW_FILES) $(HANDOFF)/sova_partition/
-	for corner in $(VIEW_CORNERS); do cp $(PARTITION)/final_$$corner.spef $(HANDOFF)/sova_partition/sova_partition_$$corner.spef; done
-	cp flow/sdc/sova_partition_func.sdc flow/sdc/sova_partition_shift.sdc $(HANDOFF)/sova_partition/
-	cp $(TOP)/final.gds $(HANDOFF)/weever_demod/weever_demod.gds
-	cp $(TOP)/final.v $(HANDOFF)/weever_demod/weever_demod.v
-	cp $(TOP_VIEWS) $(HANDOFF)/weever_demod/
-	for corner in $(VIEW_CORNERS); do cp $(TOP)/final_$$corner.spef $(HANDOFF)/weever_demod/weever_demod_$$corner.spef; done
-	cp flow/sdc/weever_demod_func.sdc flow/sdc/weever_demod_shift.sdc $(HANDOFF)/weever_demod/
-	@ls -l $(HANDOFF)/*
+	HANDOFF=$(HANDOFF) PARTITION=$(PARTITION) TOP=$(TOP) PARTITION_VIEWS=$(VIEWS) scripts/handoff.sh
+	HANDOFF=$(HANDOFF) scripts/handoff_check.sh
 
 # SIGN-OFF
 # Hours long, so outside CI: every level rebuilt to GDS, the sign-off command and the own checks.
@@ -234,6 +225,11 @@ checks: $(PARTITION)/placed.odb $(TOP)/synth.v
 	scripts/check_withdrawn.sh $(PARTITION)/synth.v $(TOP)/synth.v
 	$(PYTHON) scripts/check_dly.py $(PARTITION)/synth.v $(TOP)/synth.v
 	DESIGN=sova_partition OUT=$(PARTITION) THREADS=$(THREADS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# Every netlist of both levels as it stands, so no stage is rebuilt and a missing one fails.
+withdrawn:
+	scripts/check_withdrawn.sh $(PARTITION)/synth.v $(TOP)/synth.v $(PARTITION)/placed.def $(TOP)/placed.def \
+	  $(PARTITION)/final.v $(TOP)/final.v $(HANDOFF)/sova_partition/sova_partition.v $(HANDOFF)/weever_demod/weever_demod.v
 
 # The top's floorplan is checked on the placed database, or on the grid's where placement is not reached.
 TOP_CHECK_DB ?= placed
