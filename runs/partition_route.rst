@@ -212,3 +212,18 @@ figures as r05. With the reset bench of run m04 listed under
 The two-pass setup repair of ``flow/repair_setup.tcl`` came in after this
 build. The partition's netlist holds no rebuffer cell, so the second pass
 never runs there, and the flow of later commits repeats this build.
+
+r06b: the partition signed off again
+------------------------------------
+
+The locked limits now bound the partition's die area at 1,420,000 um², and
+the bench carries the APB protocol monitor. ``signoff run
+signoff/sova_partition.toml -j 4 --record`` on the unchanged r06 layout
+gave::
+
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 4129 s
+    SIGNOFF PASS sova_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Every figure equals r06's (setup +0.667 ns, hold +0.090 ns, 29.36 mW, die
+area 1,413,120 um²), so ``runs/signoff.csv`` is unchanged.

@@ -212,3 +212,23 @@ means the stage did not produce the figure.
      - -
      - -
      - *t07*; DPL-0036
+   * - r06b
+     - r06's layout signed off again with the die-area goal and the APB protocol monitor in the bench
+     - sign-off
+     - +0.667
+     - 0
+     - +0.090
+     - none
+     - 0
+     - 322,071 (56.2%)
+     - *r06b* in ``runs/partition_route.rst``; SIGNOFF PASS, 29 checks
+   * - t08
+     - ``weever_demod`` from the frozen RTL, fitted wire figures, repair cells moved off macros
+     - sign-off, stopped after 21 checks
+     - +0.126
+     - 0
+     - +0.145
+     - none
+     - 0
+     - 61.0% of the own area
+     - *t08*; electrical failed on ``test_mode`` slew

@@ -395,3 +395,187 @@ route then stopped in repair::
 
 A wire buffer that repair put down could not be legalized. No routed top
 with these latches exists yet.
+
+Estimates against extraction
+----------------------------
+
+We fitted the capacitance per um of each routing layer to sign-off's own
+extraction of t06e, with ``scripts/rc_correlation.py`` (the routed DEF for
+the length of each net on each layer, the typical SPEF for each net's wire
+capacitance, 57,830 signal nets of 5 um or more). The platform's Metal5
+figure is less than half of what extraction gives, and the long spine nets
+run on Metal5::
+
+    layer       length mm  C fit fF/um   C platform  ratio
+    Metal2          597.7       0.1384       0.1691   0.82
+    Metal3          897.2       0.1628       0.1828   0.89
+    Metal4          452.3       0.1719       0.1665   1.03
+    Metal5         1300.0       0.1905       0.0857   2.22
+    TopMetal1         5.9       0.1139       0.1109   1.03
+    via                     0.054 fF and 20 ohm each (the platform: 2 ohm)
+
+The 1.5 times the platform's capacitance that t06 had taken on every layer
+therefore overstated the short nets, which run on Metal2 and Metal3, by a
+third, and still understated the long ones. The median of extracted over
+estimated capacitance, on the routed lengths of t06e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net length (um)
+     - Nets
+     - 1.5 x platform (t06e)
+     - Fitted per layer (t08)
+   * - 0 to 20
+     - 35,284
+     - 0.65
+     - 1.00
+   * - 20 to 50
+     - 11,677
+     - 0.65
+     - 1.03
+   * - 50 to 100
+     - 4,914
+     - 0.66
+     - 1.03
+   * - 100 to 200
+     - 2,953
+     - 0.71
+     - 1.04
+   * - 200 to 500
+     - 1,761
+     - 0.99
+     - 1.05
+   * - 500 to 1,000
+     - 809
+     - 1.34
+     - 1.07
+   * - 1,000 to 2,000
+     - 421
+     - 1.24
+     - 1.02
+
+The top now takes the fitted figures, times 1.12 at the slow corner and 0.88
+at the fast one as sign-off scales its extraction, and 20 ohm a via. Placement,
+which knows no layers, takes 0.171 fF/um, the fit's mean over the routed
+length. Resistance stays the platform's: the fit of the SPEF's resistor sums
+is ill-conditioned (every layer came out near 0.44 ohm/um, TopMetal1
+negative), so it was not used. Repair at global route works on global-route
+parasitics with these figures.
+
+We did not give the long spine buses a layer range of their own. This
+OpenROAD sets routing layers for all signal nets together
+(``set_routing_layers``) and has no per-net range, and the estimate of the
+layer that they take, Metal5, is now the fitted one.
+
+The 0.26 ns between the flow and sign-off
+-----------------------------------------
+
+Flat timing of t06e on sign-off's own netlists and SPEF (the script now reads
+them by default) gave the same -0.029 ns on the same path as on the flow's
+extraction, so the two extractions agree. The difference is the cell
+library. Sign-off times with the platform's copy of the slow Liberty
+(revision 0.1.3), and the flow, the flat timing script and the physical
+report with the kit's (revision 0.1.4), whose delays are about 3 to 4% longer
+on that path::
+
+                                   sign-off (0.1.3)   flat (0.1.4)
+    rotated[5] clock arrival            2.534            2.56
+    data arrival at error[9]/D         10.064           10.32
+    slack                              +0.233           -0.029
+
+We keep the flow and the project's own checks on the kit's library, the
+newer and slower of the two, so sign-off sees at least that margin.
+
+Front-end region
+----------------
+
+To place the front end in data-flow order, we traced every interpolator
+register's fan-in back to the registers that feed it (1,734 registers of the
+interpolators, the sample window and the coefficient registers, and 27,815
+gates), and gave the group a region at the west end of the spine, sized for
+62% density. The cone holds 29,485 cells and 377,718 um², so the region
+took 1,706 of the spine's 3,810 um, and global placement refused it::
+
+    [INFO GPL-0015] Region area:                609222.793 um^2
+    [INFO GPL-0017] Fixed instances area:       210488.544 um^2
+    [ERROR GPL-0301] Utilization 105.558 % exceeds 100%.
+
+All five interpolators read the one sample window and their coefficient
+registers, and together they fill half of the spine, which is where the
+placer already puts them (t06e: their registers at x = 143 to 2,093 um). A
+region cannot bring interpolator 4 nearer the window without pushing another
+away, so the flow does not use one. Weak drivers on the long wires now come
+from the wire estimates, which repair sees correctly at Metal5's figure.
+
+t08: the top from the frozen RTL
+--------------------------------
+
+t08 builds the top from synthesis of the RTL with the 24 lockup latches
+(commit ``b33ce90``) on the views of partition r06, at seven threads up to
+detailed routing. Its flow has the fitted wire figures above and moves every
+standard cell that repair leaves over a macro or its 6 um halo to the
+macro's nearest edge inside the core before each legalization. That moved
+117 cells after placement (wire buffers of ``repair_design``), 12 clock
+buffers after the tree and 25 hold buffers after hold repair, and global
+route's repair left one diode to move. DPL-0036 did not recur.
+
+Global route's repair then stopped on a clock net::
+
+    [ERROR GRT-0183] Net clknet_0_u_registers.g_interp\[14\].phase_clk: heap underflow during 3D maze routing.
+
+With the 54 non-default rules of the tree's root nets cleared ahead of
+global route at the top, it completed with no overflow on any layer (Metal2
+56.3%, Metal3 52.8%, Metal4 21.4%, Metal5 43.1%, TopMetal1 2.4%). Detailed
+routing ended with no marker and no antenna violation in its first pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - placement (ideal clocks)
+     - -0.108
+     - -
+   * - clock tree, after repair (554 hold buffers)
+     - -0.006
+     - +0.146
+   * - global route, before repair
+     - -0.722
+     - -0.006
+   * - global route, after repair
+     - -0.150
+     - +0.116
+   * - routed, extracted (flow, kit's Liberty)
+     - -0.098 (TNS -0.230)
+     - +0.123
+
+Setup after the tree is 1.1 ns better than t06's at the same point
+(-1.135 ns), with 554 hold buffers against 1,071 in t05, and the own area
+ends at 61.0% of its outline (report_physical on the final database), under
+the 62% bound, where t06e ended at 63.6%.
+
+On the routed database, the flow's extraction met every slew and
+capacitance limit but those on ``test_mode``. The ECO of t06e (port buffers
+to ``buf_8``, a ``buf_8`` beside weak drivers and RAM outputs, size-up
+repair) touched 123 cells and 253 nets. Its incremental global route stopped
+after 25 minutes of maze routing on GRT-0232, and with ``-allow_congestion``
+the detailed router left 15 shorts on 5 north APB nets
+(``apb_prdata[0]``, ``[4]`` and ``[27]``, ``apb_pwdata[11]`` and ``[29]``),
+whose new routes crossed the partitions' obstructions on Metal3 and Metal5,
+through three passes of rerouting the marked nets. Since the routed top
+needs none of those changes, the top's ECO now makes none.
+
+Sign-off on that database (run t08, stopped after 21 checks) passed lock,
+design, placement, bench (16 of 16, with the APB protocol monitor), size,
+antenna, parasitics, slack, corners, structure, grid, crossings, equiv,
+coverage, macros, clocks, constrained, exceptions, sdc and gatesim, and
+failed electrical::
+
+    fail slew/func/slow_1p08V_125C: 12 pins over; worst u_registers.u_loop_gains_gate.u_cell/SCE 2.705 ns (at most 2.507)
+
+``buffer_ports`` skips an input under case analysis, so ``test_mode``
+reached its 48 loads, clock gates' ``SCE`` pins, reset bypass muxes and 24
+port diodes, straight from its west pin. The ECO now puts a ``buf_16`` at
+the loads' centre, with a diode on the wire from the pin (run t08e).

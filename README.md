@@ -12,46 +12,50 @@ trellis. The design uses 18 SRAM macros and none of the withdrawn two-port
 
 ![Routed top level](doc/images/weever_demod_routed.png)
 
-*`weever_demod` routed (run t06e), wires above Metal1: the four partitions
+*`weever_demod` routed (run t08), wires above Metal1: the four partitions
 around the spine, which holds the front end, the registers and, at its east
 end, the two reorder RAMs.*
 
 **Status: not signed off.** The partition is signed off: its whole sign-off
-run r06 gives SIGNOFF PASS. The top's whole run t06e passes every check but
-equivalence and RTL, which see the lockup latches that the layout puts on
-the partitions' `scan_in` pins. The RTL now declares the 24 latches between
-the partitions (commit `b33ce90`), and on that RTL's placed netlist both
-checks pass (run t07), but the top has not been routed from it yet. The
-figures below come from the runs named, which `runs/runs.rst` lists: r06 was
-built with the flow of commit `9665056`, t06e with the flow of commit
-`1bc1a75` and the RTL of commit `d01b9fe`, from before the latches.
+run on the r06 layout gives SIGNOFF PASS with the current locked limits (run
+r06b, 29 checks). The top has been rebuilt from the frozen RTL with the 24
+lockup latches (run t08). Its sign-off run on the routed database passed
+the 21 checks that it reached, equivalence among them, and failed
+electrical on the slew of `test_mode`, which reached its 48 loads straight
+from its pin. The ECO now buffers that net (run t08e), and the whole
+sign-off run of t08e is the next result. Flat timing misses by about 0.1 ns
+on the kit's Liberty, which is about 3% slower than the copy that sign-off
+reads. The figures below come from the runs named, which `runs/runs.rst`
+lists: r06 was built with the flow of commit `9665056`, t08 with the flow of
+commit `a0e4fc5` and the RTL of commit `b33ce90`.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks; top SIGNOFF OPEN, 28 checks pass, equivalence and RTL open | r06, t06e |
-| Core clock, setup | 117.5 MHz (8.51 ns), slow corner | partition +0.667 ns; top +0.233 ns | r06, t06e |
-| Setup at the other corners, func | typical and fast | partition +2.301 and +2.625 ns; top +2.378 and +2.946 ns | r06, t06e |
-| Hold, 50 ps uncertainty | every corner, both modes | partition +0.275, +0.162 and +0.090 ns (slow, typical, fast); top +0.242, +0.132 and +0.074 ns; both levels the same in func and shift | r06, t06e |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks; top: 21 checks pass, electrical fails on `test_mode` slew, the run stopped there | r06b, t08 |
+| Core clock, setup | 117.5 MHz (8.51 ns), slow corner | partition +0.667 ns; top +0.126 ns | r06b, t08 |
+| Setup at the other corners, func | typical and fast | partition +2.301 and +2.625 ns; top +2.404 and +2.977 ns | r06b, t08 |
+| Hold, 50 ps uncertainty | every corner, both modes | partition +0.275, +0.162 and +0.090 ns (slow, typical, fast); top +0.391, +0.263 and +0.145 ns; both levels the same in func and shift | r06b, t08 |
 | APB clock | 50 MHz, asynchronous | timed in both modes; crossings pass | t06e |
-| Scan shift | 25 MHz, full scan | shift setup +16.8 ns (partition), +16.24 ns (top) at the slow corner; 9 chains at the top (1,361 to 1,365 flops on `clk`, 92 on `pclk`), 8 in each partition (229 and 230) | r06, t06e |
-| Scan shift simulation | every chain of the final netlists | partition 8 of 8 pass (1,833 flops); top 9 of 9 pass (10,984 flops) | `scripts/scan_shift.py` on r06, t06e |
-| Flat timing | both levels' netlists and parasitics together | func slow -0.029 ns on 1 endpoint with the flow's extraction (sign-off's own gives +0.233 ns on the same layout); hold +0.048 ns at the fast corner; shift passes | `scripts/flat_timing.sh` on t06e |
+| Scan shift | 25 MHz, full scan | shift setup +16.8 ns (partition), +16.95 ns (top) at the slow corner; 9 chains at the top (1,361 to 1,365 flops on `clk`, 92 on `pclk`), 8 in each partition (229 and 230), with 32 lockup latches | r06b, t08 |
+| Scan shift simulation | every chain of the final netlists | partition 8 of 8 pass (1,833 flops); top 9 of 9 pass (10,984 flops) | `scripts/scan_shift.py` on r06, t08 |
+| Flat timing | both levels' netlists and sign-off's parasitics together | t06e: func slow -0.029 ns on 1 endpoint on sign-off's own netlists and SPEF, the same as on the flow's; the kit's Liberty is about 3% slower than sign-off's copy | `scripts/flat_timing.sh` on t06e |
 | Throughput | 2 soft bits a cycle | 2.000 | bench `workload` |
 | Latency | 867 cycles (specification) | 867 cycles for every soft word, at 6, 8 and 10 taps | `scripts/check_latency.py` |
 | Four-state reset | no unknown control output after reset | 908,463 checks over 1,409 cycles, none unknown | `tb/reset_x` |
 | Partition utilization | 53% at the start | 53.0% at floorplan, 56.2% routed | r06 |
-| Top utilization (own area) | 52% at the start | 52.2% at floorplan, 63.6% routed, over the 62% that the physical report allows | t06e |
-| Outline | 2:1, long side west to east | top die 3,830.40 x 1,927.80 um; partition 1,840 x 768 um | t06e |
+| Top utilization (own area) | 52% at the start, at most 62% routed | 52.2% at floorplan, 61.0% routed | t08 |
+| Outline | 2:1, long side west to east | top die 3,830.40 x 1,927.80 um; partition 1,840 x 768 um | t08, r06 |
+| Die area | partition at most 1,420,000 um², top at most 7,420,000 um² | partition 1,413,120 um² (goal passes in sign-off); top 7,384,245 um² | r06b, t08 |
 | Channels between partitions | at most 40 um | 40 um; global route without overflow | t06 |
 | Static IR drop | 3% (1.5% a level) | partition 0.083% (from its pins); top 0.28% (3.4 mV) from its TopMetal2 straps | r06, t06e |
 | DRC and LVS | clean, no waiver | partition 0 markers, LVS match; top 0 markers, LVS match with the partition taken from r06 | r06, t06e |
 | Clock tree | fanout at most 8 | partition skew 0.158 ns, latency 1.49 ns; top `clk` skew 0.397 ns over 3,592 registers (2.28 to 2.68 ns), `pclk` skew 0.017 ns; no fanout miss | r06, t06e |
-| Cells | partition 16,000, top 17,000 (estimates) | partition 18,726 logic cells (22,082 placed); top 47,761 logic cells (64,030 placed) | r06, t06e |
+| Cells | planned partition 16,000 and top's own logic 48,000, ceilings twice that | partition 18,726 logic cells (22,082 placed); top 47,770 logic cells after synthesis | r06, t08 |
 | SRAM macros | 18, no 2P 1024x32 | 16 in partitions + 2 at the top; the withdrawn-macro check passes on every netlist | `scripts/check_withdrawn.sh` |
 | Coverage | 90% lines and branches | top 99.5% and 99.1%, partition 99.4% and 99.2% | r06, t06e |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20; partition 26 of 30 and 17 of 20 | m03, m04 |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20; partition 26 of 30 and 17 of 20 | m03, m04, r06b |
 | Power | workload activity | partition 29.4 mW each; top 174.7 mW, 118.2 mW of it in the partitions and RAMs | r06, t06e |
 
 `MF_TAPS` is 6: the trial synthesis gave 18,732, 23,547 and 27,599 cells a
@@ -63,24 +67,16 @@ that four (and at times five) samples a cycle need.
 
 Every open item stands in `signoff/pending` with its figure and run.
 
-- **Top equivalence and RTL.** The layout puts a lockup latch on each of the
-  32 partition `scan_in` pins, where the RTL of t06e links the partitions
-  directly, and `[[inserted]]` takes only top-level ports. The RTL check
-  also leaves 4 carrier NCO phase registers undecided while those
-  differences stand. The RTL now holds the 24 latches between partitions,
-  and the chain runs through the four partitions before the top's own
-  segment. Equivalence and RTL pass on its placed netlist (run t07). The
-  top must be rebuilt from synthesis, routed and signed off again.
-- **Flat timing** misses by 29 ps at the slow corner on the flow's own
-  extraction, which reads about 0.26 ns slower than sign-off's.
-- **Top utilization.** The own area ends at 63.6%, over the 62% that the
-  project allows after placement. Repair on the raised wire estimates added
-  the cells.
-- **Locked cell sizes.** The locked limits (32,000 and 34,000 cells) are
-  twice the requirements' estimates; listed as `limits_cells`.
-- **Top rebuild.** In the one run of the new RTL so far (t07, six threads),
-  global route stopped on DPL-0036: repair placed a wire buffer that
-  legalization could not fit. The flow has no fix for that yet.
+- **Top sign-off.** Run t08 failed electrical on 12 `test_mode` loads at
+  2.705 ns of slew against 2.507. The ECO of t08e puts a `buf_16` at the
+  loads' centre; its whole sign-off run has still to pass.
+- **Flat timing.** Flat timing reads the kit's Liberty (revision 0.1.4),
+  whose delays are about 3% longer than those of the platform copy that
+  sign-off reads (revision 0.1.3). On t06e that was 0.26 ns on the worst
+  path, and t08's routed top stands at -0.098 ns on the kit's Liberty. The
+  ECO's setup sizing at the top was withdrawn, because its reroute of the
+  north APB nets left shorts on the partitions' obstructions.
+- **Release.** The release run from a clean clone has not been made.
 
 ## RTL freeze
 
@@ -113,9 +109,12 @@ Python 3 with NumPy runs the reference model.
 | `make signoff` | every level rebuilt to GDS, the hand-off views, the sign-off command at each level (partition first, figures to `runs/signoff.csv`) and the project's own checks; hours long |
 | `make partition-final views` | the partition to GDS, and its abstract and timing views, one corner a session |
 | `make top-final` | the top to GDS on the routed partition's views |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlists with and without supplies, stand-alone SDC for each mode and corner, and a manifest, for both levels in `build/handoff`, then every view read back |
+| `make withdrawn` | the withdrawn-macro check on the synthesized, placed, final and hand-off netlists of both levels |
 | `python3 scripts/scan_shift.py LEVEL` | shift simulation of every scan chain of a final netlist |
-| `scripts/flat_timing.sh` | both levels' netlists and parasitics timed together at each corner and mode |
+| `scripts/flat_timing.sh` | both levels' netlists and parasitics from their sign-off runs timed together at each corner and mode, with the clock spread over both levels |
+| `python3 scripts/rc_correlation.py` | the flow's wire figures against an extraction of the same routed layout, by layer and net length |
+| `python3 scripts/rebank_map.py` | regenerates the rebank map's tables from the databases and sign-off reports |
 | `make -C tb/reset_x` | four-state Icarus simulation: no unknown control value after reset |
 | `python3 scripts/check_latency.py --taps 6 8 10` | the bench's latency against the specification |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
@@ -130,4 +129,5 @@ the content of its inputs changes.
 - `doc/arithmetic.rst`: the fixed-point arithmetic of every unit, and the cases
 - `doc/design_review.rst`: the design review and the tests that cover it
 - `doc/integration.rst`: integration notes and the hand-off views
+- `doc/rebank.rst`: the traceback ping-pong on two 512x32 macros, their places and the measured latency
 - `runs/`: the run table and the records of runs that decided something
