@@ -32,10 +32,37 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# At the top the routed database of run t08 met every slew and capacitance limit but those of test_mode,
-# which both of sign-off's modes hold constant, and any reroute of the north APB nets crossed the
-# partitions' obstructions (15 shorts after three passes). The top's ECO therefore changes no cell unless
-# hold fails. The partition keeps its setup sizing.
+# TEST MODE
+# buffer_ports skips an input under case analysis, so test_mode reaches its 48 loads straight from the
+# pin, and sign-off found 12 of them at 2.705 ns of slew against 2.507 (run t08). A buf_16 at the loads'
+# centre drives them, and a diode beside it guards the long wire from the pin, which has no other gate.
+# Every other slew and capacitance of t08's routed top met its limit, and rerouting the north APB nets
+# left shorts on the partitions' obstructions, so the top's ECO changes nothing else unless hold fails.
+if {$design eq "weever_demod"} {
+  set net [[$block findBTerm test_mode] getNet]
+  set x 0
+  set y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {$x + [$box xMin]}]
+    set y [expr {$y + [$box yMin]}]
+    incr loads
+  }
+  if {$loads == 0} {
+    error "test_mode has no load"
+  }
+  set location [list [ord::dbu_to_microns [expr {$x / $loads}]] [ord::dbu_to_microns [expr {$y / $loads}]]]
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets test_mode] -location $location \
+    -buffer_name eco_test_mode -net_name eco_test_mode_net
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_test_mode_diode]
+  $diode setLocation {*}[lmap value $location {ord::microns_to_dbu $value}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  puts "eco: eco_test_mode drives the $loads loads of test_mode from $location"
+}
+
+# The partition keeps its setup sizing.
 if {$design eq "sova_partition"} {
   repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup
 }
