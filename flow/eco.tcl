@@ -34,8 +34,8 @@ global_route -start_incremental
 
 # TEST MODE
 # buffer_ports skips an input under case analysis, so test_mode reaches its 48 loads straight from the
-# pin, and sign-off found 12 of them at 2.705 ns of slew against 2.507 (run t08). A buf_16 at the loads'
-# centre drives them, and a diode beside it guards the long wire from the pin, which has no other gate.
+# pin, and sign-off found 12 of them at 2.705 ns of slew against 2.507 (run t08). A buf_16 drives them,
+# with a diode beside it on the wire from the pin.
 # Every other slew and capacitance of t08's routed top met its limit, and rerouting the north APB nets
 # left shorts on the partitions' obstructions, so the top's ECO changes nothing else unless hold fails.
 if {$design eq "weever_demod"} {
@@ -52,7 +52,11 @@ if {$design eq "weever_demod"} {
   if {$loads == 0} {
     error "test_mode has no load"
   }
-  set location [list [ord::dbu_to_microns [expr {$x / $loads}]] [ord::dbu_to_microns [expr {$y / $loads}]]]
+  # Halfway from the pin to the loads' centre, because at the centre the pin's wire alone broke the antenna
+  # rule on TopMetal1 (run t08e: ratio 200.84 against 200 at the buffer's input).
+  set pin_box [[$block findBTerm test_mode] getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$pin_box xMin] + $x / $loads) / 2}]] \
+    [ord::dbu_to_microns [expr {([$pin_box yMin] + $y / $loads) / 2}]]]
   insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets test_mode] -location $location \
     -buffer_name eco_test_mode -net_name eco_test_mode_net
   set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_test_mode_diode]
