@@ -579,3 +579,17 @@ failed electrical::
 reached its 48 loads, clock gates' ``SCE`` pins, reset bypass muxes and 24
 port diodes, straight from its west pin. The ECO now puts a ``buf_16`` at
 the loads' centre, with a diode on the wire from the pin (run t08e).
+
+t08e and t08f: ``test_mode``
+----------------------------
+
+In t08e the ECO put the ``buf_16`` at the centre of ``test_mode``'s loads
+(x = 1,600 um), and rerouted its two nets with no marker. Sign-off's antenna
+check then failed on the wire from the west pin, 1.6 mm long, which reached
+the buffer's single input on TopMetal1::
+
+    fail nets: 1 nets break an antenna rule: test_mode on TopMetal1 at eco_test_mode25322/A (ratio 200.84, at most 200.00)
+
+The diode beside the buffer did not count in either the flow's check or
+sign-off's. In t08f the buffer stands halfway from the pin to the loads'
+centre, which halves the pin's wire.

@@ -12,7 +12,7 @@ trellis. The design uses 18 SRAM macros and none of the withdrawn two-port
 
 ![Routed top level](doc/images/weever_demod_routed.png)
 
-*`weever_demod` routed (run t08), wires above Metal1: the four partitions
+*`weever_demod` routed (run t08f), wires above Metal1: the four partitions
 around the spine, which holds the front end, the registers and, at its east
 end, the two reorder RAMs.*
 
@@ -22,10 +22,11 @@ r06b, 29 checks). The top has been rebuilt from the frozen RTL with the 24
 lockup latches (run t08). Its sign-off run on the routed database passed
 the 21 checks that it reached, equivalence among them, and failed
 electrical on the slew of `test_mode`, which reached its 48 loads straight
-from its pin. The ECO now buffers that net (run t08e), and the whole
-sign-off run of t08e is the next result. Flat timing misses by about 0.1 ns
-on the kit's Liberty, which is about 3% slower than the copy that sign-off
-reads. The figures below come from the runs named, which `runs/runs.rst`
+from its pin. The ECO now buffers that net halfway from the pin to its
+loads (run t08f, after t08e's buffer at the loads' centre broke the antenna
+rule on the pin's wire), and the whole sign-off run of t08f is the next
+result. Flat timing misses by about 0.1 ns on the kit's Liberty, which is
+about 3% slower than the copy that sign-off reads. The figures below come from the runs named, which `runs/runs.rst`
 lists: r06 was built with the flow of commit `9665056`, t08 with the flow of
 commit `a0e4fc5` and the RTL of commit `b33ce90`.
 
@@ -68,8 +69,8 @@ that four (and at times five) samples a cycle need.
 Every open item stands in `signoff/pending` with its figure and run.
 
 - **Top sign-off.** Run t08 failed electrical on 12 `test_mode` loads at
-  2.705 ns of slew against 2.507. The ECO of t08e puts a `buf_16` at the
-  loads' centre; its whole sign-off run has still to pass.
+  2.705 ns of slew against 2.507. The ECO of t08f puts a `buf_16` halfway
+  from the pin to the loads; its whole sign-off run has still to pass.
 - **Flat timing.** Flat timing reads the kit's Liberty (revision 0.1.4),
   whose delays are about 3% longer than those of the platform copy that
   sign-off reads (revision 0.1.3). On t06e that was 0.26 ns on the worst
