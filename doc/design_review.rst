@@ -8,15 +8,24 @@ hazards. Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
 Bench runs are named by their plusargs (``+test=NAME``).
 
+The last column gives what the records of the named runs show, and says so
+where there is no record. Top run t08 stopped after 21 checks and failed
+electrical on the slew of ``test_mode``, but its bench passed all 16 items,
+the ``apb_protocol`` run among them. Partition run r06b, which signed off,
+runs the top's bench with the four partitions in place and passed all 15
+items. Both runs passed 24 of 24 items of the gate-level simulation. The runs
+are listed in *Runs*.
+
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 28 24
+   :widths: 5 24 7 21 19 24
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Outcome
    * - R1
      - ``presetn`` rises between two ``pclk`` edges and the slave misses the
        setup phase of a transfer that starts at once, so the bus hangs or the
@@ -29,6 +38,8 @@ Bench runs are named by their plusargs (``+test=NAME``).
        sample is the first sample of bit -128.
      - ``reset_core``, ``reset_apb`` (a transfer on each port at the release
        edge)
+     - Both pass in sign-off runs t08 (bench 16 of 16) and r06b (bench 15 of
+       15).
    * - R2
      - ``presetn`` falls alone while a write to a ``clk``-domain register is
        applied. An asynchronous clear of ``clk``-domain handshake flops
@@ -40,6 +51,10 @@ Bench runs are named by their plusargs (``+test=NAME``).
        more than the flag.
      - ``reset_transfer``; the crossings check with the flags listed as
        synchronizers
+     - ``reset_transfer`` passes in sign-off runs t08 (bench 16 of 16) and r06b
+       (bench 15 of 15). The top's crossings check passes 9 of 9 items in t08
+       and in t06e. Its log lists ``rst_n`` as a crossing taken with a reason
+       and not verified.
    * - R3
      - Window 0's acquisition span starts before the first sample and reads
        unwritten window-buffer words, and without a metric reset the unknown
@@ -49,6 +64,9 @@ Bench runs are named by their plusargs (``+test=NAME``).
        metrics are set to zero at every window start.
      - ``reset_core`` (window 0 compared with the model); the four-state
        reset simulation (``tb/reset_x``, no unknown control value)
+     - ``reset_core`` passes in sign-off runs t08 (bench 16 of 16) and r06b
+       (bench 15 of 15). The four-state reset simulation made 908,463 checks
+       over 1,409 cycles and found no unknown control value. Its record names no run.
    * - R4
      - A 3,740 x 1,860 um die less four 1,840 x 800 um partitions gives the
        top 48.4% instead of 52%.
@@ -57,6 +75,8 @@ Bench runs are named by their plusargs (``+test=NAME``).
        same formula (section Floorplan of the specification).
      - the floorplan check script (utilization of each partition and of the
        top's own area)
+     - No record of the floorplan check script. The top's own area was 52.2%
+       utilized at floorplan in t08, and the partition 53.0% in r06.
    * - R5
      - A signal 100 ppm faster than two bits a cycle fills the repacker's
        buffer and slips the window framing.
@@ -64,6 +84,8 @@ Bench runs are named by their plusargs (``+test=NAME``).
      - The supported rate is at most two bits a cycle. A faster signal sets
        the sticky ``STATUS.overflow`` bit.
      - ``offsets``, ``lowrate``, ``overflow``
+     - All three pass in sign-off runs t08 (bench 16 of 16) and r06b (bench 15
+       of 15).
    * - R6
      - 105 north pins do not fit the 40 um channel at two-track spacing, and
        the nets would take most of its tracks.
@@ -73,6 +95,9 @@ Bench runs are named by their plusargs (``+test=NAME``).
        over the channel, and nothing else is routed down it.
      - the floorplan check script (pin sides and layers); the top's global
        route without overflow in the channel (run t05, none on any layer)
+     - No record of the floorplan check script. Run t05 ended global route with
+       no overflow on any layer (Metal2 56%, Metal3 54%), and t08 did the same
+       (Metal2 56.3%, Metal3 52.8%).
    * - R7
      - A 219.77 um reorder RAM with halos on both sides leaves about 10 um of
        the 250 um spine for its registers and about 35 hold buffers.
@@ -82,6 +107,9 @@ Bench runs are named by their plusargs (``+test=NAME``).
        Metal5.
      - the floorplan check script (keep-outs and orientation); the top's
        global route at the strip (run t05, no overflow)
+     - No record of the floorplan check script. Run t05 ended global route with
+       no overflow on any layer, which its record says covers the reorder RAM
+       strip, and t08 did the same.
    * - R8
      - ``B_DLY`` of the two-port RAMs is left untied. The model ignores it, so
        simulation, equivalence and timing all pass.
@@ -89,6 +117,8 @@ Bench runs are named by their plusargs (``+test=NAME``).
      - Every wrapper ties ``A_DLY`` and ``B_DLY`` high.
      - the netlist check of ``*_DLY`` pins, seen to fail on a netlist with one
        pin tied low
+     - No record. No run reports the netlist check of the ``*_DLY`` pins, on
+       the design's netlists or on one with a pin tied low.
    * - R9
      - 9 or 10 taps need another adder level and move the filter centre, so
        the latency grows past the specified figure.
@@ -97,6 +127,10 @@ Bench runs are named by their plusargs (``+test=NAME``).
        ``MF_TAPS`` is.
      - ``workload`` (latency figure) at the chosen ``MF_TAPS``, and the same
        bench built with 6 and 10 taps
+     - ``workload`` passes in sign-off runs t08 (bench 16 of 16) and r06b
+       (bench 15 of 15). Its latency is 867 cycles at 6 taps in r06b. The
+       latency check gives 867 cycles for every soft word at 6, 8 and 10 taps
+       on the RTL of commit ``0b18f95``.
    * - R10
      - With the survivor trace ending at step 384 and the reliability unit
        starting at 383, competing paths that branch off at steps 384 to
@@ -108,6 +142,9 @@ Bench runs are named by their plusargs (``+test=NAME``).
        window.
      - the model test comparing windowed soft bits near each window's end
        with a soft-output run over the whole stream
+     - No record. The model's self-test makes this comparison (*Weever-DEMOD
+       arithmetic*, section Reference model and cases), but no result of it is
+       recorded.
    * - R11
      - The window buffer is read from a fixed offset after the window strobe,
        so at half rate, or after a long gap in ``smp_valid``, addresses are
@@ -117,6 +154,8 @@ Bench runs are named by their plusargs (``+test=NAME``).
        leads the read pointer by the filters' look-ahead. The traceback and
        the reorder start from the end of each window's ACS.
      - ``gaps``, ``lowrate``
+     - Both pass in sign-off runs t08 (bench 16 of 16) and r06b (bench 15 of
+       15).
    * - S1
      - The loop's jitter shortens the strobe spacing to 0.999 input samples
        at full rate, so five strobes fall in one cycle (at 0.002, 1.001,
@@ -130,6 +169,9 @@ Bench runs are named by their plusargs (``+test=NAME``).
        most.
      - ``offsets`` (loop jitter at full rate); the front end's unit bench with
        a forced spacing below 1.0
+     - ``offsets`` passes in sign-off runs t08 (bench 16 of 16) and r06b (bench
+       15 of 15). No record of the front end's unit bench with a forced
+       spacing.
    * - S2
      - ``presetn`` asserts between the second and third request synchronizer
        edges of a write. The ``pclk``-side address and data clear at once,
@@ -141,6 +183,8 @@ Bench runs are named by their plusargs (``+test=NAME``).
        ``presetn`` takes effect whole or not at all.
      - ``reset_transfer`` (``presetn`` in each cycle of a write, then every
        register read back)
+     - ``reset_transfer`` passes in sign-off runs t08 (bench 16 of 16) and r06b
+       (bench 15 of 15).
    * - S3
      - ``rst_n`` clears the ``clk``-side acknowledge flop while a read is
        pending, which looks like completion to the ``pclk`` side if the
@@ -152,3 +196,7 @@ Bench runs are named by their plusargs (``+test=NAME``).
        so the transfer ends with ``apb_pslverr``.
      - ``reset_transfer`` (``rst_n`` in each cycle of a read); the crossings
        check with the stage counts
+     - ``reset_transfer`` passes in sign-off runs t08 (bench 16 of 16) and r06b
+       (bench 15 of 15). The top's crossings check passes 9 of 9 items in t08,
+       but its log gives no stage counts and lists ``rst_n`` as taken with a
+       reason and not verified.
