@@ -40,13 +40,13 @@ commit `a0e4fc5` and the RTL of commit `b33ce90`.
 | Hold, 50 ps uncertainty | every corner, both modes | partition +0.275, +0.162 and +0.090 ns (slow, typical, fast); top +0.391, +0.263 and +0.145 ns; both levels the same in func and shift | r06b, t08 |
 | APB clock | 50 MHz, asynchronous | timed in both modes; crossings pass | t06e |
 | Scan shift | 25 MHz, full scan | shift setup +16.8 ns (partition), +16.95 ns (top) at the slow corner; 9 chains at the top (1,361 to 1,365 flops on `clk`, 92 on `pclk`), 8 in each partition (229 and 230), with 32 lockup latches | r06b, t08 |
-| Scan shift simulation | every chain of the final netlists | partition 8 of 8 pass (1,833 flops); top 9 of 9 pass (10,984 flops) | `scripts/scan_shift.py` on r06, t08 |
-| Flat timing | both levels' netlists and sign-off's parasitics together | t06e: func slow -0.029 ns on 1 endpoint on sign-off's own netlists and SPEF, the same as on the flow's; the kit's Liberty is about 3% slower than sign-off's copy | `scripts/flat_timing.sh` on t06e |
+| Scan shift simulation | every chain of the final netlists | partition 8 of 8 pass (1,833 flops); top 9 of 9 pass (10,984 flops) | `scripts/scan_shift.py` on r06, t08f |
+| Flat timing | both levels' netlists and sign-off's parasitics together | func slow -0.098 ns on 3 endpoints (kit's Liberty, about 3% slower than sign-off's copy); hold +0.070 ns at the fast corner; shift passes; `clk` arrivals over both levels' registers 2.142 to 2.770 ns | `scripts/flat_timing.sh` on t08f |
 | Throughput | 2 soft bits a cycle | 2.000 | bench `workload` |
 | Latency | 867 cycles (specification) | 867 cycles for every soft word, at 6, 8 and 10 taps | `scripts/check_latency.py` |
 | Four-state reset | no unknown control output after reset | 908,463 checks over 1,409 cycles, none unknown | `tb/reset_x` |
 | Partition utilization | 53% at the start | 53.0% at floorplan, 56.2% routed | r06 |
-| Top utilization (own area) | 52% at the start, at most 62% routed | 52.2% at floorplan, 61.0% routed | t08 |
+| Top utilization (own area) | 52% at the start, at most 62% routed | 52.2% at floorplan, 61.0% routed | t08f |
 | Outline | 2:1, long side west to east | top die 3,830.40 x 1,927.80 um; partition 1,840 x 768 um | t08, r06 |
 | Die area | partition at most 1,420,000 um², top at most 7,420,000 um² | partition 1,413,120 um² (goal passes in sign-off); top 7,384,245 um² | r06b, t08 |
 | Channels between partitions | at most 40 um | 40 um; global route without overflow | t06 |
