@@ -593,3 +593,61 @@ the buffer's single input on TopMetal1::
 The diode beside the buffer did not count in either the flow's check or
 sign-off's. In t08f the buffer stands halfway from the pin to the loads'
 centre, which halves the pin's wire.
+
+t08f: sign-off
+--------------
+
+``signoff run signoff/weever_demod.toml -j 12 --record`` on t08f. The
+ECO placed the ``test_mode`` buffer at (800.2, 876.6) um and rerouted two
+nets with no marker and no antenna violation. The flow's final report gives
+-0.098 ns of setup (TNS -0.229) and +0.123 ns of hold on the kit's Liberty,
+and no slew, capacitance or fanout miss.
+
+The three worst setup paths at the slow corner, from sign-off's timing::
+
+    weever_demod, func
+      +0.126  u_timing_loop_filter.spacing[1] -> interpolator 4 tap_ahead[6]
+      +0.162  interpolator 4 high_pair_i[1] -> interpolator 4 sample[5]
+      +0.213  u_timing_loop_filter.spacing[1] -> interpolator 1 tap_ahead[2]
+    weever_demod, shift
+      +16.952 rst_n -> u_partition_3/rst_n
+      +16.982 rst_n -> u_partition_0/rst_n
+      +17.242 g_lockup[1].g_bit[2].scan_lockup/Q -> u_partition_1/scan_in[2]
+    sova_partition, func (r06b)
+      +0.667  u_window.u_ram_b B_DOUT[28] -> u_window.pin_data[60]
+      +0.743  u_window.u_ram_b B_DOUT[31] -> u_window.pin_data[63]
+      +0.851  u_window.u_ram_a B_DOUT[0] -> u_window.pin_data[0]
+    sova_partition, shift (r06b)
+      +18.182 smp_bus_valid -> bus_start
+      +18.187 smp_bus_data[6] -> bus_data[6]
+      +18.212 smp_bus_data[3] -> bus_data[3]
+
+The project's own checks on t08f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, ``scripts/scan_shift.py weever_demod``
+     - 9 of 9 chains, 10,984 flops, pass
+   * - physical report, slow and fast
+     - own area 61.0%, pass
+   * - withdrawn macro, synthesized, placed and final netlists of both levels
+     - pass
+   * - DLY pins, final netlists of both levels
+     - pass
+   * - flat timing on sign-off's netlists and parasitics
+     - func slow -0.098 ns (TNS -0.229, 3 endpoints), fail; func fast +2.877
+       and hold +0.070 ns; shift +15.684 and hold +0.254 ns at the slow
+       corner
+
+Flat timing fails on the same three front-end paths that sign-off passes
+with +0.126 to +0.213 ns: the kit's Liberty is the slower one. Over both
+levels' registers, flat timing gives ``clk`` arrivals of 2.142 ns (a
+partition register) to 2.770 ns (``u_registers.g_interp[11].phase_coef``)
+at the slow corner, a spread of 0.628 ns. The worst flat path is launched
+at 2.52 ns and captured at 2.28 ns, so the skew between the timing loop
+filter and interpolator 4 costs it 0.24 ns. A fix in the tree (useful skew
+on that leaf, or balancing the front end's leaves) was not tried in this
+run.
