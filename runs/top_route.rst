@@ -651,3 +651,20 @@ at 2.52 ns and captured at 2.28 ns, so the skew between the timing loop
 filter and interpolator 4 costs it 0.24 ns. A fix in the tree (useful skew
 on that leaf, or balancing the front end's leaves) was not tried in this
 run.
+
+t08g: size-up ECO, outside the flow
+-----------------------------------
+
+To see whether the top's size-up repair can serve again without the port and
+drive buffers, we ran the ECO of t08f with the setup size-up enabled at the
+top too, on t08's routed database in a scratch folder, at four threads. It
+resized 3 cells, routed 10 nets with no marker and no antenna violation,
+and the flow's final report then gave::
+
+    worst slack max 0.053
+    worst slack min 0.123
+    tns max 0.000
+
+on the kit's Liberty, where t08f stands at -0.098 ns. Its extraction is the
+flow's, which agreed with sign-off's on t06e. The flow does not yet do this
+step, and t08g has no sign-off run.
