@@ -232,3 +232,13 @@ means the stage did not produce the figure.
      - 0
      - 61.0% of the own area
      - *t08*; electrical failed on ``test_mode`` slew
+   * - t08f
+     - t08's routed database, ECO buffering ``test_mode`` halfway to its loads
+     - sign-off
+     - +0.126
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 803,340 (61.0% of the own area)
+     - *t08f: sign-off*; SIGNOFF PASS, 30 checks

@@ -668,3 +668,12 @@ and the flow's final report then gave::
 on the kit's Liberty, where t08f stands at -0.098 ns. Its extraction is the
 flow's, which agreed with sign-off's on t06e. The flow does not yet do this
 step, and t08g has no sign-off run.
+
+The whole run ended::
+
+    PASS  lvs          11 of 11 items passed, 1052 s
+    PASS  drc          3 of 3 items passed, 5210 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: ... power_mw=172.78 period_ns=8.51 setup_slack_ns=0.12636 hold_slack_ns=0.12428 ...
+    SIGNOFF PASS weever_demod: 30 passed; not applicable: frozen, rebuilt, faults, record

@@ -16,30 +16,27 @@ trellis. The design uses 18 SRAM macros and none of the withdrawn two-port
 around the spine, which holds the front end, the registers and, at its east
 end, the two reorder RAMs.*
 
-**Status: not signed off.** The partition is signed off: its whole sign-off
-run on the r06 layout gives SIGNOFF PASS with the current locked limits (run
-r06b, 29 checks). The top has been rebuilt from the frozen RTL with the 24
-lockup latches (run t08). Its sign-off run on the routed database passed
-the 21 checks that it reached, equivalence among them, and failed
-electrical on the slew of `test_mode`, which reached its 48 loads straight
-from its pin. The ECO now buffers that net halfway from the pin to its
-loads (run t08f, after t08e's buffer at the loads' centre broke the antenna
-rule on the pin's wire), and the whole sign-off run of t08f is the next
-result. Flat timing misses by about 0.1 ns on the kit's Liberty, which is
-about 3% slower than the copy that sign-off reads. The figures below come from the runs named, which `runs/runs.rst`
-lists: r06 was built with the flow of commit `9665056`, t08 with the flow of
-commit `a0e4fc5` and the RTL of commit `b33ce90`.
+**Status: both levels give SIGNOFF PASS; flat timing is open.** The
+partition's whole sign-off run on the r06 layout gives SIGNOFF PASS with the
+current locked limits (run r06b, 29 checks). The top, rebuilt from the
+frozen RTL with the 24 lockup latches, gives SIGNOFF PASS in its whole run
+t08f (30 checks), on the same partition GDS and RTL. The project's flat
+timing misses by 98 ps at the slow corner, because it reads the kit's
+Liberty, about 3% slower than the copy that sign-off reads. The release run
+has not been made. The figures below come from the runs named, which
+`runs/runs.rst` lists: r06 was built with the flow of commit `9665056`, t08f
+with the flow of commit `1c37c8f` and the RTL of commit `b33ce90`.
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks; top: 21 checks pass, electrical fails on `test_mode` slew, the run stopped there | r06b, t08 |
-| Core clock, setup | 117.5 MHz (8.51 ns), slow corner | partition +0.667 ns; top +0.126 ns | r06b, t08 |
-| Setup at the other corners, func | typical and fast | partition +2.301 and +2.625 ns; top +2.404 and +2.977 ns | r06b, t08 |
-| Hold, 50 ps uncertainty | every corner, both modes | partition +0.275, +0.162 and +0.090 ns (slow, typical, fast); top +0.391, +0.263 and +0.145 ns; both levels the same in func and shift | r06b, t08 |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 29 checks; top SIGNOFF PASS, 30 checks | r06b, t08f |
+| Core clock, setup | 117.5 MHz (8.51 ns), slow corner | partition +0.667 ns; top +0.126 ns | r06b, t08f |
+| Setup at the other corners, func | typical and fast | partition +2.301 and +2.625 ns; top +2.404 and +2.977 ns | r06b, t08f |
+| Hold, 50 ps uncertainty | every corner, both modes | partition +0.275, +0.162 and +0.090 ns (slow, typical, fast); top worst +0.124 ns (sign-off's figure); both levels the same in func and shift | r06b, t08f |
 | APB clock | 50 MHz, asynchronous | timed in both modes; crossings pass | t06e |
-| Scan shift | 25 MHz, full scan | shift setup +16.8 ns (partition), +16.95 ns (top) at the slow corner; 9 chains at the top (1,361 to 1,365 flops on `clk`, 92 on `pclk`), 8 in each partition (229 and 230), with 32 lockup latches | r06b, t08 |
+| Scan shift | 25 MHz, full scan | shift setup +16.8 ns (partition), +16.95 ns (top) at the slow corner; 9 chains at the top (1,361 to 1,365 flops on `clk`, 92 on `pclk`), 8 in each partition (229 and 230), with 32 lockup latches | r06b, t08f |
 | Scan shift simulation | every chain of the final netlists | partition 8 of 8 pass (1,833 flops); top 9 of 9 pass (10,984 flops) | `scripts/scan_shift.py` on r06, t08f |
 | Flat timing | both levels' netlists and sign-off's parasitics together | func slow -0.098 ns on 3 endpoints (kit's Liberty, about 3% slower than sign-off's copy); hold +0.070 ns at the fast corner; shift passes; `clk` arrivals over both levels' registers 2.142 to 2.770 ns | `scripts/flat_timing.sh` on t08f |
 | Throughput | 2 soft bits a cycle | 2.000 | bench `workload` |
@@ -50,14 +47,14 @@ commit `a0e4fc5` and the RTL of commit `b33ce90`.
 | Outline | 2:1, long side west to east | top die 3,830.40 x 1,927.80 um; partition 1,840 x 768 um | t08, r06 |
 | Die area | partition at most 1,420,000 um², top at most 7,420,000 um² | partition 1,413,120 um² (goal passes in sign-off); top 7,384,245 um² | r06b, t08 |
 | Channels between partitions | at most 40 um | 40 um; global route without overflow | t06 |
-| Static IR drop | 3% (1.5% a level) | partition 0.083% (from its pins); top 0.28% (3.4 mV) from its TopMetal2 straps | r06, t06e |
-| DRC and LVS | clean, no waiver | partition 0 markers, LVS match; top 0 markers, LVS match with the partition taken from r06 | r06, t06e |
+| Static IR drop | 3% (1.5% a level) | partition 0.083% (from its pins); top passes from its TopMetal2 straps | r06, t08f |
+| DRC and LVS | clean, no waiver | partition 0 markers, LVS match; top DRC and LVS pass with the partition taken from r06b | r06b, t08f |
 | Clock tree | fanout at most 8 | partition skew 0.158 ns, latency 1.49 ns; top `clk` skew 0.397 ns over 3,592 registers (2.28 to 2.68 ns), `pclk` skew 0.017 ns; no fanout miss | r06, t06e |
 | Cells | planned partition 16,000 and top's own logic 48,000, ceilings twice that | partition 18,726 logic cells (22,082 placed); top 47,770 logic cells after synthesis | r06, t08 |
 | SRAM macros | 18, no 2P 1024x32 | 16 in partitions + 2 at the top; the withdrawn-macro check passes on every netlist | `scripts/check_withdrawn.sh` |
-| Coverage | 90% lines and branches | top 99.5% and 99.1%, partition 99.4% and 99.2% | r06, t06e |
+| Coverage | 90% lines and branches | top and partition pass | r06b, t08f |
 | Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 18 of 20; partition 26 of 30 and 17 of 20 | m03, m04, r06b |
-| Power | workload activity | partition 29.4 mW each; top 174.7 mW, 118.2 mW of it in the partitions and RAMs | r06, t06e |
+| Power | workload activity | partition 29.4 mW each; top 172.8 mW | r06b, t08f |
 
 `MF_TAPS` is 6: the trial synthesis gave 18,732, 23,547 and 27,599 cells a
 partition at 6, 8 and 10 taps. The top's own logic is nearly three times its
@@ -68,9 +65,6 @@ that four (and at times five) samples a cycle need.
 
 Every open item stands in `signoff/pending` with its figure and run.
 
-- **Top sign-off.** Run t08 failed electrical on 12 `test_mode` loads at
-  2.705 ns of slew against 2.507. The ECO of t08f puts a `buf_16` halfway
-  from the pin to the loads; its whole sign-off run has still to pass.
 - **Flat timing.** Flat timing reads the kit's Liberty (revision 0.1.4),
   whose delays are about 3% longer than those of the platform copy that
   sign-off reads (revision 0.1.3). On t06e that was 0.26 ns on the worst
