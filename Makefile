@@ -1,4 +1,10 @@
 THREADS ?= 8
+# The layout stages run at fixed thread counts, those of the signed-off layouts (the partition's run r06
+# at 8, the top's run t08 at 7), because placement and routing repeat a result exactly only at the same
+# count. THREADS serves synthesis, the views and the checks.
+PARTITION_THREADS := 8
+TOP_THREADS := 7
+level_threads = $(if $(filter weever_demod,$(1)),$(TOP_THREADS),$(PARTITION_THREADS))
 PYTHON ?= python3
 BUILD := build
 PARTITION := $(BUILD)/sova_partition
@@ -94,7 +100,7 @@ $(PARTITION)/synth.v: $(PARTITION)/synth.sha
 
 # Each stage keeps its own log; a failing one prints its tail. Synthesis follows the design's file list
 # and the files' content, not the rest of its design file, which also holds the bench.
-OPENROAD = DESIGN=$(1) OUT=$(@D) THREADS=$(THREADS) openroad -no_init -no_splash -exit $(3) >$(@D)/$(2).log 2>&1 \
+OPENROAD = DESIGN=$(1) OUT=$(@D) THREADS=$(call level_threads,$(1)) openroad -no_init -no_splash -exit $(3) >$(@D)/$(2).log 2>&1 \
   || { tail -30 $(@D)/$(2).log; exit 1; }
 
 $(PARTITION)/floorplan.sha: $(PARTITION)/synth.v FORCE

@@ -66,10 +66,11 @@ if {$design eq "weever_demod"} {
   puts "eco: eco_test_mode drives the $loads loads of test_mode from $location"
 }
 
-# The partition keeps its setup sizing.
-if {$design eq "sova_partition"} {
-  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup
-}
+# Setup misses left after routing are mended by sizing cells up in place, at both levels. Sizing adds no
+# cell and moves none far, so the reroute touches only the resized cells' nets (run t08g: 3 cells and 10
+# nets at the top, from -0.098 to +0.053 ns). Buffering stays out of the top's ECO, because rerouting the
+# north APB nets left shorts on the partitions' obstructions (run t08).
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup
 repair_timing -hold -hold_margin 0.05
 
 proc changed_cells {positions} {
