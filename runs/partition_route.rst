@@ -227,3 +227,51 @@ gave::
 
 Every figure equals r06's (setup +0.667 ns, hold +0.090 ns, 29.36 mW, die
 area 1,413,120 um²), so ``runs/signoff.csv`` is unchanged.
+
+r06c: the partition under the release bars
+------------------------------------------
+
+The partition rebuilt from a clean clone of commit ``9cbaee4`` at 8 threads
+gives a final DEF and timing views identical to r06's (equal checksums). Its
+global route moves one repair cell (``wire5841``) off a macro's halo, and
+legalization returns it to its old site. ``signoff run
+signoff/sova_partition.toml --release -j 4`` on that layout gave::
+
+    PASS  drc          3 of 3 items passed, 598 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    FAIL  mutants      1 of 2 items passed, 752 s
+            fail all: 80 % (at least 85), 24 of 30 caught (5 others proved equivalent)
+    SIGNOFF FAIL sova_partition (not signed off): 29 passed; failed: mutants
+
+At a release the bar for all mutants is 85%, and the partition's own reset
+bench (``[[extra_bench]]``) no longer counts, so the top-level bench alone
+must catch them. It catches 24 of 30. The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why the top-level bench misses it
+   * - ``traceback_memory.sv:64``, ``ram_valid`` never reset
+     - a pipeline register that follows its input every cycle; the core reset
+       synchronizer holds the partitions in reset for two clock edges, which
+       flush it
+   * - ``sova_partition.sv:39``, ``cfg_wr_q`` never reset
+     - as above
+   * - ``partition_config.sv:64``, ``cfg_rdata`` never reset
+     - as above
+   * - ``window_buffer.sv:107``, ``ram_half`` never reset
+     - as above
+   * - ``traceback_control.sv:30``, bit 9 of ``left - right`` stuck at 0
+     - differs only when two final metrics are exactly 512 apart; no case
+       reaches that
+   * - ``reliability_unit.sv:33``, ``candidate[65]`` bit 0 stuck at 0 in
+       ``right < left``
+     - differs only when that compare sees adjacent levels with the larger
+       one odd, and the minimum reaches a soft bit; no case reaches that
+
+The partition bench caught the four lost resets at the partition's own pins,
+by checking its outputs right after ``rst_n`` falls, before any clock edge,
+and by driving its inputs during reset. The top exposes neither.
+The item stands in ``signoff/pending``. Every other check passed, with r06's
+figures.

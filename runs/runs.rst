@@ -242,3 +242,23 @@ means the stage did not produce the figure.
      - 0
      - 803,340 (61.0% of the own area)
      - *t08f: sign-off*; SIGNOFF PASS, 30 checks
+   * - t09
+     - t08's routed database, ECO with setup size-up at the top, 7 threads
+     - sign-off with the release bars
+     - +0.334
+     - 0
+     - +0.124
+     - none
+     - 0
+     - 803,346 (61.0% of the own area)
+     - *t09* in ``runs/top_route.rst``; all checks pass but ``record`` (t08f's setup figure); flat timing passes
+   * - r06c
+     - r06's layout, repeated from a clean clone, with the release bars
+     - sign-off with the release bars
+     - +0.667
+     - 0
+     - +0.090
+     - none
+     - 0
+     - 322,071 (56.2%)
+     - *r06c* in ``runs/partition_route.rst``; mutants 24 of 30 against 85%

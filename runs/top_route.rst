@@ -677,3 +677,71 @@ The whole run ended::
     PASS  goals        4 of 4 items passed, 0 s
     figures: ... power_mw=172.78 period_ns=8.51 setup_slack_ns=0.12636 hold_slack_ns=0.12428 ...
     SIGNOFF PASS weever_demod: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+t09: size-up ECO in the flow, release bars
+------------------------------------------
+
+The flow's ECO now sizes setup misses up at the top as at the partition
+(commit ``9cbaee4``). Built with ``make top-final top-views`` at 7 threads
+from t08's routed database, the ECO reported::
+
+    worst slack max -0.098
+    final |  0 |  3 |  0 |  0 |  0 | +0.0% |  0.046 | -10.6 |  0.0 |  0 | ...tap_ahead[1]...
+    [INFO RSZ-0051] Resized 3 instances: 3 up, 0 up match, 0 down, 0 VT
+    eco: 10 nets to route again
+    eco: routing pass 1 leaves markers on 0 nets
+
+and the final report gives setup +0.053 ns and hold +0.123 ns on the kit's
+Liberty, equal to t08g. Flat timing of both levels on sign-off's netlists and
+parasitics (``TOP=<t09 parasitics run> scripts/flat_timing.sh``) now passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func, slow
+     - +0.053
+     - +0.254
+   * - func, fast
+     - +2.877
+     - +0.070
+   * - shift, slow
+     - +15.684
+     - +0.254
+   * - shift, fast
+     - +18.455
+     - +0.070
+
+The worst flat path is still the timing loop filter into interpolator 4
+(``spacing[1]`` to ``tap_ahead[1]``). The ``clk`` arrivals over both levels
+are unchanged at 2.142 to 2.770 ns, since the ECO resized data cells only.
+
+``signoff run signoff/weever_demod.toml --release -j 6`` on t09 (with r06's
+partition) passed every check but ``record``, whose recorded setup slack was
+t08f's::
+
+    PASS  drc          3 of 3 items passed, ...
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 1411 s
+    FAIL  record       17 of 18 items passed, 0 s
+            fail setup_slack_ns: 0.33396, recorded as 0.12636 (within 0.17)
+    SIGNOFF FAIL weever_demod (not signed off): 30 passed; failed: record
+
+The release run records the new figures. Sign-off's setup slack went from
++0.126 to +0.334 ns, hold stays +0.124 ns, power 172.8 mW, IR drop 0.24%,
+own area 61.0%. The three worst setup paths at the slow corner::
+
+    weever_demod, func
+      +0.334  u_timing_loop_filter.spacing[1] -> interpolator 4 tap_ahead[1]
+      +0.335  u_handshake.access_addr[3] -> u_registers.read_data[7]
+      +0.340  interpolator 4 high_pair_i[1] -> interpolator 4 sample[5]
+    weever_demod, shift
+      +15.732 rst_n -> interpolator 0 low_pair_i[10]
+      +15.754 rst_n -> interpolator 0 product_i[12]
+      +15.761 rst_n -> u_registers.g_interp[8].phase_coef[11]
+
+Global route is t08's (no overflow on any layer). The flow's layout stages
+are now pinned at 7 threads for the top and 8 for the partition, the counts
+of t08 and r06, so that the release run repeats them.
