@@ -68,6 +68,7 @@
       "+test=offsets",
       "+test=lowrate",
       "+test=noisy,blend",
+      "+test=levels",
       "+test=overflow",
       "+test=apb,apb_ratio",
       "+test=reset_core",

@@ -79,6 +79,7 @@
       "+test=offsets",
       "+test=lowrate",
       "+test=noisy,blend",
+      "+test=levels",
       "+test=overflow",
       "+test=apb,apb_ratio,apb_protocol",
       "+test=reset_core",

@@ -33,6 +33,9 @@ SPECS = {
     "overflow": dict(cycles=2400, seed=41, ebn0_db=15.0, rate_offset=-0.005),
     "noisy": dict(cycles=2400, seed=53, ebn0_db=6.0, control=0x0),
     "blend": dict(cycles=1300, seed=61, control=0x0, blend=True),
+    # Half a bit of timing error, carrier drift and held loops, with no noise: not a decodable stream,
+    # but its reliability compares meet adjacent levels, which ordinary noise almost never gives.
+    "levels": dict(cycles=800, seed=1, timing_phase=0.5, carrier_frequency=3e-4, control=0x0),
     "workload_mf6": dict(cycles=2400, seed=11, ebn0_db=12.0, mf_taps=6),
     "workload_mf8": dict(cycles=2400, seed=11, ebn0_db=12.0, mf_taps=8),
     "workload_mf10": dict(cycles=2400, seed=11, ebn0_db=12.0, mf_taps=10),
