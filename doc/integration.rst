@@ -8,11 +8,17 @@ it, and what the hand-off holds. The ports and registers are specified in
 *Weever-DEMOD interface*, and the floorplan of both levels in *Weever-DEMOD
 specification*, section "Floorplan".
 
-The hand-off views come from top run t06e, which places the partition of run
-r06. Run t06e is not signed off (equivalence and RTL stay open), so these
-views serve integration trials, not tape-out. The top will be rebuilt from
-the RTL with the lockup latches between the partitions (run t07 reached
-global route), which changes the scan chains as described under "Scan".
+The hand-off views come from top run t09, which places the partition of run
+r06. Both levels are signed off, the partition as run r06b and the top as
+run t08f. Run t09 is the layout of t08f after an ECO that sized three cells
+up for setup and routed ten nets again, with no router marker and no antenna
+violation. The sign-off run of t09 with the release bars passed 30 checks,
+DRC and LVS among them, although its DRC left out the kit's extra rules. It
+failed only the comparison with the recorded figures, which still hold the
+setup slack of t08f (+0.126 ns, where t09 gives +0.334 ns). The partition's
+run with the release bars, on the layout of r06, failed only its mutation
+score (24 of 30 mutants caught, where 85% is required). Each figure below
+names the run that it comes from.
 
 Outline, pins and keep-outs
 ---------------------------
@@ -20,7 +26,7 @@ Outline, pins and keep-outs
 The block is a rectangle of 3,830.40 x 1,927.80 um with its origin at the
 lower left. Its signal pins lie on three edges, and its supply pins are
 TopMetal2 straps over the whole core. The figures below are read from the
-abstract and database of run t06e.
+abstract and database of run t09.
 
 .. list-table::
    :header-rows: 1
@@ -52,9 +58,15 @@ own logic. The south edge has no pin.
 
 The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
 outline, so the chip routes no signal across the block. The supply straps
-are the only shapes on TopMetal2 that the chip may touch. Each port has a
-buffer inside the block, and each input whose pin lies over 200 um from its
-first gate has an antenna diode there.
+are the only shapes on TopMetal2 that the chip may touch.
+
+Each port meets exactly one cell inside the block. This is a buffer, except
+on ``smp_*``, ``rec_in_*`` and ``scan_en``, where it is a delay cell
+(``sg13g2_dlygate4sd3_1``). ``apb_penable`` is not read. Every input whose
+pin lies over 200 um from its first gate has an antenna diode on its net,
+except ``test_mode``. Its ``sg13g2_buf_16`` stands about 0.8 mm from the
+pin, halfway to its loads, and its wire meets the antenna rules without a
+diode.
 
 The partition
 ~~~~~~~~~~~~~
@@ -147,11 +159,13 @@ TopMetal2 straps comes on top of both.
      - r06
    * - ``weever_demod``, from its TopMetal2 straps
      - 1.5%
-     - 0.28% (3.4 mV)
-     - t06e
+     - 0.24% (2.8 mV)
+     - t09
 
-The workload draws 174.7 mW in the block (t06e), 118.2 mW of it in the
-partitions and RAMs, and 29.4 mW in each partition (r06).
+Both figures come from the sign-off runs with the release bars, and the
+partition's equals that of r06b. The workload draws 172.8 mW in the block
+(t09), 118.2 mW of it in the partitions and RAMs, and 29.4 mW in each
+partition (r06).
 
 Clocks
 ------
@@ -179,9 +193,38 @@ setup and 50 ps of hold uncertainty and with 5% derates, early and late. Each
 clock pin is taken as driven by ``sg13g2_buf_8``.
 
 ``clk`` enters at the north edge, runs down the channel between the northern
-partitions and is rooted at the centre of the spine. In run t06e its
-registers see their clock 2.28 to 2.68 ns after the pin at the slow corner,
-and each partition's registers sit about 1.49 ns behind its clock pin.
+partitions and is rooted at the centre of the spine. The arrivals below are
+late arrivals at the slow corner, counted from the ``clk`` pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Arrival (ns)
+     - Parasitics
+     - Run
+   * - the top's own 3,564 registers
+     - 2.460 to 2.781, mean 2.555
+     - the flow's
+     - t09
+   * - the partitions' ``clk`` pins
+     - 1.025 to 1.094
+     - the flow's
+     - t09
+   * - a partition's registers, behind its ``clk`` pin
+     - 1.485 on average, skew 0.158
+     - sign-off's
+     - r06
+   * - the registers of both levels
+     - 2.142 to 2.770, mean 2.412
+     - sign-off's
+     - t09 with r06, flat
+
+The partitions' registers are therefore clocked close to the top's mean
+arrival. Over both levels the spread is 0.628 ns, from a register of
+``u_partition_0`` to ``u_registers.g_interp[11].phase_coef[25]``. ``pclk``
+reaches its 92 registers 0.606 to 0.626 ns after its pin (t09, the flow's
+parasitics).
 
 Port budgets
 ------------
@@ -233,10 +276,10 @@ The reference of the budgets
 
 The project's SDCs give each budget against the register whose clock
 arrival is nearest the mean over all of the clock's registers, taken from
-the layout and its parasitics by a helper of the sign-off tool. The hand-off
-SDCs hold the result as numbers instead: each port delay is the budget plus
-that register's clock arrival, late for a maximum and early for a minimum,
-and carries ``-network_latency_included``. An output delay takes the
+the layout and its parasitics by the sign-off tool's ``at_mean_arrival``.
+The hand-off SDCs hold the result as numbers instead: each port delay is the
+budget plus that register's clock arrival, late for a maximum and early for
+a minimum, and carries ``-network_latency_included``. An output delay takes the
 arrival off in the same way. The arrival moves with the corner, so there is
 one SDC for each mode and corner, and each file names its register and
 arrivals in its first lines.
@@ -249,19 +292,19 @@ arrivals in its first lines.
      - Typical
      - Fast
    * - ``weever_demod``, ``clk``
-     - 2.462, 2.177
-     - 1.598, 1.406
-     - 1.106, 0.965
+     - 2.555, 2.264
+     - 1.662, 1.465
+     - 1.154, 1.008
    * - ``weever_demod``, ``pclk``
-     - 0.600, 0.526
-     - 0.395, 0.344
-     - 0.270, 0.233
+     - 0.613, 0.541
+     - 0.384, 0.336
+     - 0.242, 0.211
    * - ``sova_partition``, ``clk``
      - 1.577, 1.392
      - 1.015, 0.891
      - 0.696, 0.606
 
-These arrivals come from the flow's parasitics of runs t06e and r06. A chip
+These arrivals come from the flow's parasitics of runs t09 and r06. A chip
 that times the block with other parasitics, or with ideal clocks, should
 know that the numbers already include the block's clock latency.
 
@@ -349,7 +392,7 @@ Every flop is a muxed-D scan flop. In functional mode ``scan_en`` and
   on the west edge to ``scan_out[k]`` on the east edge. Chain 8 shifts on
   ``pclk`` and the others on ``clk``.
 
-The chains of run t06e are:
+The chains of run t09 are:
 
 .. list-table::
    :header-rows: 1
@@ -361,29 +404,35 @@ The chains of run t06e are:
    * - 0 to 6
      - ``clk``
      - 1,361
-     - 445 of the top's flops, then 229 in each partition from
-       ``u_partition_0`` to ``u_partition_3``
+     - 229 in each partition from ``u_partition_0`` to ``u_partition_3``,
+       then 445 of the top's flops
    * - 7
      - ``clk``
      - 1,365
-     - 445 of the top's flops, then 230 in each partition
+     - 230 in each partition, then 445 of the top's flops
    * - 8
      - ``pclk``
      - 92
-     - the APB-side flops, west to east
+     - the APB-side flops
 
-Each partition has 8 chains of its own, seven of 229 flops and one of 230,
-between ``scan_in[k]`` and ``scan_out[k]`` on its pin edge. A lockup latch
-(``sg13g2_dllrq_1``, open while ``clk`` is low) stands where each chain
-enters a partition, 32 in all, so a partition clocked later than the logic
-before it still takes the right bit. A latch adds no shift cycle.
-``u_partition_3`` drives ``scan_out[k]`` through buffers, so each port is
-launched on the rising edge. No chain ends on a synchronizer's first stage.
+The 9 chains hold 10,984 flops. Chain *k* of ``clk`` enters ``u_partition_0``
+at its ``scan_in[k]`` and leaves it at its ``scan_out[k]``, passes through
+``u_partition_1``, ``u_partition_2`` and ``u_partition_3`` in the same way,
+and ends in the top's own flops, the last of which drives ``scan_out[k]``
+through its port buffer. Each partition has 8 chains of its own, seven of
+229 flops and one of 230, between ``scan_in[k]`` and ``scan_out[k]`` on its
+pin edge. The lengths are those that the flow reports in
+``build/weever_demod/weever_demod_scan_chains.txt``, and the order was traced
+on the final netlist.
 
-The RTL since commit ``b33ce90`` reverses the order of each ``clk`` chain:
-the four partitions come first, with the 24 latches between them in the RTL,
-and the top's segment follows behind a fourth latch that the flow adds. The
-lengths stay the same. The hand-off views do not have this order yet.
+A lockup latch (``sg13g2_dllrq_1``, open while ``clk`` is low) follows each
+partition's ``scan_out[k]``, 32 in all, so the segment after a partition
+still takes the right bit when its clock arrives later. The 24 latches
+between the partitions are in the RTL (``g_lockup[1]`` to ``g_lockup[3]``),
+and the 8 ahead of the top's flops (``scan_lockup_0`` to ``scan_lockup_7``)
+are added when the chains are stitched. A latch adds no shift cycle. Each
+``scan_out[k]`` is launched by a flop on the rising edge, and no chain ends
+on a synchronizer's first stage.
 
 Hand-off views
 --------------
@@ -429,9 +478,10 @@ file with its sha256 and size in bytes.
   the model's arcs again. The models list ``VDD`` and ``VSS`` as plain input
   pins.
 - The parasitics are the flow's extraction with the kit's nominal rules.
-  The slow and fast files scale its capacitance by 1.12 and 0.88. On the
-  top's worst path it reads about 0.26 ns slower than the sign-off tool's
-  own extraction (t06e).
+  The slow and fast files scale its capacitance by 1.12 and 0.88. Flat
+  timing of t09 with r06 on these files and on the sign-off tool's own
+  extraction gives the same worst setup slack at the slow corner, and
+  setup and hold within 0.03 ns of each other at the fast corner.
 - The netlists leave out the fill cells. The netlist with supplies connects
   every cell's and macro's supply pins to ``VDD`` and ``VSS``.
 - The SDCs are generated and stand alone. Each holds the clocks, case
@@ -452,12 +502,10 @@ parasitics) and reads each SDC, all without a warning. It then times each
 level at each mode and corner, the top with each partition as its timing
 model, and compares the worst slacks with ``slacks.txt``.
 
-For t06e with r06, timing the top through the partition models gives the
-same figures as the flat timing of both netlists with the flow's parasitics,
-except for setup at the fast corner. There the flat worst path runs from a
-lockup latch of the top into a scan flop of ``u_partition_0`` (+2.855 ns).
-The model times the partition's pins with its own arcs, and through it the
-worst setup slack is 0.10 ns larger.
+The check of the t09 and r06 views passed in all of its 20 sessions. The
+table gives the top's timing through the partition models beside the flat
+timing of both netlists on the flow's parasitics, the ones that the views
+carry. The flat timing script covers only the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -468,23 +516,40 @@ worst setup slack is 0.10 ns larger.
      - Setup, flat (ns)
      - Hold, flat (ns)
    * - slow
-     - -0.029
-     - +0.210
-     - -0.029
-     - +0.210
+     - +0.053
+     - +0.335
+     - +0.053
+     - +0.254
    * - typical
-     - +2.351
-     - +0.108
-     -
-     -
+     - +2.375
+     - +0.211
+     - not given
+     - not given
    * - fast
-     - +2.958
-     - +0.048
-     - +2.855
-     - +0.048
+     - +2.995
+     - +0.122
+     - +2.905
+     - +0.055
 
-The slow corner misses by 29 ps on the flow's parasitics. The sign-off
-tool's own extraction gives +0.233 ns on the same layout.
+At the slow corner both give +0.053 ns, which is the slack of the flat worst
+path, from ``u_front_end.u_timing_loop_filter.spacing[1]`` into a
+``tap_ahead`` register of interpolator 4. At the fast corner the flat worst
+setup path runs from a lockup latch of the top
+(``g_lockup[1].g_bit[2].scan_lockup``) into a scan flop of
+``u_partition_1`` (+2.905 ns). The model times the
+partition's pins with its own arcs, and through it the worst setup slack is
+0.09 ns larger. The flat worst hold paths lie inside the partitions, into
+the trace memory's RAM, which the models do not show. They equal the
+partition's own hold slacks in ``slacks.txt`` (+0.254 ns slow, +0.055 ns
+fast).
+
+The flow, the views and the flat timing use the kit's Liberty. On the
+sign-off tool's own parasitics, flat timing gives +0.053 ns of setup at the
+slow corner, and +2.877 ns of setup and +0.070 ns of hold at the fast
+corner. The sign-off tool times with the platform's older copy of the slow
+Liberty, whose delays were 3 to 4% shorter on the worst path of t06e, and
+its run of t09 gives +0.334 ns of setup at the slow corner and +0.124 ns of
+hold at the fast corner.
 
 In mode ``shift``, OpenSTA's ``check_setup`` counts the four partition
 ``rst_n`` pins as unconstrained, because with ``test_mode`` high they are
@@ -506,8 +571,11 @@ Both scripts also run alone on an existing build, which is how a copy is
 checked without rebuilding::
 
     HANDOFF=build/handoff scripts/handoff.sh
-    HANDOFF=build/handoff FLAT_TIMING=build/flat_timing scripts/handoff_check.sh
+    PARASITICS=flow OUT=build/flat_flow scripts/flat_timing.sh
+    HANDOFF=build/handoff FLAT_TIMING=build/flat_flow scripts/handoff_check.sh
 
 ``FLAT_TIMING`` names a folder of flat timing reports to print beside the
-top's own timing. ``LOGS`` moves the session logs, which go beside the
+top's own timing. The flat timing script reads the sign-off runs' netlists
+and parasitics unless ``PARASITICS=flow`` gives it the flow's, which are
+the ones in the views. ``LOGS`` moves the session logs, which go beside the
 hand-off folder by default.
