@@ -22,11 +22,11 @@ weever_demod,core_area_um2,7.25896e+06
 weever_demod,die_area_um2,7.38425e+06
 weever_demod,excepted_endpoints,6634
 weever_demod,exceptions,16
-weever_demod,hold_slack_ns,0.124282
+weever_demod,hold_slack_ns,0.12419
 weever_demod,max_delays_ns,28
 weever_demod,period_ns,8.51
 weever_demod,power_mw,172.783
-weever_demod,setup_slack_ns,0.126358
+weever_demod,setup_slack_ns,0.333955
 weever_demod,synth_cells,98162
 weever_demod,timed_endpoints,22204
 weever_demod,wire_length_um,3.28871e+06

@@ -63,14 +63,14 @@ tally() {
 
 # PARTITION
 step build_partition make THREADS="$THREADS" partition-final views
-background signoff_partition signoff run signoff/sova_partition.toml -j "$PARTITION_JOBS" --release --record
+background signoff_partition signoff run signoff/sova_partition.toml -j "$PARTITION_JOBS" --release
 
 # TOP
 step build_top make THREADS="$THREADS" top-final top-views
 step handoff make THREADS="$THREADS" handoff
 wait
 tally signoff_partition
-background signoff_top signoff run signoff/weever_demod.toml -j "$TOP_JOBS" --release --record
+background signoff_top signoff run signoff/weever_demod.toml -j "$TOP_JOBS" --release
 
 # OWN CHECKS
 step scan_shift_partition python3 scripts/scan_shift.py sova_partition
