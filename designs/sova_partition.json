@@ -67,8 +67,7 @@
       "+test=gaps",
       "+test=offsets",
       "+test=lowrate",
-      "+test=noisy,blend",
-      "+test=levels",
+      "+test=noisy,blend,levels",
       "+test=overflow",
       "+test=apb,apb_ratio",
       "+test=reset_core",

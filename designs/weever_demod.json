@@ -78,8 +78,7 @@
       "+test=gaps",
       "+test=offsets",
       "+test=lowrate",
-      "+test=noisy,blend",
-      "+test=levels",
+      "+test=noisy,blend,levels",
       "+test=overflow",
       "+test=apb,apb_ratio,apb_protocol",
       "+test=reset_core",
