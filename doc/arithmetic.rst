@@ -554,6 +554,13 @@ files. The input amplitude is 90, with the stated E\ :sub:`b`/N\ :sub:`0`.
        compete without sharing a trellis state and deep tracers and the
        best-state choice set soft bits. The stretches and weights were chosen
        on the model for this draw of coefficients and ``MF_TAPS`` 6.
+   * - ``levels``
+     - 800
+     - 640
+     - no noise, timing phase +0.5 sample, carrier drift of 3 x 10\ :sup:`-4`
+       cycles a sample, both loops held. Not a decodable stream (821 bit
+       errors in 1280), but its reliability compares meet adjacent levels,
+       which noise alone almost never gives.
    * - ``overflow``
      - 2400
      - 2176
