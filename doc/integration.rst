@@ -8,17 +8,15 @@ it, and what the hand-off holds. The ports and registers are specified in
 *Weever-DEMOD interface*, and the floorplan of both levels in *Weever-DEMOD
 specification*, section "Floorplan".
 
-The hand-off views come from top run t09, which places the partition of run
-r06. Both levels are signed off, the partition as run r06b and the top as
-run t08f. Run t09 is the layout of t08f after an ECO that sized three cells
-up for setup and routed ten nets again, with no router marker and no antenna
-violation. The sign-off run of t09 with the release bars passed 30 checks,
-DRC and LVS among them, although its DRC left out the kit's extra rules. It
-failed only the comparison with the recorded figures, which still hold the
-setup slack of t08f (+0.126 ns, where t09 gives +0.334 ns). The partition's
-run with the release bars, on the layout of r06, failed only its mutation
-score (24 of 30 mutants caught, where 85% is required). Each figure below
-names the run that it comes from.
+The hand-off views come from the release run rel3, which rebuilt both levels
+from a clean clone. Its layouts equal the signed-off ones: the partition's
+is that of run r06 and the top's that of run t09, which is t08f after an ECO
+that sized three cells up for setup. Without the release bars both levels
+give SIGNOFF PASS (r06b and t08f). With them, the partition passes 29
+checks and misses the mutant bar (25 of 30 caught by the top-level bench,
+against 85%), and the top passes 30 checks and fails only the check that
+reads the partition's verdict. The figures below name their run, and those
+of t09 are also the release run's.
 
 Outline, pins and keep-outs
 ---------------------------

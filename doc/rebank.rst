@@ -141,7 +141,7 @@ Regenerating the tables
 
 We regenerate the tables after a new sign-off of either level::
 
-   python3 scripts/rebank_map.py --partition-run r06 --top-run t06e
+   python3 scripts/rebank_map.py --partition-run rel3 --top-run rel3
 
 The script needs OpenROAD, Verilator, git and both sign-off reports. It
 writes nothing when a report, log, netlist or tool is missing, when no

@@ -34,3 +34,100 @@ run with ``noisy`` and ``blend`` (commit ``26a1101``), and both levels pass
 ``--only lock,design,bench``. The lock check of rel2 found no locked limits
 to compare (``N/A lock``), so rel3 runs from a clone where it finds them.
 We stopped rel2 in the top's build.
+
+rel3: the release run
+---------------------
+
+Commit ``26a1101``, ``make signoff`` in a clean clone with an empty build
+folder, 6,643 s of wall time (``14 passed, 2 failed``). Both levels rebuilt
+to layouts identical to the signed-off ones: the partition's final DEF and
+timing views equal r06's, and the top's placed and final DEF equal those of
+t08 and t09.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - partition to GDS and views
+     - passed
+     - 1,065
+   * - top to GDS and views
+     - passed
+     - 3,968
+   * - hand-off views and read-back (20 sessions)
+     - passed
+     - 216
+   * - ``signoff run signoff/sova_partition.toml --release``
+     - SIGNOFF FAIL, 29 passed, mutants failed
+     - 796
+   * - ``signoff run signoff/weever_demod.toml --release``
+     - SIGNOFF FAIL, 30 passed, levels failed
+     - 1,196
+   * - scan shift, partition and top
+     - 8 of 8 and 9 of 9 chains pass (1,833 and 10,984 flops)
+     - 10 and 477
+   * - withdrawn macro, 8 netlists
+     - passed
+     - 1
+   * - DLY pins, both final netlists
+     - passed
+     - 1
+   * - four-state reset
+     - 908,463 checks over 1,409 cycles, no unknown control value
+     - 7
+   * - latency at 6, 8 and 10 taps
+     - 867 cycles, all 2,176 soft words on time
+     - 168
+   * - physical report, both levels, slow and fast
+     - passed, top own area 61.0%
+     - 16 to 53
+   * - flat timing, sign-off's parasitics
+     - passed
+     - 198
+
+The partition's sign-off failed only on mutants::
+
+    FAIL  mutants      1 of 2 items passed, 793 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (5 others proved equivalent)
+    SIGNOFF FAIL sova_partition (not signed off): 29 passed; failed: mutants
+
+The ``levels`` case caught the reliability compare's mutant, and the five
+survivors are those that r06c explains: four lost resets that the top's
+reset synchronizer flushes, and a compare that needs a metric difference of
+512 where the branch metrics bound it to 383. The top passed every check of
+its own, and failed ``levels`` because the partition's report says FAIL::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  drc          3 of 3 items passed
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail sova_partition: build/signoff/sova_partition/report.json says FAIL
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF FAIL weever_demod (not signed off): 30 passed; failed: levels
+
+Flat timing of both levels on the sign-off runs' netlists and parasitics::
+
+    mode   corner     setup  setup TNS      hold  failing ends
+    func   slow      0.053      0.000     0.254       0
+    func   fast      2.877      0.000     0.070       0
+    shift  slow     15.684      0.000     0.254       0
+    shift  fast     18.455      0.000     0.070       0
+    flat_timing: PASS, setup and hold met in all 4 sessions
+
+The hand-off check gave, for each level's own netlist and parasitics
+(``slacks.txt``, in ns)::
+
+    sova_partition func slow setup 0.653 hold 0.254
+    sova_partition func fast setup 2.603 hold 0.055
+    weever_demod   func slow setup 0.053 hold 0.335
+    weever_demod   func fast setup 2.995 hold 0.122
+
+``runs/rel3_handoff_manifest.txt`` is the run's manifest of the hand-off
+views, with each file's sha256 and size. The tables of the rebank notes were
+regenerated from this run's databases and sign-off reports.
+
+The release is not made: the partition's mutants stand under the release
+bar, and the ``v1.0`` tag is not set.

@@ -262,3 +262,13 @@ means the stage did not produce the figure.
      - 0
      - 322,071 (56.2%)
      - *r06c* in ``runs/partition_route.rst``; mutants 24 of 30 against 85%
+   * - rel3
+     - release run, ``make signoff`` from a clean clone of ``26a1101``; layouts equal to r06 and t09
+     - sign-off with the release bars, both levels
+     - partition +0.667, top +0.334
+     - 0
+     - partition +0.090, top +0.124
+     - none
+     - 0
+     - partition 322,071 (56.2%); top 803,346 (61.0% of the own area)
+     - *rel3* in ``runs/release.rst``; partition FAIL on mutants (25 of 30 against 85%), top FAIL on levels only

@@ -1,0 +1,157 @@
+Weever-DEMOD release 1.0 notes
+==============================
+
+Weever-DEMOD is a parallel SOQPSK-TG trellis demodulator for IHP SG13G2 at
+117.5 MHz. The top level ``weever_demod`` holds the front end, the APB3
+registers and the soft-bit reorder, and places the hardened partition
+``sova_partition`` four times. The block uses 18 SRAM macros and none of the
+withdrawn two-port 1024x32.
+
+Release 1.0 is not made yet. The release run rel3 rebuilt both levels from a
+clean clone of commit ``26a1101`` and met every target but one bar of the
+sign-off command: at a release, the partition's mutants must be caught at
+85% by the top-level bench alone, and it catches 83.3%. The ``v1.0`` tag is
+not set.
+
+The release run
+---------------
+
+Run rel3 is ``make signoff`` in a clean clone with an empty build folder. It
+took 6,643 s of wall time. It rebuilt both levels to GDS and hand-off views,
+ran ``signoff run --release`` at the partition and then at the top, and ran
+the project's own checks. The layouts it built equal the signed-off ones:
+the partition's final DEF and timing views equal those of run r06, and the
+top's final DEF equals that of run t09. The record of each step is in
+``runs/release.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with the release bars
+     - Without them
+   * - ``sova_partition``
+     - SIGNOFF FAIL: 29 checks pass, ``mutants`` fails (25 of 30, 83.3%,
+       against 85%)
+     - SIGNOFF PASS, 29 checks (r06b)
+   * - ``weever_demod``
+     - SIGNOFF FAIL: 30 checks pass, ``levels`` fails because the
+       partition's report says FAIL
+     - SIGNOFF PASS, 30 checks (t08f); t09 passed every check but the
+       record, which was then renewed
+
+Targets
+-------
+
+Every figure is from rel3 unless the row names another run. Setup is at the
+slow corner (1.08 V, 125 C) with 5% derates and 255 ps of uncertainty, hold
+at every corner with 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Measured
+   * - Core clock, setup
+     - 8.51 ns (117.5 MHz)
+     - partition +0.667 ns, top +0.334 ns; typical +2.301 and +2.404 ns,
+       fast +2.625 and +2.977 ns
+   * - Hold
+     - every corner, both modes
+     - partition +0.090 ns, top +0.124 ns (fast corner, the worst)
+   * - APB clock
+     - 50 MHz, asynchronous
+     - timed in both modes; crossings pass at both levels
+   * - Scan shift
+     - 25 MHz, full scan
+     - shift setup +16.807 ns (partition) and +15.732 ns (top); 9 chains at
+       the top with 10,984 flops and 32 lockup latches; every chain shifts
+       in simulation of the final netlists
+   * - Flat timing
+     - both levels' netlists and sign-off's parasitics together
+     - func setup +0.053 ns (slow) and +2.877 ns (fast), hold +0.070 ns;
+       shift setup +15.684 ns; ``clk`` over both levels' registers 2.142 to
+       2.770 ns
+   * - Throughput
+     - 2 soft bits a cycle
+     - 2.000 (bench, RTL and final netlist)
+   * - Latency
+     - 867 cycles
+     - 867 cycles on the RTL, on the final netlists (gate-level runs of the
+       sign-off command) and at 6, 8 and 10 taps
+   * - Utilization
+     - 53% in the partition and 52% in the top's own area at the start, the
+       top's own area at most 62% routed
+     - partition 53.0% at floorplan (r06), 56.2% routed; top 52.2% at
+       floorplan (t08), 61.0% routed
+   * - Outline
+     - 2:1, long side west to east; die area at most 1,420,000 and
+       7,420,000 um²
+     - partition 1,840 x 768 um (1,413,120 um²); top 3,830.40 x 1,927.80 um
+       (7,384,245 um²)
+   * - Channels between partitions
+     - at most 40 um
+     - 40 um, no global-route overflow (t08)
+   * - Layers
+     - partition signals Metal1 to Metal5, top signals to TopMetal1,
+       TopMetal2 for power only
+     - routing checks pass at both levels
+   * - Static IR drop
+     - 3% in all, 1.5% a level
+     - partition 0.083% (1.0 mV), top 0.236% (2.8 mV)
+   * - DRC and LVS
+     - clean, no waiver
+     - 0 markers and LVS match at both levels. A release above 10,000 cells
+       leaves out the kit's extra rules, which passed in r06b and t08f.
+   * - SRAM macros
+     - 18, none withdrawn
+     - 16 in the partitions and 2 at the top; the withdrawn-macro check
+       passes on the synthesized, placed, final and hand-off netlists of
+       both levels
+   * - Cells
+     - partition 16,000 and top's own logic 48,000 planned, ceilings twice
+       that
+     - partition 18,726 logic cells (22,082 placed), top 47,762 (59,562
+       placed)
+   * - Coverage
+     - 90% of lines and branches
+     - partition 99.4% and 99.2%, top 99.5% and 99.1%
+   * - Mutants
+     - 26 of 30 and 14 of 20 in control logic; 85% at a release
+     - top 27 of 30 and 18 of 20; partition 25 of 30 and 17 of 20 by the
+       top-level bench, 27 of 30 with the partition's own bench (r06c
+       onwards)
+   * - Power
+     - workload activity
+     - partition 29.4 mW each, top 172.8 mW in all
+
+Own checks
+----------
+
+All of the project's own checks passed in rel3: scan shift through every
+chain of both final netlists, the withdrawn-macro check on eight netlists,
+the DLY pins, the four-state reset simulation (908,463 checks, no unknown
+control value), the latency check at 6, 8 and 10 taps, the physical report
+at both levels and corners, flat timing, and the read-back of every hand-off
+view in 20 fresh sessions.
+
+Open items
+----------
+
+- **The partition's mutants under the release bar.** At a release the bar
+  for all mutants is 85%, and the partition's own reset bench does not
+  count. The top-level bench catches 25 of the 30 mutants drawn in the
+  partition. Four survivors are lost resets on pipeline registers
+  (``ram_valid``, ``cfg_wr_q``, ``cfg_rdata``, ``ram_half``) that the core
+  reset synchronizer flushes with its two clock edges in reset, so no test
+  at the top's ports reaches them. The fifth, bit 9 of the best-state metric
+  difference stuck at 0, changes the result only at a difference of exactly
+  512, and the branch metrics bound that difference to 383. The item stands
+  in ``signoff/pending``.
+- **A weak spot in the bench.** The partition's control draw passes at 85%,
+  but one survivor (``read_addr == LAST_STEP`` stuck at 0 in the load of
+  ``survivor_load``) means that no case's soft bits change when the
+  traceback does not start from the best state. It needs a case of its own.
+- The release leaves out the kit's extra DRC rules. They passed on the same
+  layouts in r06b and t08f.
