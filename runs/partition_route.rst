@@ -263,12 +263,17 @@ must catch them. It catches 24 of 30. The survivors:
    * - ``window_buffer.sv:107``, ``ram_half`` never reset
      - as above
    * - ``traceback_control.sv:30``, bit 9 of ``left - right`` stuck at 0
-     - differs only when two final metrics are exactly 512 apart; no case
-       reaches that
+     - differs only when two final metrics are exactly 512 apart. From any
+       state one branch carries only y0 (at most 128) and the other y0 + y1
+       (at most 256), and an enumeration of the extremes over every state
+       and parity bounds the difference at 383, so no input reaches it. The
+       enumeration was a scratch script on the model, not a committed check;
+       the largest difference seen in the cases is 158.
    * - ``reliability_unit.sv:33``, ``candidate[65]`` bit 0 stuck at 0 in
        ``right < left``
      - differs only when that compare sees adjacent levels with the larger
-       one odd, and the minimum reaches a soft bit; no case reaches that
+       one odd, and the minimum reaches a soft bit; the ``levels`` case,
+       added after this run, reaches it
 
 The partition bench caught the four lost resets at the partition's own pins,
 by checking its outputs right after ``rst_n`` falls, before any clock edge,

@@ -72,7 +72,8 @@ that four (and at times five) samples a cycle need.
 
 ## What is open
 
-Every open item stands in `signoff/pending` with its figure and run.
+The first item stands in `signoff/pending` with its figure and runs; the
+other two are notes.
 
 - **The partition's mutants at a release.** At a release the partition's
   own reset bench does not count, and the top-level bench catches 25 of 30
