@@ -31,50 +31,26 @@
     "sync": false
   },
   "bench": {
-    "top": "weever_demod_tb",
+    "top": "sova_partition_tb",
     "files": [
-      "rtl/common/synchronizer.sv",
-      "rtl/common/reset_sync.sv",
-      "rtl/common/sram_2p_512x16.sv",
-      "rtl/top/apb_slave.sv",
-      "rtl/top/carrier_loop_filter.sv",
-      "rtl/top/carrier_nco.sv",
-      "rtl/top/derotator.sv",
-      "rtl/top/distributor.sv",
-      "rtl/top/front_end.sv",
-      "rtl/top/gardner_detector.sv",
-      "rtl/top/interpolator.sv",
-      "rtl/top/lane_repacker.sv",
-      "rtl/top/phase_detector.sv",
-      "rtl/top/recorder_pipe.sv",
-      "rtl/top/register_file.sv",
-      "rtl/top/register_handshake.sv",
-      "rtl/top/reorder_merge.sv",
-      "rtl/top/saturate.sv",
-      "rtl/top/sincos_table.sv",
-      "rtl/top/timing_loop_filter.sv",
-      "rtl/top/timing_nco.sv",
-      "rtl/top/weever_demod.sv",
-      "tb/weever_demod_tb.sv"
+      "tb/sova_partition_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_partition_0",
     "plusargs": [
       "+test=workload",
       "+test=gaps",
       "+test=offsets",
       "+test=lowrate",
-      "+test=noisy,blend,levels",
       "+test=overflow",
-      "+test=apb,apb_ratio",
-      "+test=reset_core",
-      "+test=reset_apb",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
-      "+test=reset_transfer"
+      "+test=noisy,blend,levels",
+      "+test=coefs",
+      "+test=depth",
+      "+test=reset_inputs +seed=1",
+      "+test=reset_midrun +seed=2",
+      "+test=reset_stopped +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

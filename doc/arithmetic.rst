@@ -591,6 +591,54 @@ hold ``smp_valid`` low after the last. The last few words then stay in the
 front end, so ``.soft`` holds exactly the windows whose 256 bus words reach
 the partitions.
 
+Partition cases
+~~~~~~~~~~~~~~~
+
+The partition's own bench replays the bus that a case gives the partitions,
+once for each partition, and compares the soft bits of every window that
+partition decodes. ``gen_cases.py`` writes these cases from the model's
+bus words and windows, for every case above but the tap-count ones, and for
+two that only the partition bench runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bus lines
+     - Windows
+     - Stimulus
+   * - ``coefs``
+     - 2393
+     - 17
+     - the ``workload`` bus, decoded with taps at 2.5 times the scale of the
+       reset taps, which the bench writes over the coefficient port first
+       (7 bit errors in 4352)
+   * - ``depth``
+     - 2393
+     - 17
+     - no noise, both loops held. Over bits 256w+240 to 256w+400 of every
+       window *w* the sent bits are mixed in equal parts with a copy that
+       inverts every other bit, so two survivors stay apart through each
+       window's depth. The generator checks that in each of the 17 windows
+       another start state of the traceback gives other soft bits.
+
+Each partition case has three files:
+
+- ``NAME.plen``: the number of ``.bus`` lines, the number of decoded
+  windows, ``MF_TAPS``, and then the 2 x ``MF_TAPS`` coefficients (pulse 0
+  first) that the bench writes where they differ from the reset values,
+  one hex value a line.
+- ``NAME.bus``: one line a cycle from the first bus word on, 17 hex digits.
+  The first digit holds ``smp_bus_valid`` (bit 0), a window start (bit 1)
+  and the partition of that window (bits 3 and 2); the rest is the bus word,
+  0 where no word is valid, and the bench drives other data there.
+- ``NAME.psoft``: the soft bits of every decoded window in window order,
+  each window's in the order the partition sends them (steps 383 down to
+  128), one 6-bit value a line.
+
+A window start whose window does not get all 256 words before the case ends
+is still driven, and the bench then expects no soft bit from it.
+
 Traces
 ~~~~~~
 

@@ -180,7 +180,10 @@ Partition ports
      - core clock
    * - ``rst_n``
      - in
-     - the top's synchronized core reset
+     - the top's synchronized core reset. It clears every partition
+       register asynchronously, so a reset with no ``clk`` edge in it
+       leaves the partition as a longer one does, and every output reads 0
+       while it is low
    * - ``smp_bus_data[63:0]``
      - in
      - the distributor's broadcast bus word, four samples, lane 0 earliest

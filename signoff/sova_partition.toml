@@ -12,10 +12,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
-# The top's reorder RAMs stand in the bench that tests the partition in place.
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
 [[timing.port]]
 name = "clk"
 driver = "sg13g2_buf_8"
@@ -54,9 +50,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops at the floorplan and are stitched after global placement; the RTL ties scan_out low"
-
-# Reset at the partition's own ports: inputs ignored in reset, outputs cleared, reset coefficients, a reset in mid-run.
-[[extra_bench]]
-top = "sova_partition_tb"
-files = ["tb/sova_partition_tb.sv"]
-plusargs = ["+test=reset_inputs +seed=1", "+test=reset_midrun +seed=2"]
