@@ -92,23 +92,33 @@ one cycle into a register at its pins. The single-port macro reads the same
 way, and the half select adds no register, so the derivation holds as it
 stands. We compare three measurements with it.
 
-- The sign-off bench on the RTL, from each run's report. The partition's
-  bench is the top's bench with all four partitions in place.
-- The sign-off gate-level simulation of the final netlists. Its report gives
-  a pass or a fail for each simulation and no latency figure, so the table
-  says so.
+- The top's sign-off bench on the RTL, from its report.
+- The sign-off gate-level simulation of the top's final netlist. Its report
+  gives a pass or a fail for each simulation and no latency figure, so the
+  table says so.
 - ``scripts/check_latency.py`` at ``MF_TAPS`` 6, 8 and 10, on the sources of
   the named commit.
+
+The partition's own bench cannot see a sample's way through the front end,
+so it measures the partition's share instead: from *c*, the cycle with a
+window's first bus word in the partition input register, to the window's
+first soft bit (step 383) in the partition output register. The
+specification's latency table gives c + 14 + 515 + (511 - 383) + 3 = 660
+cycles. The bench fails a run in which any window whose 256 words come in
+consecutive cycles misses that cycle, and prints the delay of the first
+such window.
 
 .. include:: rebank_tables.rst
    :start-after: .. latency start
    :end-before: .. latency end
 
 Since the report leaves the gate-level latency out, the script also reads the
-workload logs of those simulations with ``scripts/check_latency.py --log``.
-It takes only logs that the run wrote between its start and its report. The
-partition's run simulates its final netlist inside the top's RTL, and the
-top's run simulates the top's final netlist around the partitions' RTL.
+workload logs of those simulations. It reads the top's with
+``scripts/check_latency.py --log`` and the partition's window delay from its
+own bench's lines. It takes only logs that the run wrote between its start
+and its report. The top's run simulates the top's final netlist around the
+partitions' RTL, and the partition's run simulates the partition's final
+netlist at its own pins.
 
 .. include:: rebank_tables.rst
    :start-after: .. gates start
@@ -141,7 +151,7 @@ Regenerating the tables
 
 We regenerate the tables after a new sign-off of either level::
 
-   python3 scripts/rebank_map.py --partition-run rel3 --top-run rel3
+   python3 scripts/rebank_map.py --partition-run rel4 --top-run rel4
 
 The script needs OpenROAD, Verilator, git and both sign-off reports. It
 writes nothing when a report, log, netlist or tool is missing, when no

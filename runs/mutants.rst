@@ -181,3 +181,70 @@ control mutants in the ACS unit and the traceback control.
 
 The extra bench counts for coverage and mutants only. It does not run in
 gatesim, and a release does not count it.
+
+m05: the partition's own bench as its main bench
+================================================
+
+At a release only the main bench of ``designs/sova_partition.json`` counts,
+and the top's bench with the partition in place caught 25 of 30 (rel3).
+``sova_partition_tb`` now is the partition's main bench, and the top's bench
+no longer runs at the partition's sign-off. It replays the bus that each
+model case gives the partitions, once for each partition, and compares every
+soft bit, ``soft_last``, the order and, for windows whose words come in
+consecutive cycles, the cycle (*c* + 660). The cases come from
+``model/gen_cases.py`` (*Weever-DEMOD arithmetic*, section Partition cases).
+Its runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+   * - ``workload``, ``gaps``, ``offsets``, ``lowrate``, ``overflow``,
+       ``noisy,blend,levels``
+     - the model's cases at all four partitions, each after a reset
+   * - ``coefs``
+     - writes taps at 2.5 times the reset scale, reads them back and decodes
+       the workload bus with them
+   * - ``depth``
+     - two survivors stay apart through every window's depth, so the
+       traceback's start state changes soft bits in all 17 windows
+   * - ``reset_inputs``, ``reset_midrun``
+     - as in m04, and then the model's windows
+   * - ``reset_stopped``
+     - resets with ``clk`` stopped, so no edge comes while ``rst_n`` is low,
+       in each phase of a window, then decodes the reference window and the
+       model's windows
+
+``signoff run signoff/sova_partition.toml --only design,bench,coverage,mutants
+-j 8`` (before ``depth`` was added) took 83 s for the mutants::
+
+    all: 93.333 % (at least 85), 28 of 30 caught (5 others proved equivalent)
+    control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The whole run that followed, with ``depth``, gave 28 of 30 and 18 of 20.
+``reset_stopped`` caught the lost reset on ``ram_valid``, which leaves a
+stray soft bit after a reset with no edge in it, and ``depth`` caught
+``survivor_load`` stuck at 0. The bench was seen to fail on a changed
+reference soft bit, a shortened bus file and an unknown test name, each
+tried once on a copy of the cases.
+
+The four survivors change no output, by reading of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no output changes
+   * - ``traceback_control.sv:30``, bit 9 of ``left - right`` stuck at 0
+     - needs two final metrics exactly 512 apart, and the branch metrics
+       bound the difference to 383 (r06c)
+   * - ``window_buffer.sv:107``, ``ram_half`` never reset
+     - ``pin_half`` is used only with ``pin_load``, which the reset clears,
+       and the next edge reloads ``ram_half``
+   * - ``acs_unit.sv:75``, ``out_valid`` stuck at 1 in the metric clear
+     - the clear is chosen only inside ``if (in_valid)``, where the input is
+       1 anyway
+   * - ``traceback_control.sv:77``, ``read_half`` never reset
+     - ``read_half`` is loaded with ``read_valid`` set, and read only while
+       ``read_valid`` is high
