@@ -280,3 +280,51 @@ by checking its outputs right after ``rst_n`` falls, before any clock edge,
 and by driving its inputs during reset. The top exposes neither.
 The item stands in ``signoff/pending``. Every other check passed, with r06's
 figures.
+
+r06d: the partition's own bench
+-------------------------------
+
+r06's layout again, with ``sova_partition_tb`` as the partition's main bench
+in place of the top's bench with the partition in place (m05 in
+``runs/mutants.rst``). ``signoff run signoff/sova_partition.toml -j 8
+--record`` gave SIGNOFF PASS with 29 checks::
+
+    PASS  bench        14 of 14 items passed, 21 s
+    PASS  coverage     3 of 3 items passed, 60 s
+    PASS  gatesim      22 of 22 items passed
+    PASS  mutants      2 of 2 items passed, 271 s
+    PASS  drc          3 of 3 items passed, 3064 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sova_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel3 (top's bench)
+     - r06d (own bench)
+   * - Mutants, all
+     - 25 of 30 (83.3%)
+     - 28 of 30 (93.3%)
+   * - Mutants, control
+     - 17 of 20
+     - 18 of 20
+   * - Coverage, lines and branches
+     - 99.4% and 99.2%
+     - 100% and 100%
+   * - Power on the bench's workload
+     - 29.4 mW
+     - 35.0 mW
+   * - Static IR drop
+     - 0.083%
+     - 0.090%
+   * - Bench cycles (``workload``)
+     - 4,271
+     - 11,411
+
+Slack, area and wiring are r06's. The power is higher because the
+``workload`` run replays the case once for each partition, so the partition
+decodes a window in most cycles, where the top's workload left it idle
+around its windows. The record was renewed, which drops the top's latency
+figures from the partition's rows (its bench prints the window delay, 660
+cycles, instead).

@@ -272,3 +272,13 @@ means the stage did not produce the figure.
      - 0
      - partition 322,071 (56.2%); top 803,346 (61.0% of the own area)
      - *rel3* in ``runs/release.rst``; partition FAIL on mutants (25 of 30 against 85%), top FAIL on levels only
+   * - r06d
+     - r06's layout, the partition's own bench as its main bench
+     - sign-off, whole run
+     - +0.667
+     - 0
+     - +0.090
+     - none
+     - 0
+     - 322,071 (56.2%)
+     - *r06d* in ``runs/partition_route.rst``; SIGNOFF PASS, mutants 28 of 30 and 18 of 20
