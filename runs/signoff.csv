@@ -24,7 +24,7 @@ weever_demod,exceptions,16
 weever_demod,hold_slack_ns,0.12419
 weever_demod,max_delays_ns,28
 weever_demod,period_ns,8.51
-weever_demod,power_mw,172.783
+weever_demod,power_mw,195.407
 weever_demod,setup_slack_ns,0.333955
 weever_demod,synth_cells,98162
 weever_demod,timed_endpoints,22204
