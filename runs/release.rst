@@ -1,4 +1,4 @@
-rel1 to rel3: release runs
+rel1 to rel5: release runs
 ==========================
 
 A release run is ``make signoff`` in a clean clone with an empty build
@@ -129,5 +129,33 @@ The hand-off check gave, for each level's own netlist and parasitics
 views, with each file's sha256 and size. The tables of the rebank notes were
 regenerated from this run's databases and sign-off reports.
 
-The release is not made: the partition's mutants stand under the release
-bar, and the ``v1.0`` tag is not set.
+The release was not made: the partition's mutants stood under the release
+bar.
+
+rel4: the record of the top's power
+-----------------------------------
+
+Commit ``7189371``, after the partition's main bench became its own
+(``sova_partition_tb``, m05 in ``runs/mutants.rst``, and r06d).
+``make signoff`` in a clean clone took 6,449 s (``15 passed, 1 failed``).
+The partition's final DEF, timing views and the top's placed and final DEF
+equal rel3's. The partition passed with the release bars::
+
+    PASS  mutants      2 of 2 items passed, 534 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sova_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top failed only the record::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail power_mw: 195.41, recorded as 172.78 (within 3.46)
+    SIGNOFF FAIL weever_demod (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The top counts each partition at the power of the partition's own sign-off
+run, which is now 35.0 mW from its own bench (29.4 mW from the top's bench
+before), and 4 x 5.65 mW is the whole rise. ``signoff run
+signoff/weever_demod.toml --only power --record`` on t09 gave 195.41 mW,
+and ``runs/signoff.csv`` was committed as ``258fc44``. The hand-off views
+equal rel3's but for the GDS and SPEF files: the SPEF differ only in their
+date line, and ``strmcmp`` finds both levels' GDS equal to rel3's.
+
