@@ -13,8 +13,10 @@ where there is no record. Top run t08 stopped after 21 checks and failed
 electrical on the slew of ``test_mode``, but its bench passed all 16 items,
 the ``apb_protocol`` run among them. Partition run r06b, which signed off,
 runs the top's bench with the four partitions in place and passed all 15
-items. Both runs passed 24 of 24 items of the gate-level simulation. The runs
-are listed in *Runs*.
+items. Both runs passed 24 of 24 items of the gate-level simulation. From
+r06d on, the partition's sign-off runs its own bench at its pins, and the
+top's bench runs only at the top. In the release run rel5 the top's bench
+passed 16 of 16 items again. The runs are listed in *Runs*.
 
 .. list-table::
    :header-rows: 1

@@ -8,15 +8,12 @@ it, and what the hand-off holds. The ports and registers are specified in
 *Weever-DEMOD interface*, and the floorplan of both levels in *Weever-DEMOD
 specification*, section "Floorplan".
 
-The hand-off views come from the release run rel3, which rebuilt both levels
-from a clean clone. Its layouts equal the signed-off ones: the partition's
-is that of run r06 and the top's that of run t09, which is t08f after an ECO
-that sized three cells up for setup. Without the release bars both levels
-give SIGNOFF PASS (r06b and t08f). With them, the partition passes 29
-checks and misses the mutant bar (25 of 30 caught by the top-level bench,
-against 85%), and the top passes 30 checks and fails only the check that
-reads the partition's verdict. The figures below name their run, and those
-of t09 are also the release run's.
+The hand-off views come from the release run rel5, which rebuilt both levels
+from a clean clone and gave SIGNOFF PASS at both with the release bars. Its
+layouts equal the signed-off ones: the partition's is that of run r06 and
+the top's that of run t09, which is t08f after an ECO that sized three cells
+up for setup. The figures below name their run, and those of r06 and t09
+are also the release run's.
 
 Outline, pins and keep-outs
 ---------------------------
@@ -153,17 +150,17 @@ TopMetal2 straps comes on top of both.
      - Run
    * - ``sova_partition``, from its TopMetal1 straps
      - 1.5%
-     - 0.083% (1.0 mV)
-     - r06
+     - 0.090% (1.1 mV)
+     - rel5
    * - ``weever_demod``, from its TopMetal2 straps
      - 1.5%
      - 0.24% (2.8 mV)
-     - t09
+     - rel5
 
-Both figures come from the sign-off runs with the release bars, and the
-partition's equals that of r06b. The workload draws 172.8 mW in the block
-(t09), 118.2 mW of it in the partitions and RAMs, and 29.4 mW in each
-partition (r06).
+Both figures come from the sign-off runs of rel5. The workload draws 195.4
+mW in the block, with each partition counted at 35.0 mW, the figure of its
+own bench's workload, in which it decodes in most cycles. The top's own
+workload gave 172.8 mW in all and 29.4 mW a partition (t09, r06).
 
 Clocks
 ------

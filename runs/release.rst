@@ -159,3 +159,107 @@ and ``runs/signoff.csv`` was committed as ``258fc44``. The hand-off views
 equal rel3's but for the GDS and SPEF files: the SPEF differ only in their
 date line, and ``strmcmp`` finds both levels' GDS equal to rel3's.
 
+rel5: the release
+-----------------
+
+Commit ``258fc44``, ``make signoff`` in a clean clone with an empty build
+folder, 6,424 s of wall time (``16 passed, 0 failed``). The partition's final
+DEF and the top's placed and final DEF equal rel4's, so the layouts are
+still those of r06 and t09.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - partition to GDS and views
+     - passed
+     - 1,097
+   * - top to GDS and views
+     - passed
+     - 3,636
+   * - hand-off views and read-back (20 sessions)
+     - passed
+     - 260
+   * - partition sign-off with the release bars (beside the top's build)
+     - SIGNOFF PASS, 30 checks
+     - 502
+   * - top sign-off with the release bars
+     - SIGNOFF PASS, 31 checks
+     - 1,226
+   * - scan shift, partition and top
+     - passed (8 of 8 and 9 of 9 chains)
+     - 14 and 519
+   * - withdrawn macro, DLY pins, four-state reset, latency at 6, 8 and 10
+       taps, physical report at both corners
+     - passed
+     - 1 to 174 each
+   * - flat timing
+     - passed
+     - 205
+
+The partition::
+
+    PASS  bench        14 of 14 items passed, 98 s
+    PASS  lvs          11 of 11 items passed, 365 s
+    PASS  drc          3 of 3 items passed, 451 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  mutants      2 of 2 items passed, 500 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sova_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top::
+
+    PASS  bench        16 of 16 items passed, 39 s
+    PASS  mutants      2 of 2 items passed, 1138 s
+    PASS  lvs          11 of 11 items passed, 1195 s
+    PASS  drc          3 of 3 items passed, 1216 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS weever_demod: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sova_partition``
+     - ``weever_demod``
+   * - Setup, slow corner (ns)
+     - +0.667
+     - +0.334
+   * - Hold, fast corner (ns)
+     - +0.090
+     - +0.124
+   * - Power (mW)
+     - 35.0
+     - 195.4
+   * - Static IR drop
+     - 0.090% (1.1 mV)
+     - 0.236% (2.8 mV)
+   * - Coverage, lines and branches
+     - 100% and 100%
+     - 99.5% and 99.1%
+   * - Mutants, all and control
+     - 28 of 30 and 18 of 20
+     - 27 of 30 and 18 of 20
+   * - Clock latency and skew (ns)
+     - 1.485 and 0.158
+     - 2.411 and 0.299
+   * - Logic cells (placed)
+     - 18,726 (22,082)
+     - 47,762 (59,562)
+
+Flat timing of both levels on the sign-off runs' netlists and parasitics
+gave rel3's figures::
+
+    mode   corner     setup  setup TNS      hold  failing ends
+    func   slow      0.053      0.000     0.254       0
+    func   fast      2.877      0.000     0.070       0
+    shift  slow     15.684      0.000     0.254       0
+    shift  fast     18.455      0.000     0.070       0
+    flat_timing: PASS, setup and hold met in all 4 sessions
+
+``runs/rel5_handoff_manifest.txt`` lists the hand-off views with each file's
+sha256 and size. The tables of the rebank notes were regenerated from this
+run. The commit that records this run is tagged ``v1.0``, and it differs
+from ``258fc44`` only in records and documents.

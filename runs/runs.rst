@@ -292,3 +292,13 @@ means the stage did not produce the figure.
      - 0
      - partition 322,071 (56.2%); top 803,346 (61.0% of the own area)
      - *rel4* in ``runs/release.rst``; partition PASS, top FAIL on the record of its power only
+   * - rel5
+     - release run, ``make signoff`` from a clean clone of ``258fc44``; layouts equal to r06 and t09
+     - sign-off with the release bars, both levels
+     - partition +0.667, top +0.334
+     - 0
+     - partition +0.090, top +0.124
+     - none
+     - 0
+     - partition 322,071 (56.2%); top 803,346 (61.0% of the own area)
+     - *rel5* in ``runs/release.rst``; SIGNOFF PASS at both levels, every own check passes
