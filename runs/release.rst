@@ -1,4 +1,4 @@
-rel1 to rel5: release runs
+rel1 to rel7: release runs
 ==========================
 
 A release run is ``make signoff`` in a clean clone with an empty build
@@ -268,3 +268,149 @@ The kit's extra DRC rules, which a release above 10,000 cells leaves out,
 ran on the partition's released layout in r06d (equal to r06) and passed.
 At the top they ran only on t08f, and the released top is t09, which
 differs from t08f by its ECO, so they never ran on 1.0's released top.
+
+rel6: lock not compared
+-----------------------
+
+Commit ``bb87780``, ``make signoff`` in a clean clone with an empty build
+folder, made in a folder where the sign-off command finds no locked limits.
+The partition rebuilt in 1,000 s with a final DEF, netlist and timing views
+identical to r07's. Its sign-off with the release bars passed every check
+that ran, but the lock check found no locked limits to compare
+(``N/A lock``)::
+
+    SIGNOFF PASS sova_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+A release must compare the locked limits, so we stopped the run in the
+top's build and made rel7 from a clone that finds them, as rel3 did.
+
+rel7: release 1.1
+-----------------
+
+Commit ``bb87780``, ``make signoff`` in a clean clone with an empty build
+folder, 5,785 s of wall time (``16 passed, 0 failed``). Both levels rebuilt
+to the layouts of r07 and t10. The partition's final DEF, netlist, abstract
+and timing views are byte for byte those of r07, and the top's placed DEF,
+final DEF, netlist, abstract and timing views those of t10. ``strmcmp``
+finds both levels' GDS equal to r07's and t10's, and fails when handed a
+DEF instead. So the kit's extra DRC rules, which a release above 10,000
+cells leaves out, passed on 1.1's released GDS at both levels in r07 and
+t10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - partition to GDS and views
+     - passed
+     - 996
+   * - top to GDS and views
+     - passed
+     - 3,391
+   * - hand-off views and read-back (28 sessions)
+     - passed
+     - 279
+   * - partition sign-off with the release bars (beside the top's build)
+     - SIGNOFF PASS, 30 checks
+     - 578
+   * - top sign-off with the release bars
+     - SIGNOFF PASS, 31 checks
+     - 944
+   * - scan shift, partition and top
+     - passed (8 of 8 and 9 of 9 chains)
+     - 9 and 351
+   * - withdrawn macro, DLY pins, four-state reset, latency at 6, 8 and 10
+       taps, physical report at both corners
+     - passed
+     - 1 to 138 each
+   * - flat timing
+     - passed
+     - 174
+
+The partition::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        14 of 14 items passed, 142 s
+    PASS  drc          3 of 3 items passed, 495 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  lvs          11 of 11 items passed, 503 s
+    PASS  mutants      2 of 2 items passed, 575 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS sova_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The top::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 55 s
+    PASS  lvs          11 of 11 items passed, 820 s
+    PASS  drc          3 of 3 items passed, 894 s
+    PASS  mutants      2 of 2 items passed, 937 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS weever_demod: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every sign-off figure of rel7 equals that of r07 and t10 except the RTL
+simulation's time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sova_partition``
+     - ``weever_demod``
+   * - Setup, slow corner (ns)
+     - +0.700
+     - +0.223
+   * - Hold, fast corner (ns)
+     - +0.070
+     - +0.100
+   * - ``scan_en`` in shift, setup (slow) (ns)
+     - +17.030
+     - +1.988
+   * - Power (mW)
+     - 35.2
+     - 197.0
+   * - Static IR drop
+     - 0.152% (1.8 mV)
+     - 0.250% (3.0 mV)
+   * - Coverage, lines and branches
+     - 100% and 100%
+     - 99.5% and 99.1%
+   * - Mutants, all and control
+     - 28 of 30 and 18 of 20
+     - 27 of 30 and 18 of 20
+   * - Clock latency and skew (ns)
+     - 1.491 and 0.153
+     - 2.434 and 0.375
+   * - Logic cells (placed)
+     - 18,726 (22,311)
+     - 47,762 (60,269)
+   * - Utilization, with and without spares
+     - 56.5% and 56.1% of the core
+     - 61.7% and 60.9% of the own area
+
+Flat timing of both levels on the sign-off runs' netlists and parasitics,
+on the kit's Liberty, gave t10's figures::
+
+    mode   corner     setup  setup TNS      hold  failing ends
+    func   slow      0.005      0.000     0.191       0
+    func   fast      2.785      0.000     0.060       0
+    shift  slow      1.792      0.000     0.191       0
+    shift  fast      6.680      0.000     0.060       0
+    flat_timing: PASS, setup and hold met in all 4 sessions
+
+The hand-off's read-back passed in 28 sessions, and its comparison pass on
+sign-off's Liberty matched sign-off within 2 ps on all 32 compared slacks.
+Its ``slacks.txt`` equals that of the hand-off written from r07 and t10,
+and the hand-off's files equal that hand-off's byte for byte, except that
+the SPEF files differ in their date line and the GDS files are equal by
+``strmcmp``. ``runs/rel7_handoff_manifest.txt`` lists the views with
+each file's sha256 and size. The tables of the rebank notes were
+regenerated from this run.
+
+The wall time, 5,785 s, is 639 s below rel5's. The partition's build took
+101 s less, the top's 245 s less and the top's sign-off 282 s less, at the
+same thread counts. We did not look for the cause. Release 1.1 is the
+commit that records this run, and it differs from ``bb87780`` only in
+records and documents. It carries no tag.

@@ -322,3 +322,23 @@ means the stage did not produce the figure.
      - 0
      - 815,883 (61.7% of the own area)
      - *t10* in ``runs/top_route.rst``; SIGNOFF PASS, 30 checks, the kit's extra DRC rules included; flat timing passes
+   * - rel6
+     - release run, ``make signoff`` from a clean clone of ``bb87780`` in a folder without the locked limits; partition equal to r07
+     - partition sign-off with the release bars; stopped in the top's build
+     - partition +0.700
+     - 0
+     - partition +0.070
+     - none
+     - 0
+     - partition 326,264 (56.5%)
+     - *rel6* in ``runs/release.rst``; the lock check found no locked limits (``N/A lock``), so the run was stopped
+   * - rel7
+     - release run of 1.1, ``make signoff`` from a clean clone of ``bb87780``; layouts equal to r07 and t10
+     - sign-off with the release bars, both levels
+     - partition +0.700, top +0.223
+     - 0
+     - partition +0.070, top +0.100
+     - none
+     - 0
+     - partition 326,264 (56.5%); top 815,883 (61.7% of the own area)
+     - *rel7* in ``runs/release.rst``; SIGNOFF PASS at both levels, every own check passes
