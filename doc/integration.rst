@@ -8,12 +8,11 @@ it, and what the hand-off holds. The ports and registers are specified in
 *Weever-DEMOD interface*, and the floorplan of both levels in *Weever-DEMOD
 specification*, section "Floorplan".
 
-The hand-off views of release 1.0 come from the release run rel5, whose
-layouts equal those of runs r06 and t09. Release 1.1 adds decap, spare
-cells, antenna figures in the abstracts and a timed scan enable, on the
-layouts of runs r07 and t10. Its release run has not been made. A hand-off
-of r07 and t10 was written by ``make handoff`` from their sign-off runs and
-read back. The figures below name their run.
+The hand-off views of release 1.1 come from the release run rel7, whose
+layouts equal those of runs r07 and t10. Release 1.1 adds decap, spare
+cells, antenna figures in the abstracts and a timed scan enable to the
+layouts of release 1.0 (runs r06 and t09, release run rel5). The figures
+below name their run.
 
 Outline, pins and keep-outs
 ---------------------------
@@ -21,7 +20,7 @@ Outline, pins and keep-outs
 The block is a rectangle of 3,830.40 x 1,927.80 um with its origin at the
 lower left. Its signal pins lie on three edges, and its supply pins are
 TopMetal2 straps over the whole core. The figures below are read from the
-abstract and database of run t09.
+abstract and final database of rel7.
 
 .. list-table::
    :header-rows: 1
@@ -55,13 +54,16 @@ The abstract obstructs every layer from Metal1 to TopMetal2 over the whole
 outline, so the chip routes no signal across the block. The supply straps
 are the only shapes on TopMetal2 that the chip may touch.
 
-Each port meets exactly one cell inside the block, besides an antenna diode
-on some. This is a buffer, except on ``smp_*`` and ``rec_in_*``, where it is
-a delay cell (``sg13g2_dlygate4sd3_1``) (run t10). ``apb_penable`` is not read. Every input whose
-pin lies over 200 um from its first gate has an antenna diode on its net,
-except ``test_mode``. Its ``sg13g2_buf_16`` stands about 0.8 mm from the
-pin, halfway to its loads, and its wire meets the antenna rules without a
-diode.
+Each port other than ``clk`` meets exactly one cell inside the block,
+besides an antenna diode on some. This is a buffer, except on ``smp_*`` and
+``rec_in_*``, where it is a delay cell (``sg13g2_dlygate4sd3_1``).
+``apb_penable`` is not read. ``clk`` meets two ``sg13g2_buf_16``, the first
+buffers of its two branches, about 1 mm from the pin near the centre of the
+spine. Every input whose pin lies over 200 um from its first gate has an
+antenna diode on its net, except ``clk`` and ``test_mode``. The
+``sg13g2_buf_16`` of ``test_mode`` stands about 0.8 mm from the pin, halfway
+to its loads. Both wires meet the antenna rules without a diode. These
+connections are those of rel7.
 
 The partition
 ~~~~~~~~~~~~~
@@ -150,17 +152,18 @@ TopMetal2 straps comes on top of both.
      - Run
    * - ``sova_partition``, from its TopMetal1 straps
      - 1.5%
-     - 0.090% (1.1 mV)
-     - rel5
+     - 0.152% (1.8 mV)
+     - rel7
    * - ``weever_demod``, from its TopMetal2 straps
      - 1.5%
-     - 0.24% (2.8 mV)
-     - rel5
+     - 0.250% (3.0 mV)
+     - rel7
 
-Both figures come from the sign-off runs of rel5. The workload draws 195.4
-mW in the block, with each partition counted at 35.0 mW, the figure of its
-own bench's workload, in which it decodes in most cycles. The top's own
-workload gave 172.8 mW in all and 29.4 mW a partition (t09, r06).
+Both figures come from the sign-off runs of rel7. The workload draws 197.0
+mW in the block, with each partition counted at 35.2 mW, the figure of its
+own bench's workload, in which it decodes in most cycles. In release 1.0,
+the top's own workload gave 172.8 mW in all and 29.4 mW a partition (t09,
+r06).
 
 Spare cells and decap
 ---------------------
@@ -229,8 +232,8 @@ measured by ``scripts/decap_capacitance.sh`` (ngspice, the kit's models):
      - ``sg13g2_decap_4``
      - Capacitance, typical corner
    * - ``weever_demod`` (t10)
-     - 17,446
-     - 6,687
+     - 17,444
+     - 6,688
      - 739 pF
    * - ``sova_partition`` (r07), each copy
      - 20,891
@@ -276,27 +279,28 @@ late arrivals at the slow corner, counted from the ``clk`` pin.
      - Arrival (ns)
      - Parasitics
      - Run
-   * - the top's own 3,564 registers
-     - 2.460 to 2.781, mean 2.555
+   * - the top's own 3,672 registers
+     - 2.342 to 2.743, mean 2.580
      - the flow's
-     - t09
+     - t10
    * - the partitions' ``clk`` pins
-     - 1.025 to 1.094
+     - 0.999 to 1.040
      - the flow's
-     - t09
-   * - a partition's registers, behind its ``clk`` pin
-     - 1.485 on average, skew 0.158
+     - t10
+   * - a partition's 1,862 registers, behind its ``clk`` pin
+     - 1.459 to 1.622, mean 1.583
      - sign-off's
-     - r06
+     - rel7
    * - the registers of both levels
-     - 2.142 to 2.770, mean 2.412
+     - 2.342 to 2.733, mean 2.556
      - sign-off's
-     - t09 with r06, flat
+     - rel7, flat
 
-The partitions' registers are therefore clocked close to the top's mean
-arrival. Over both levels the spread is 0.628 ns, from a register of
-``u_partition_0`` to ``u_registers.g_interp[11].phase_coef[25]``. ``pclk``
-reaches its 92 registers 0.606 to 0.626 ns after its pin (t09, the flow's
+In the flat timing the partitions' registers see their clock at 2.411 to
+2.597 ns, close to the top's mean arrival. Over both levels the spread is
+about 0.39 ns, from ``u_front_end.g_table[1].u_sincos_table.cosine[5]`` to
+``u_registers.g_interp[13].phase_coef[16]``, both in the top. ``pclk``
+reaches its 92 registers 0.622 to 0.643 ns after its pin (t10, the flow's
 parasitics).
 
 Port budgets
@@ -374,19 +378,19 @@ arrivals in its first lines.
      - Typical
      - Fast
    * - ``weever_demod``, ``clk``
-     - 2.555, 2.264
-     - 1.662, 1.465
-     - 1.176, 1.029
+     - 2.578, 2.287
+     - 1.680, 1.481
+     - 1.187, 1.043
    * - ``weever_demod``, ``pclk``
-     - 0.613, 0.541
-     - 0.384, 0.336
-     - 0.250, 0.218
+     - 0.632, 0.558
+     - 0.396, 0.348
+     - 0.260, 0.227
    * - ``sova_partition``, ``clk``
-     - 1.577, 1.392
-     - 1.015, 0.891
-     - 0.708, 0.619
+     - 1.583, 1.397
+     - 1.022, 0.897
+     - 0.715, 0.625
 
-These arrivals come from the parasitics that the sign-off runs of rel5
+These arrivals come from the parasitics that the sign-off runs of rel7
 extracted, the ones in the hand-off. A chip that times the block with other
 parasitics, or with ideal clocks, should know that the numbers already
 include the block's clock latency.
@@ -476,7 +480,7 @@ low. Scan test runs with ``test_mode`` high and both clocks at 40 ns, with
   on the west edge to ``scan_out[k]`` on the east edge. Chain 8 shifts on
   ``pclk`` and the others on ``clk``.
 
-The chains of run t09 are:
+The chains of rel7 are:
 
 .. list-table::
    :header-rows: 1
@@ -624,19 +628,18 @@ We compare only the pass on sign-off's Liberty, because sign-off reads
 revision 0.1.3 of the cell Liberty, the platform's copy, and the flow, the
 views and the hand-off read the kit's revision 0.1.4, which gives lower
 slacks. The kit figures are reported so that this difference stays in view:
-on the rel5 views they are up to 0.281 ns below sign-off's, in the top's
-setup at the slow corner, and never above.
+on the views of release 1.0 (rel5) they were up to 0.281 ns below
+sign-off's, in the top's setup at the slow corner, and never above.
 
-On the hand-off of r07 and t10, all 28 sessions passed, and all 32 slacks
-of the comparison pass were within 2 ps of sign-off's, 25 of them to the
-ps. The kit's Liberty gave slacks up to 0.218 ns lower (the top's setup at
-the slow corner, +0.005 against +0.223 ns) and never higher.
+On the hand-off of release 1.1 (rel7), all 28 sessions passed, and all 32
+slacks of the comparison pass were within 2 ps of sign-off's, 25 of them to
+the ps. The kit's Liberty gave slacks up to 0.218 ns lower (the top's setup
+at the slow corner, +0.005 against +0.223 ns) and never higher. The
+hand-off of r07 and t10 written before the release gave the same
+``slacks.txt``.
 
-On the rel5 views, a comparison pass that read the hand-off SDCs instead
-differed from sign-off by 4 to 26 ps on every slack at a port, because under
-revision 0.1.3 sign-off picks partly other reference registers. With the
-flow's SDC evaluated afresh, the sessions of mode ``func`` at the slow
-corner gave:
+The comparison sessions of mode ``func`` at the slow corner gave these
+slacks on rel7:
 
 .. list-table::
    :header-rows: 1
@@ -647,20 +650,25 @@ corner gave:
      - Output setup, sign-off / comparison (ns)
      - Output hold, sign-off / comparison (ns)
    * - ``sova_partition``
-     - +0.667 / +0.667
-     - +0.275 / +0.275
-     - +1.813 / +1.813
-     - +0.475 / +0.475
+     - +0.700 / +0.700
+     - +0.224 / +0.224
+     - +1.999 / +1.999
+     - +0.437 / +0.437
    * - ``weever_demod``
-     - +0.334 / +0.334
-     - +0.371 / +0.372
-     - +2.801 / +2.800
-     - +0.371 / +0.372
+     - +0.223 / +0.223
+     - +0.222 / +0.222
+     - +2.969 / +2.967
+     - +0.353 / +0.355
 
-The check of the t09 and r06 views with the flow's own parasitics passed in
-all of its 20 sessions. The table gives the top's timing through the
-partition models beside the flat timing of both netlists on those
-parasitics. The flat timing script covers only the slow and fast corners.
+On the views of release 1.0 (rel5), a comparison pass that read the
+hand-off SDCs instead differed from sign-off by 4 to 26 ps on every slack at
+a port, because under revision 0.1.3 sign-off picks partly other reference
+registers. The pass therefore evaluates the flow's SDC afresh.
+
+The next table gives the top's timing through the partition models, as the
+read-back of rel7 found it with the kit's Liberty, beside the flat timing of
+both netlists on the same sign-off parasitics. The flat timing script covers
+only the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -671,40 +679,42 @@ parasitics. The flat timing script covers only the slow and fast corners.
      - Setup, flat (ns)
      - Hold, flat (ns)
    * - slow
-     - +0.053
-     - +0.335
-     - +0.053
-     - +0.254
+     - +0.005
+     - +0.169
+     - +0.005
+     - +0.191
    * - typical
-     - +2.375
-     - +0.211
+     - +2.145
+     - +0.116
      - not given
      - not given
    * - fast
-     - +2.995
-     - +0.122
-     - +2.905
-     - +0.055
+     - +2.825
+     - +0.061
+     - +2.785
+     - +0.060
 
-At the slow corner both give +0.053 ns, which is the slack of the flat worst
+At the slow corner both give +0.005 ns, which is the slack of the flat worst
 path, from ``u_front_end.u_timing_loop_filter.spacing[1]`` into a
 ``tap_ahead`` register of interpolator 4. At the fast corner the flat worst
-setup path runs from a lockup latch of the top
-(``g_lockup[1].g_bit[2].scan_lockup``) into a scan flop of
-``u_partition_1`` (+2.905 ns). The model times the
-partition's pins with its own arcs, and through it the worst setup slack is
-0.09 ns larger. The flat worst hold paths lie inside the partitions, into
-the trace memory's RAM, which the models do not show. They equal the
-partition's own hold slacks in ``slacks.txt`` (+0.254 ns slow, +0.055 ns
-fast).
+setup path runs from the ``scan_in[7]`` port into a scan flop of
+``u_partition_0`` (+2.785 ns). The model times the partition's pins with its
+own arcs, and through it the worst setup slack is 0.04 ns larger. The worst
+hold path at the slow corner is the top's own, from
+``u_registers.read_data[6]`` into the scan input of
+``u_registers.timing_step[5]``. It has a slack of +0.169 ns through the
+models and of +0.191 ns flat. At the fast corner the flat worst hold paths
+lie inside the partitions, into the trace memory's RAM, which the models do
+not show. They equal the partition's own hold slack in ``slacks.txt``
+(+0.060 ns).
 
 The flow, the views and the flat timing use the kit's Liberty. On the
-sign-off tool's own parasitics, flat timing gives +0.053 ns of setup at the
-slow corner, and +2.877 ns of setup and +0.070 ns of hold at the fast
-corner. The sign-off tool times with the platform's older copy of the slow
-Liberty, whose delays were 3 to 4% shorter on the worst path of t06e, and
-its run of t09 gives +0.334 ns of setup at the slow corner and +0.124 ns of
-hold at the fast corner.
+flow's own parasitics (t10 and r07), flat timing gives setup and hold slacks
+of +0.005 and +0.191 ns at the slow corner, and of +2.837 and +0.050 ns at
+the fast corner. The sign-off tool times with the platform's older copy of
+the slow Liberty, whose delays were 3 to 4% shorter on the worst path of
+t06e. Its run in rel7 gives a setup slack of +0.223 ns at the slow corner
+and a hold slack of +0.100 ns at the fast corner.
 
 In mode ``shift``, OpenSTA's ``check_setup`` counts the four partition
 ``rst_n`` pins as unconstrained, because with ``test_mode`` high they are

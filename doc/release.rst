@@ -7,18 +7,18 @@ registers and the soft-bit reorder, and places the hardened partition
 ``sova_partition`` four times. The block uses 18 SRAM macros and none of the
 withdrawn two-port 1024x32.
 
-Release 1.0 is commit ``2483156``. It records the release run rel5, which
-rebuilt both levels from a clean clone of commit ``258fc44`` and gave
-SIGNOFF PASS at both levels with the release bars and nothing pending, and
-differs from ``258fc44`` only in records and documents. No tag marks it.
+Release 1.1 records the release run rel7, which rebuilt both levels from a
+clean clone of commit ``bb87780`` and gave SIGNOFF PASS at both levels with
+the release bars and nothing pending. The release commit differs from
+``bb87780`` only in records and documents. Release 1.0 is commit
+``2483156``, which records the release run rel5. No tag marks either.
 
-Release 1.1, in work
---------------------
+Release 1.1
+-----------
 
 Release 1.1 rebuilds both levels on the frozen RTL, with the bench
 unchanged, to fix six faults that a chip team would not accept in a
-hand-off. It is not made yet: the release run from a clean clone has not
-been run. The changes:
+hand-off:
 
 - Shift mode leaves ``scan_en`` free at both levels, with its port budget
   against each clock, so shift, capture and the enable's own change are
@@ -32,65 +32,177 @@ been run. The changes:
 - The hand-off parasitics are the sign-off runs' own extraction, and the
   read-back compares its slacks with sign-off's on sign-off's Liberty.
 - The front-end clock skew was measured and its cause found (the root
-  split and the derates, ``runs/top_route.rst``); the trial fix was not
-  taken.
+  split and the derates, ``runs/top_route.rst``). The trial fix was not
+  taken, so the skew still stands (see open items).
 
-A hand-off of r07 and t10 (``make handoff``) was read back in 28 sessions,
-and its comparison pass matched sign-off within 2 ps on all 32 slacks. The
-own checks on r07 and t10 pass: scan shift through 8 of 8 and 9 of 9 chains,
-the floorplan and spare checks, the withdrawn macro on eight netlists, the
-DLY pins and the physical report at both corners.
+The release run
+~~~~~~~~~~~~~~~
 
-The runs so far, without the release bars (r07 at the partition, t10 at the
-top, flat timing of both on their sign-off runs' netlists and parasitics):
+Run rel7 is ``make signoff`` in a clean clone with an empty build folder. It
+took 5,785 s of wall time and passed all 16 steps. The layouts equal the
+signed-off ones: the partition's final DEF, netlist and views are those of
+run r07, the top's placed and final DEF, netlist and views those of run
+t10, and the GDS of both levels equal theirs by ``strmcmp``. The record of
+each step is in ``runs/release.rst``, and ``runs/rel7_handoff_manifest.txt``
+lists the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with the release bars (rel7)
+     - Without them
+   * - ``sova_partition``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks, the kit's extra DRC rules included (r07)
+   * - ``weever_demod``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 30 checks, the kit's extra DRC rules included (t10)
+
+Targets
+~~~~~~~
+
+Every figure is from rel7 unless the row names another run. Setup is at the
+slow corner (1.08 V, 125 C) with 5% derates and 255 ps of uncertainty, hold
+at every corner with 50 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Required
+     - Measured
+   * - Core clock, setup
+     - 8.51 ns (117.5 MHz)
+     - partition +0.700 ns, top +0.223 ns; typical +2.297 and +2.174 ns,
+       fast +2.619 and +2.849 ns
+   * - Hold
+     - every corner, both modes
+     - partition +0.070 ns, top +0.100 ns (fast corner, the worst)
+   * - APB clock
+     - 50 MHz, asynchronous
+     - timed in both modes; crossings pass at both levels
+   * - Scan shift
+     - 25 MHz, full scan
+     - shift setup +17.030 ns (partition) and +1.988 ns (top, ``scan_en``
+       into ``clk`` flops at the 20 ns crossing bound); ``scan_en`` hold
+       +0.271 ns (r07) and +0.302 ns (t10); 9 chains at the top with
+       10,984 flops and 32 lockup latches; every chain shifts in simulation
+       of the final netlists
+   * - Flat timing
+     - both levels' netlists and sign-off's parasitics together
+     - func setup +0.005 ns (slow) and +2.785 ns (fast), hold +0.060 ns;
+       shift setup +1.792 ns; ``clk`` late arrival over both levels'
+       registers 2.342 to 2.733 ns (slow)
+   * - Throughput
+     - 2 soft bits a cycle
+     - 2.000 (bench, RTL and final netlist)
+   * - Latency
+     - 867 cycles
+     - 867 cycles on the RTL, on the top's final netlist (gate-level runs of
+       the sign-off command) and at 6, 8 and 10 taps. The partition's share,
+       660 cycles from its first bus word to its first soft bit, holds in
+       every timed window on its RTL and final netlist.
+   * - Utilization
+     - 53% in the partition and 52% in the top's own area at the start, the
+       top's own area at most 62% routed
+     - partition 53.0% at floorplan (r06), 56.5% routed (56.1% without
+       spares); top 52.2% at floorplan (t08), 61.7% routed (60.9% without
+       spares)
+   * - Outline
+     - 2:1, long side west to east; die area at most 1,420,000 and
+       7,420,000 um²
+     - partition 1,840 x 768 um (1,413,120 um²); top 3,830.40 x 1,927.80 um
+       (7,384,245 um²)
+   * - Channels between partitions
+     - at most 40 um
+     - 40 um, no global-route overflow (t10)
+   * - Layers
+     - partition signals Metal1 to Metal5, top signals to TopMetal1,
+       TopMetal2 for power only
+     - routing checks pass at both levels
+   * - Static IR drop
+     - 3% in all, 1.5% a level
+     - partition 0.152% (1.8 mV), top 0.250% (3.0 mV)
+   * - DRC and LVS
+     - clean, no waiver
+     - 0 markers and LVS match at both levels. The release leaves out the
+       kit's extra rules above 10,000 cells. They passed on r07 and t10,
+       whose GDS equal the released ones.
+   * - SRAM macros
+     - 18, none withdrawn
+     - 16 in the partitions and 2 at the top; the withdrawn-macro check
+       passes on the synthesized, placed, final and hand-off netlists of
+       both levels
+   * - Cells
+     - partition 16,000 and top's own logic 48,000 planned, ceilings twice
+       that
+     - partition 18,726 logic cells (22,311 placed), top 47,762 (60,269
+       placed), decap and fill not counted
+   * - Coverage
+     - 90% of lines and branches
+     - partition 100% and 100%, top 99.5% and 99.1%
+   * - Mutants
+     - 26 of 30 and 14 of 20 in control logic; 85% at a release
+     - top 27 of 30 and 18 of 20; partition 28 of 30 and 18 of 20
+   * - Power
+     - workload activity
+     - partition 35.2 mW each on its own bench's workload, top 197.0 mW in
+       all with the partitions at that figure
+
+The additions of 1.1, from r07 and t10:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``sova_partition`` (r07)
-     - ``weever_demod`` (t10)
-   * - Sign-off
-     - SIGNOFF PASS, 29 checks
-     - SIGNOFF PASS, 30 checks
-   * - Setup, func, slow
-     - +0.700 ns
-     - +0.223 ns
-   * - Hold, fast
-     - +0.070 ns
-     - +0.100 ns
-   * - ``scan_en`` in shift, worst setup (slow) and hold (fast)
-     - +17.030 and +0.271 ns
-     - +1.988 ns (the ``pclk`` copy at the 20 ns crossing bound) and
-       +0.302 ns
-   * - Flat timing, kit's Liberty
-     - both levels together, in the next column
-     - func setup +0.005 ns (slow), hold +0.060 ns (fast); shift setup
-       +1.792 ns
+     - ``sova_partition``
+     - ``weever_demod``
    * - Spare groups
      - 29 (203 cells, 58 ties)
      - 80 (560 cells, 160 ties)
    * - Decap, typical corner
      - 24,271 cells, 802 pF
-     - 24,133 cells, 739 pF
-   * - Utilization
-     - 56.5% of the core, 56.1% without spares
-     - 61.7% of the own area, 60.9% without spares
-   * - Global-route overflow
-     - none
-     - none
-   * - Power
-     - 35.2 mW
-     - 197.0 mW, the partitions at 35.2 mW each
-   * - Static IR drop
-     - 0.152%
-     - 0.250% (3.0 mV)
-   * - DRC with the kit's extra rules, LVS
-     - 0 markers, match
-     - 0 markers, match
+     - 24,132 cells, 739 pF
+   * - Antenna figures in the abstract
+     - 92 inputs, 24 outputs
+     - 255 inputs, 185 outputs (``apb_penable`` meets no cell)
+
+Own checks
+~~~~~~~~~~
+
+All of the project's own checks passed in rel7: scan shift through every
+chain of both final netlists (8 of 8 and 9 of 9), the withdrawn-macro check
+on eight netlists, the DLY pins, the four-state reset simulation (908,463
+checks, no unknown control value), the latency check at 6, 8 and 10 taps,
+the physical report at both levels and corners, flat timing, and the
+read-back of every hand-off view in 28 fresh sessions, whose comparison
+pass matched sign-off within 2 ps on all 32 compared slacks.
+
+Open items
+~~~~~~~~~~
+
+Nothing is pending. Notes:
+
+- The front end's timing loop loses about 0.23 ns to clock skew. The
+  tree's root splits the loop filter from the interpolators, and the 5%
+  derates act on about 1.9 ns of unshared clock path. Flat setup on the
+  kit's Liberty is +0.005 ns, short of the +0.15 ns aimed at; sign-off's
+  Liberty gives +0.223 ns. A fix needs a tree in which the loop and the
+  interpolators share more than the root.
+- The top's ECO undid its two setup resizes, because the decap left them
+  no room nearby.
+- Four partition mutants survive. By reading of the RTL none changes an
+  output (``runs/mutants.rst``, m05). The bound on the best-state metric
+  difference, which one of them needs at 512, is a model test (381).
+- The partition's power comes from its own bench, where it decodes in most
+  cycles, and the top's figure counts each partition at that value.
 
 Release 1.0
 -----------
+
+Release 1.0 is commit ``2483156``, on the layouts of runs r06 and t09. Its
+figures are kept here as history.
 
 The release run
 ~~~~~~~~~~~~~~~

@@ -1024,7 +1024,7 @@ t09, since the tree was not changed: the skew still costs it about 0.23 ns.
      - 80 (560 cells, 160 ties)
    * - Decap
      - none
-     - 24,133 cells, 739 pF
+     - 24,132 cells, 739 pF (final DEF)
    * - Global-route overflow
      - none
      - none
