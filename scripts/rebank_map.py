@@ -39,6 +39,7 @@ SPEC = ROOT / "doc/plan.rst"
 # register, to its first soft bit (step 383) in the partition output register.
 SHARE_ROW = "Soft bit of step *m* in the partition output register"
 SHARE_FIGURE = "bench_window_delay_cycles"
+DECAP = re.compile(r"^ *sg13g2_decap_[0-9]+ ")
 
 # Rows of (a, b, c, d): x' = a x + b y, y' = c x + d y, as OpenDB names them.
 ORIENTATIONS = {
@@ -582,6 +583,21 @@ def withdrawn(build, reports, runs):
     return rows
 
 
+# Sign-off writes its netlist without the decap cells, which have only supply pins, and the flow and the
+# hand-off keep them.
+def without_decap(path):
+    kept = []
+    skipping = False
+    for line in pathlib.Path(path).read_text().splitlines(keepends=True):
+        if not skipping and DECAP.match(line):
+            skipping = True
+        if not skipping:
+            kept.append(line)
+        elif ";" in line:
+            skipping = False
+    return "".join(kept)
+
+
 # A synthesized netlist is tied to a run by the hash in its report, and a
 # final or hand-off netlist by the copy that the sign-off took of it.
 def netlist_run(stage, path, key, report, run):
@@ -589,7 +605,8 @@ def netlist_run(stage, path, key, report, run):
         return run if report["inputs"].get(key) == sha256(path) else "not signed off"
     if stage in ("final", "hand-off"):
         signed = report["folder"] / "layout/final.v"
-        if signed.is_file() and sha256(signed) == sha256(path):
+        if signed.is_file() and (sha256(signed) == sha256(path)
+                                 or without_decap(path) == signed.read_text()):
             return run
         return "not signed off"
     return "not tied to a sign-off"
