@@ -188,8 +188,10 @@ Nothing is pending. Notes:
   tree's root splits the loop filter from the interpolators, and the 5%
   derates act on about 1.9 ns of unshared clock path. Flat setup on the
   kit's Liberty is +0.005 ns, short of the +0.15 ns aimed at; sign-off's
-  Liberty gives +0.223 ns. A fix needs a tree in which the loop and the
-  interpolators share more than the root.
+  Liberty gives +0.223 ns. A useful-skew trial and a tree with repeaters
+  300 um apart were tried and not taken (``runs/top_route.rst``). A fix
+  needs a tree in which the loop, its registers and the interpolators
+  share more than the root.
 - The top's ECO undid its two setup resizes, because the decap left them
   no room nearby.
 - Four partition mutants survive. By reading of the RTL none changes an

@@ -1034,3 +1034,61 @@ t09, since the tree was not changed: the skew still costs it about 0.23 ns.
    * - Static IR drop
      - 0.236%
      - 0.250%
+
+Front-end clock skew: shorter tree trial
+----------------------------------------
+
+After rel7 we tried a tree with fewer stages, since the derates act on
+the clock path's delay and that delay is mostly buffer stages (17
+``sg13g2_buf_16`` of about 0.13 ns, with short wires between them). On
+t10's placed database, in a scratch folder at 4 threads and then 7, the
+tree was built with ``-distance_between_buffers 300`` instead of 150 and
+the flow's stages were run unchanged. The loop path's clocks, at the tree
+(kit's Liberty, placement parasitics, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ``spacing[1]`` launch (ns)
+     - i4 ``tap_ahead`` capture (ns)
+     - CRPR (ns)
+     - Skew cost (ns)
+     - Mean arrival, top registers (ns)
+   * - t10, 150 um
+     - 2.727
+     - 2.395
+     - 0.080
+     - 0.252
+     - 2.703
+   * - trial, 300 um
+     - 2.583
+     - 2.389
+     - 0.138
+     - 0.056
+     - 2.573
+
+The stage figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - t10 setup / TNS (ns)
+     - Trial setup / TNS (ns)
+   * - clock tree, after repair
+     - -0.194 / -0.624 (53 hold buffers)
+     - -0.011 / -0.011 (472 hold buffers)
+   * - global route, after repair
+     - -0.363 / -0.738
+     - -0.374 / -0.817
+
+Neither global route overflows. The gain at the tree did not survive global
+route. There the front end's worst paths run from the register block
+(``u_registers.loop_gains[0]`` and ``timing_step[1]``) into the timing loop
+filter, with no common clock path at all (CRPR 0) and 0.20 to 0.26 ns of
+skew cost, as in t10. The root still splits those registers, so a shorter
+tree only moves the cost between pairs. We stopped the trial in detailed
+routing and did not take it. The next step remains a tree whose first
+split keeps the loop filter, the NCO, the interpolators and the loop's
+registers on one side.

@@ -77,7 +77,10 @@ Nothing stands in `signoff/pending`. Open after release 1.1:
 - The front end's timing loop still loses about 0.23 ns to clock skew, since
   the tree's root splits the loop filter from the interpolators and the 5%
   derates act on about 1.9 ns of unshared clock path. A useful-skew trial
-  made the loop's repair worse and was not taken (`runs/top_route.rst`).
+  made the loop's repair worse, and a tree with repeaters 300 um apart
+  cut the loop's skew cost at the tree but not at global route, where the
+  register block's paths into the loop filter still part at the root.
+  Neither was taken (`runs/top_route.rst`).
   Flat setup on the kit's Liberty is +0.005 ns (rel7), short of the
   +0.15 ns aimed at. A fix needs a tree in which the loop and the
   interpolators share more than the root.
