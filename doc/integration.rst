@@ -608,28 +608,19 @@ level at each mode and corner, the top with each partition as its timing
 model, and compares the worst slacks with ``slacks.txt``. It also checks
 that each SPEF is the sign-off run's file, byte for byte.
 
-Last, a comparison pass times each level again at the slow and fast corners
-of both modes, each in a fresh session, with the hand-off netlist and SPEF
-and the Liberty files that the level's sign-off run read: the cell Liberty
-and the SRAM macros' Liberty, and at the top the hand-off's timing models
-of the partition, as sign-off's top run reads them. It finds those files in
-the sign-off run's own script and fails where one is missing. It reads the
-flow's SDC of the mode and evaluates its reference arrivals afresh, as
-sign-off does, because the hand-off SDCs hold those arrivals as numbers
-taken with the kit's Liberty. The check compares the worst setup and hold
-slacks with the sign-off report's figures and the worst slacks at the
-output ports with its list of endpoints, and fails on a difference over
-2 ps. Sign-off keeps no worst slack from the inputs, so those are not
-compared. The log folder's ``slacks.txt`` gives each slack of sign-off, of
-the comparison pass and of the read-back with the kit's Liberty side by
-side.
+The same sessions compare each level's worst slacks with those of its
+sign-off run, at both modes and all three corners. The worst setup and hold
+slacks are compared with the sign-off report's figures and the worst slacks
+at the output ports with its list of endpoints, and the check fails on a
+difference over 2 ps. Sign-off keeps no worst slack from the inputs, so those
+are not compared. Each session also reads the revision of the cell Liberty
+that sign-off's own timing script names, and fails if it is not the kit's.
+The log folder's ``slacks.txt`` gives each slack of sign-off and of the
+hand-off side by side.
 
-We compare only the pass on sign-off's Liberty, because sign-off reads
-revision 0.1.3 of the cell Liberty, the platform's copy, and the flow, the
-views and the hand-off read the kit's revision 0.1.4, which gives lower
-slacks. The kit figures are reported so that this difference stays in view:
-on the views of release 1.0 (rel5) they were up to 0.281 ns below
-sign-off's, in the top's setup at the slow corner, and never above.
+Sign-off, the flow, the views and the hand-off all read the kit's
+standard-cell Liberty, revision 0.1.4, from
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/``.
 
 On the hand-off of release 1.1 (rel7), all 28 sessions passed, and all 32
 slacks of the comparison pass were within 2 ps of sign-off's, 25 of them to
@@ -659,11 +650,6 @@ slacks on rel7:
      - +0.222 / +0.222
      - +2.969 / +2.967
      - +0.353 / +0.355
-
-On the views of release 1.0 (rel5), a comparison pass that read the
-hand-off SDCs instead differed from sign-off by 4 to 26 ps on every slack at
-a port, because under revision 0.1.3 sign-off picks partly other reference
-registers. The pass therefore evaluates the flow's SDC afresh.
 
 The next table gives the top's timing through the partition models, as the
 read-back of rel7 found it with the kit's Liberty, beside the flat timing of

@@ -8,7 +8,6 @@ flat=${FLAT_TIMING:-}
 signoff=${SIGNOFF:-build/signoff}
 levels="sova_partition weever_demod"
 corners="slow typ fast"
-compared_corners="slow fast"
 modes="func shift"
 
 fail() {
@@ -103,9 +102,8 @@ done
 
 # SESSIONS
 # Each view is read in a fresh session: the layouts in KLayout, the abstracts and the netlists with
-# supplies in OpenROAD, the timing models and each level's timing in OpenSTA. Each level is timed twice,
-# with the kit's cell Liberty, which the views are built from, and in the comparison pass with the files
-# that its sign-off run read.
+# supplies in OpenROAD, the timing models and each level's timing in OpenSTA. The timing sessions read the
+# kit's cell Liberty, which the flow, the views and sign-off read too.
 session() {
   set -- $(echo "$1" | tr : ' ')
   check=$1 level=$2
@@ -122,7 +120,7 @@ session() {
     liberty)
       HANDOFF=$handoff LEVEL=$level CHECK=$check timeout "$limit" \
         sta -threads 1 -no_init -no_splash -exit scripts/handoff_check.tcl >"$log" 2>&1 ;;
-    timing|comparison)
+    timing)
       HANDOFF=$handoff SIGNOFF=$signoff LEVEL=$level CHECK=$check MODE=$3 CORNER=$4 timeout "$limit" \
         sta -threads 1 -no_init -no_splash -exit scripts/handoff_check.tcl >"$log" 2>&1 ;;
   esac
@@ -143,13 +141,6 @@ for level in $levels; do
   for mode in $modes; do
     for corner in $corners; do
       jobs="$jobs timing:$level:$mode:$corner"
-    done
-  done
-done
-for level in $levels; do
-  for mode in $modes; do
-    for corner in $compared_corners; do
-      jobs="$jobs comparison:$level:$mode:$corner"
     done
   done
 done
@@ -202,38 +193,30 @@ done
 
 # AGAINST SIGN-OFF
 # Each level's slacks beside those of its sign-off run, which timed the same netlist, parasitics and
-# constraints. The worst setup and hold slacks are the report's figures, and the worst slacks at the
-# output ports come from its list of endpoints. Sign-off keeps no worst slack from the inputs. Only the
-# comparison pass, on sign-off's Liberty, must match. The kit read-back is reported beside it.
+# constraints with the same Liberty. The worst setup and hold slacks are the report's figures, and the
+# worst slacks at the output ports come from its list of endpoints. Sign-off keeps no worst slack from the
+# inputs.
 for job in $jobs; do
-  case $job in timing:*|comparison:*) ;; *) continue ;; esac
-  grep -E '^handoff_check (timing|comparison) ' "$logs/$(echo "$job" | tr : _).log" 2>/dev/null | tail -n 1 \
-    | sed 's/^handoff_check //'
-done | SIGNOFF=$signoff SLACKS="$logs/slacks.txt" LEVELS=$levels MODES=$modes CORNERS=$corners \
-  COMPARED_CORNERS=$compared_corners python3 -c '
+  case $job in timing:*) ;; *) continue ;; esac
+  grep '^handoff_check timing ' "$logs/$(echo "$job" | tr : _).log" 2>/dev/null | tail -n 1 \
+    | sed 's/^handoff_check timing //'
+done | SIGNOFF=$signoff SLACKS="$logs/slacks.txt" LEVELS=$levels MODES=$modes CORNERS=$corners python3 -c '
 import json, os, sys
 
-# Figures are rounded to 1 ps, and the kit read-back matches the flow within 1.5 ps.
+# Figures are rounded to 1 ps.
 tolerance = 0.002
 names = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 slacks = ("setup", "hold", "output_setup", "output_hold")
 signoff = os.environ["SIGNOFF"]
-compared_corners = os.environ["COMPARED_CORNERS"].split()
-figures = {"timing": {}, "comparison": {}}
-revisions = {"timing": set(), "comparison": set()}
+figures = {}
+revisions = set()
 for line in sys.stdin:
     words = line.split()
-    if len(words) < 4 or words[0] not in figures or len(words) % 2 != 0:
+    if len(words) < 3 or len(words) % 2 != 1:
         sys.exit(f"unparsed session line: {line.strip()}")
-    pairs = dict(zip(words[4::2], words[5::2]))
-    figures[words[0]][tuple(words[1:4])] = pairs
-    revisions[words[0]].add(pairs.get("cell_liberty", "unknown"))
-
-def number(value):
-    return "-" if value is None else f"{value:.3f}"
-
-def difference(value, reference):
-    return "-" if value is None else f"{value - reference:+.3f}"
+    pairs = dict(zip(words[3::2], words[4::2]))
+    figures[tuple(words[:3])] = pairs
+    revisions.add(pairs.get("cell_liberty", "unknown"))
 
 rows = []
 compared = over = 0
@@ -254,37 +237,30 @@ for level in os.environ["LEVELS"].split():
                 sys.exit(f"no output slacks in the sign-off table of {level} {mode} {name}")
             theirs["output_setup"] = min(ports["max"])
             theirs["output_hold"] = min(ports["min"])
-            key = (level, mode, corner)
             for slack in slacks:
                 value = theirs[slack]
-                kit = figures["timing"].get(key, {}).get(slack)
-                kit = None if kit in (None, "-") else float(kit)
-                ours = figures["comparison"].get(key, {}).get(slack)
-                ours = None if ours in (None, "-") else float(ours)
-                if corner not in compared_corners:
-                    verdict = "not compared"
-                elif ours is None:
-                    verdict = "no figure"
+                ours = figures.get((level, mode, corner), {}).get(slack)
+                if ours in (None, "-"):
+                    rows.append((level, mode, corner, slack, f"{value:.3f}", "-", "-", "no figure"))
+                    continue
+                ours = float(ours)
+                compared += 1
+                if abs(ours - value) <= tolerance + 1e-9:
+                    verdict = "within 2 ps"
                 else:
-                    compared += 1
-                    if abs(ours - value) <= tolerance + 1e-9:
-                        verdict = "within 2 ps"
-                    else:
-                        over += 1
-                        verdict = "OVER 2 ps"
-                rows.append((level, mode, corner, slack, f"{value:.3f}", number(ours), difference(ours, value),
-                             number(kit), difference(kit, value), verdict))
+                    over += 1
+                    verdict = "OVER 2 ps"
+                rows.append((level, mode, corner, slack, f"{value:.3f}", f"{ours:.3f}", f"{ours - value:+.3f}",
+                             verdict))
 
 with open(os.environ["SLACKS"], "w") as output:
-    output.write("# Worst slacks (ns) of each level, mode and corner. The comparison pass times the hand-off netlist,\n")
-    output.write("# SPEF and SDC with the Liberty files that sign-off read (cell Liberty revision "
-                 + ", ".join(sorted(revisions["comparison"])) + ") and must match\n")
-    output.write("# sign-off within 2 ps. The kit read-back uses the kit Liberty (revision "
-                 + ", ".join(sorted(revisions["timing"])) + ") and is reported only.\n")
-    output.write("%-15s %-6s %-7s %-13s %9s %11s %11s %9s %11s  %s\n" % ("level", "mode", "corner", "slack",
-                 "sign-off", "comparison", "difference", "kit", "difference", "verdict"))
+    output.write("# Worst slacks (ns) of each level, mode and corner. The hand-off netlist, SPEF and SDC are timed\n")
+    output.write("# with the kit Liberty (cell Liberty revision " + ", ".join(sorted(revisions))
+                 + ") and must match sign-off within 2 ps.\n")
+    output.write("%-15s %-6s %-7s %-13s %9s %9s %11s  %s\n" % ("level", "mode", "corner", "slack",
+                 "sign-off", "hand-off", "difference", "verdict"))
     for row in rows:
-        output.write("%-15s %-6s %-7s %-13s %9s %11s %11s %9s %11s  %s\n" % row)
+        output.write("%-15s %-6s %-7s %-13s %9s %9s %11s  %s\n" % row)
 print(f"compared {compared} over {over}")
 ' >"$logs/comparison.txt" 2>&1
 status=$?
@@ -297,9 +273,9 @@ the comparison with sign-off in $signoff failed: ${result:-no output}"
 else
   compared=$(echo "$result" | awk '{print $2}')
   over=$(echo "$result" | awk '{print $4}')
-  expected_count=$(( $(echo $levels | wc -w) * $(echo $modes | wc -w) * $(echo $compared_corners | wc -w) * 4 ))
+  expected_count=$(( $(echo $levels | wc -w) * $(echo $modes | wc -w) * $(echo $corners | wc -w) * 4 ))
   [ "$over" -eq 0 ] || problems="$problems
-$over comparison-pass slacks differ from sign-off's by more than 2 ps"
+$over slacks differ from sign-off's by more than 2 ps"
   [ "$compared" -eq "$expected_count" ] || problems="$problems
 $compared slacks compared with sign-off, not $expected_count"
 fi

@@ -1,8 +1,8 @@
 set handoff $::env(HANDOFF)
 set level $::env(LEVEL)
 set check $::env(CHECK)
-if {$level ni {sova_partition weever_demod} || $check ni {lef liberty supply timing comparison}} {
-  error "LEVEL must be sova_partition or weever_demod and CHECK lef, liberty, supply, timing or comparison,\
+if {$level ni {sova_partition weever_demod} || $check ni {lef liberty supply timing}} {
+  error "LEVEL must be sova_partition or weever_demod and CHECK lef, liberty, supply or timing,\
     not '$level' and '$check'"
 }
 set views $handoff/$level
@@ -199,81 +199,60 @@ switch $check {
     puts "handoff_check supply $level instances $instances ports [llength [$block getBTerms]]"
   }
 
-  timing -
-  comparison {
+  timing {
     # TIMING THROUGH THE VIEWS
-    # The level's netlist and parasitics under its stand-alone SDC, the top with each partition as its
-    # timing model. With the kit's Liberty the worst slacks must be those that the flow found with the same
-    # constraints. The comparison pass reads the Liberty files of the sign-off run instead.
+    # The level's netlist and parasitics under its stand-alone SDC with the kit's Liberty, the top with each
+    # partition as its timing model. The worst slacks must be those that the flow found with the same
+    # constraints, and the shell script compares them with sign-off's.
     set mode $::env(MODE)
     set corner $::env(CORNER)
     if {$mode ni {func shift} || $corner ni {slow typ fast}} {
       error "MODE must be func or shift and CORNER slow, typ or fast, not '$mode' and '$corner'"
     }
-    # The hand-off SDC holds the reference arrivals as numbers from the kit's Liberty, so the comparison
-    # pass evaluates the flow's SDC afresh, as sign-off does.
-    if {$check eq "timing"} {
-      set sdc $views/${level}_${mode}_$corner.sdc
-    } else {
-      set sdc flow/sdc/${level}_$mode.sdc
-    }
-    require $views/$level.v $views/${level}_$corner.spef $sdc
-    if {$check eq "timing"} {
-      require $handoff/slacks.txt
-    }
+    set sdc $views/${level}_${mode}_$corner.sdc
+    require $views/$level.v $views/${level}_$corner.spef $sdc $handoff/slacks.txt
     if {$level eq "weever_demod"} {
       require $partition_views/sova_partition_$corner.lib
     }
 
-    if {$check eq "timing"} {
-      # KIT LIBERTY
-      set cell_lib $kit_cell_lib($corner)
-      read_liberty $cell_lib
-      foreach macro $kit_macros {
-        read_liberty $kit_macro_lib($macro,$corner)
+    # SIGN-OFF REVISION
+    # Sign-off's slacks are comparable only if its run read the kit's revision of the cell Liberty. The
+    # file is the one named in the run's own timing script.
+    set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+    set script $::env(SIGNOFF)/$level/timing/$mode/$corner_name/sta.tcl
+    if {![file isfile $script]} {
+      error "no sign-off timing script $script"
+    }
+    set channel [open $script]
+    set lines [regexp -all -inline -line {^set ::so::libs \[list (.*)\]$} [read $channel]]
+    close $channel
+    if {[llength $lines] != 2 || ![string is list [lindex $lines 1]]} {
+      error "$script: no single list of Liberty files (set ::so::libs)"
+    }
+    set signoff_libs {}
+    foreach file [lindex $lines 1] {
+      if {[string match sg13g2_stdcell_*.lib [file tail $file]]} {
+        lappend signoff_libs $file
       }
-    } else {
-      # SIGN-OFF LIBERTY
-      # The files that the sign-off run of this level, mode and corner read, from its script. At the top
-      # the hand-off's partition model stands for the one that sign-off took from the build.
-      set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-      set script $::env(SIGNOFF)/$level/timing/$mode/$corner_name/sta.tcl
-      if {![file isfile $script]} {
-        error "no sign-off timing script $script"
-      }
-      set channel [open $script]
-      set lines [regexp -all -inline -line {^set ::so::libs \[list (.*)\]$} [read $channel]]
-      close $channel
-      if {[llength $lines] != 2 || ![string is list [lindex $lines 1]] || [llength [lindex $lines 1]] == 0} {
-        error "$script: no single list of Liberty files (set ::so::libs)"
-      }
-      set cell_libs {}
-      set macro_libs {}
-      set partition_libs {}
-      foreach file [lindex $lines 1] {
-        set name [file tail $file]
-        if {[string match sg13g2_stdcell_*.lib $name]} {
-          lappend cell_libs $file
-        } elseif {[string match RM_IHPSG13_*.lib $name]} {
-          lappend macro_libs $file
-        } elseif {$level eq "weever_demod" && $name eq "sova_partition_$corner.lib"} {
-          lappend partition_libs $file
-        } else {
-          error "$script: unexpected Liberty file $file"
-        }
-      }
-      if {[llength $cell_libs] != 1 || ($level eq "weever_demod") != [llength $partition_libs]} {
-        error "$script: [llength $cell_libs] cell and [llength $partition_libs] partition Liberty files"
-      }
-      set cell_lib [lindex $cell_libs 0]
-      foreach file [concat $cell_libs $macro_libs] {
-        if {![file isfile $file] || [file size $file] == 0} {
-          error "the Liberty file $file that sign-off read is missing or empty"
-        }
-      }
-      foreach file [concat $cell_libs $macro_libs] {
-        read_liberty $file
-      }
+    }
+    if {[llength $signoff_libs] != 1} {
+      error "$script names [llength $signoff_libs] cell Liberty files, not one"
+    }
+    set signoff_lib [lindex $signoff_libs 0]
+    if {![file isfile $signoff_lib]} {
+      error "the cell Liberty $signoff_lib that sign-off read is missing"
+    }
+    set cell_lib $kit_cell_lib($corner)
+    set kit_revision [revision $cell_lib]
+    set signoff_revision [revision $signoff_lib]
+    if {$kit_revision eq "unknown" || $signoff_revision ne $kit_revision} {
+      error "sign-off read cell Liberty revision $signoff_revision ($signoff_lib), the kit's is $kit_revision"
+    }
+
+    # KIT LIBERTY
+    read_liberty $cell_lib
+    foreach macro $kit_macros {
+      read_liberty $kit_macro_lib($macro,$corner)
     }
     if {$level eq "weever_demod"} {
       checked {^(Warning|Error).*} [list read_liberty $partition_views/sova_partition_$corner.lib]
@@ -333,13 +312,7 @@ switch $check {
         ([join [lrange [concat $unannotated_loaded [split [string trim $partial_list] \n]] 0 4] {, }])"
     }
 
-    if {$check eq "comparison"} {
-      set ::clock_tree_built 1
-    }
     checked {^.*(not found|Warning|Error).*$} [list read_sdc $sdc]
-    if {$check eq "comparison"} {
-      set_propagated_clock [all_clocks]
-    }
     sta::redirect_string_begin
     check_setup -verbose -loops -generated_clocks -multiple_clock -no_clock
     set setup_report [string trim [sta::redirect_string_end]]
@@ -386,31 +359,28 @@ switch $check {
       output_hold [worst -path_delay min -to [all_outputs]]]
 
     # AGAINST THE FLOW
-    # Only the kit's Liberty gives the flow's figures.
-    if {$check eq "timing"} {
-      set channel [open $handoff/slacks.txt]
-      set reference ""
-      foreach line [split [read $channel] \n] {
-        if {[lrange $line 0 2] eq [list $level $mode $corner]} {
-          set reference [lrange $line 3 end]
-        }
-      }
-      close $channel
-      if {$reference eq "" || [dict size $reference] != [dict size $figures]} {
-        error "slacks.txt has no complete line for $level $mode $corner"
-      }
-      dict for {name value} $figures {
-        set expected [dict get $reference $name]
-        if {$value eq "-" || $expected eq "-"} {
-          if {$value ne $expected} {
-            error "$name: $value here, $expected in the flow"
-          }
-        } elseif {abs($value - $expected) > 0.0015} {
-          error "$name: $value ns here, $expected ns in the flow"
-        }
+    set channel [open $handoff/slacks.txt]
+    set reference ""
+    foreach line [split [read $channel] \n] {
+      if {[lrange $line 0 2] eq [list $level $mode $corner]} {
+        set reference [lrange $line 3 end]
       }
     }
-    puts "handoff_check $check $level $mode $corner $figures bounded_endpoints $bounded\
-      cell_liberty [revision $cell_lib]"
+    close $channel
+    if {$reference eq "" || [dict size $reference] != [dict size $figures]} {
+      error "slacks.txt has no complete line for $level $mode $corner"
+    }
+    dict for {name value} $figures {
+      set expected [dict get $reference $name]
+      if {$value eq "-" || $expected eq "-"} {
+        if {$value ne $expected} {
+          error "$name: $value here, $expected in the flow"
+        }
+      } elseif {abs($value - $expected) > 0.0015} {
+        error "$name: $value ns here, $expected ns in the flow"
+      }
+    }
+    puts "handoff_check timing $level $mode $corner $figures bounded_endpoints $bounded\
+      cell_liberty $kit_revision"
   }
 }

@@ -6,6 +6,21 @@ synth = "build/sova_partition/synth.v"
 odb = "build/sova_partition/final.odb"
 gds = "build/sova_partition/final.gds"
 
+# CORNERS
+# The kit's standard-cell Liberty, revision 0.1.4, which the flow, the views and the hand-off read too.
+# Without these entries sign-off reads the flow platform's copy, revision 0.1.3.
+[[corner]]
+name = "slow_1p08V_125C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
