@@ -32,112 +32,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# TEST MODE
-# buffer_ports skips an input under case analysis, so test_mode reaches its 48 loads straight from the
-# pin, and sign-off found 12 of them at 2.705 ns of slew against 2.507 (run t08). A buf_16 drives them,
-# with a diode beside it on the wire from the pin.
-# Every other slew and capacitance of t08's routed top met its limit, and rerouting the north APB nets
-# left shorts on the partitions' obstructions, so the top's ECO changes nothing else unless hold fails.
-if {$design eq "weever_demod"} {
-  set net [[$block findBTerm test_mode] getNet]
-  set x 0
-  set y 0
-  set loads 0
-  foreach iterm [$net getITerms] {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {$x + [$box xMin]}]
-    set y [expr {$y + [$box yMin]}]
-    incr loads
-  }
-  if {$loads == 0} {
-    error "test_mode has no load"
-  }
-  # Halfway from the pin to the loads' centre, because at the centre the pin's wire alone broke the antenna
-  # rule on TopMetal1 (run t08e: ratio 200.84 against 200 at the buffer's input).
-  set pin_box [[$block findBTerm test_mode] getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$pin_box xMin] + $x / $loads) / 2}]] \
-    [ord::dbu_to_microns [expr {([$pin_box yMin] + $y / $loads) / 2}]]]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets test_mode] -location $location \
-    -buffer_name eco_test_mode -net_name eco_test_mode_net
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster sg13g2_buf_16]} {
-      set buffer [$iterm getInst]
-    }
-  }
-  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] eco_test_mode_diode]
-  [$diode findITerm A] connect $net
-
-  # Decap fills half of the free row space, so the legalizer found room for the buffer only 585 um away,
-  # on a TopMetal1 wire that broke the antenna rule (run t10). The buffer and its diode therefore take the
-  # nearest stretch of row that holds only decap, and that decap is taken out, which touches no wire.
-  set want_x [ord::microns_to_dbu [lindex $location 0]]
-  set want_y [ord::microns_to_dbu [lindex $location 1]]
-  set width [expr {[[$buffer getMaster] getWidth] + [[$diode getMaster] getWidth]}]
-  set window [ord::microns_to_dbu 100.0]
-  set blocking {}
-  set decaps {}
-  foreach inst [$block getInsts] {
-    if {$inst eq $buffer || $inst eq $diode} continue
-    set box [$inst getBBox]
-    if {[$box xMax] < $want_x - $window || [$box xMin] > $want_x + $window ||
-        [$box yMax] < $want_y - $window || [$box yMin] > $want_y + $window} continue
-    if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
-      lappend decaps $inst
-    } else {
-      lappend blocking [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set best ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < $want_y - $window || [$box yMin] > $want_y + $window} continue
-    set site [[$row getSite] getWidth]
-    set taken {}
-    foreach area $blocking {
-      lassign $area x0 y0 x1 y1
-      if {$y0 < [$box yMax] && $y1 > [$box yMin]} {
-        lappend taken [list $x0 $x1]
-      }
-    }
-    set edge [$box xMin]
-    foreach span [concat [lsort -integer -index 0 $taken] [list [list [$box xMax] [$box xMax]]]] {
-      lassign $span start stop
-      if {$start - $edge >= $width} {
-        set x [expr {min(max($want_x, $edge), $start - $width)}]
-        set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
-        if {$x + $width <= $start} {
-          set distance [expr {abs($x - $want_x) + abs([$box yMin] - $want_y)}]
-          if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $x [$box yMin] [$row getOrient]]
-          }
-        }
-      }
-      set edge [expr {max($edge, $stop)}]
-    }
-  }
-  if {$best eq ""} {
-    error "no stretch of row for eco_test_mode within 100 um of $location"
-  }
-  lassign $best distance x y orient
-  set cleared 0
-  foreach decap $decaps {
-    set box [$decap getBBox]
-    if {[$box yMin] == $y && [$box xMax] > $x && [$box xMin] < $x + $width} {
-      odb::dbInst_destroy $decap
-      incr cleared
-    }
-  }
-  $buffer setOrient $orient
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  $diode setOrient $orient
-  $diode setLocation [expr {$x + [[$buffer getMaster] getWidth]}] $y
-  $diode setPlacementStatus PLACED
-  puts "eco: eco_test_mode drives the $loads loads of test_mode from [ord::dbu_to_microns $x]\
-    [ord::dbu_to_microns $y], [format %.1f [ord::dbu_to_microns $distance]] um from $location, in place of\
-    $cleared decap cells"
-}
-
+# The top's ECO changes nothing but what repair asks for: every other slew and capacitance of t08's routed
+# top met its limit, and rerouting the north APB nets left shorts on the partitions' obstructions.
 # Setup misses left after routing are mended by sizing cells up in place, at both levels. Sizing adds no
 # cell and moves none far, so the reroute touches only the resized cells' nets (run t08g: 3 cells and 10
 # nets at the top, from -0.098 to +0.053 ns). Buffering stays out of the top's ECO, because rerouting the
@@ -158,43 +54,132 @@ proc changed_cells {positions} {
   return $changed
 }
 
+# ECO PLACEMENT
+# Places inst on the rows within max_um of (want_x, want_y): the nearest stretch that holds no cell but decap,
+# on the site grid, in the row's orientation, and takes the decap there out. Cells placed here before count
+# as taken. Returns the distance and the number of decap cells taken out, or "" where there is no room.
+proc eco_place_near {inst want_x want_y max_um} {
+  set block $::block
+  set window [ord::microns_to_dbu $max_um]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set blocking {}
+  set decaps {}
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set box [$other getBBox]
+    if {[$box xMax] < $want_x - $window - $width || [$box xMin] > $want_x + $window + $width ||
+        [$box yMax] < $want_y - $window - $height || [$box yMin] > $want_y + $window + $height} continue
+    if {[string match sg13g2_decap_* [[$other getMaster] getName]]} {
+      lappend decaps $other
+    } elseif {[lsearch -exact $::eco_unplaced $other] < 0} {
+      lappend blocking [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {abs([$box yMin] - $want_y) > $window || [$box yMax] - [$box yMin] != $height} continue
+    set site [[$row getSite] getWidth]
+    set taken {}
+    foreach area $blocking {
+      lassign $area x0 y0 x1 y1
+      if {$y0 < [$box yMax] && $y1 > [$box yMin]} {
+        lappend taken [list $x0 $x1]
+      }
+    }
+    set edge [$box xMin]
+    foreach span [concat [lsort -integer -index 0 $taken] [list [list [$box xMax] [$box xMax]]]] {
+      lassign $span start stop
+      if {$start - $edge >= $width} {
+        set x [expr {min(max($want_x, $edge), $start - $width)}]
+        set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
+        if {$x + $width > $start} {
+          set x [expr {$x - $site}]
+        }
+        if {$x >= $edge && $x + $width <= $start} {
+          set distance [expr {abs($x - $want_x) + abs([$box yMin] - $want_y)}]
+          if {$distance <= $window && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance $x [$box yMin] [$row getOrient]]
+          }
+        }
+      }
+      set edge [expr {max($edge, $stop)}]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best distance x y orient
+  set cleared 0
+  foreach decap $decaps {
+    set box [$decap getBBox]
+    if {[$box yMin] == $y && [$box xMax] > $x && [$box xMin] < $x + $width} {
+      odb::dbInst_destroy $decap
+      incr cleared
+    }
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set ::eco_unplaced [lsearch -all -inline -not -exact $::eco_unplaced $inst]
+  return [list $distance $cleared]
+}
+
 set touched [changed_cells $positions]
+set eco_unplaced $touched
 puts "eco: [llength $touched] cells added or resized"
 
 if {[llength $touched] > 0} {
-  # The decap cells stay locked throughout, so that removing fill leaves them.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $touched $inst] < 0} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  if {$design eq "weever_demod"} {
+    # At the top, decap fills half of the free row space, so the legalizer found room only far away: the
+    # test_mode buffer 585 um off, and two resized cells 226 and 239 um off (run t10). Each cell that the
+    # ECO adds or resizes therefore takes room cleared in its own row or a row beside it, decap taken out,
+    # within 20 um of where repair put it. A resize with no such room is undone; an added cell with none,
+    # or any cell that lands further away, stops the stage.
+    set undone 0
+    foreach inst $touched {
+      set name [$inst getName]
+      set resized [dict exists $positions $name]
+      lassign [$inst getLocation] want_x want_y
+      if {$resized} {
+        lassign [lindex [dict get $positions $name] 0] want_x want_y
+      }
+      set placed [eco_place_near $inst $want_x $want_y 20.0]
+      if {$placed ne ""} {
+        lassign $placed distance cleared
+        puts [format "eco: %s %s (%s) at %.2f %.2f, %.2f um from where repair put it, %d decap cells cleared" \
+          [expr {$resized ? "kept" : "added"}] $name [[$inst getMaster] getName] \
+          [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]] \
+          [ord::dbu_to_microns $distance] $cleared]
+      } elseif {$resized} {
+        lassign [dict get $positions $name] location master orient
+        puts "eco: undone $name ([[$inst getMaster] getName] back to $master), no room within 20 um"
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        incr undone
+      } else {
+        error "eco: no room within 20 um for the added cell $name at\
+          [ord::dbu_to_microns $want_x] [ord::dbu_to_microns $want_y]"
+      }
     }
-  }
-  detailed_placement -max_displacement {1000 1000}
-
-  # At the top, a resize whose cell still found room only far from its place is undone, because the detour
-  # costs more than the size gains (run t10: a nor3_2 legalized 226 um off, -0.42 ns where the resize had
-  # given +0.07).
-  set far [ord::microns_to_dbu 20.0]
-  set undone 0
-  foreach inst [expr {$design eq "weever_demod" ? $touched : {}}] {
-    set name [$inst getName]
-    if {![dict exists $positions $name]} continue
-    lassign [dict get $positions $name] location master orient
-    lassign $location x y
-    lassign [$inst getLocation] new_x new_y
-    if {abs($new_x - $x) + abs($new_y - $y) <= $far} continue
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    incr undone
-  }
-  puts "eco: $undone resizes undone, their cells legalized over 20 um away"
-  if {$undone > 0} {
+    puts "eco: $undone resizes undone for lack of room within 20 um"
     check_placement
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  } else {
+    # Unchanged cells are locked around the legalization, so only new and resized cells move.
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $touched $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement -max_displacement {1000 1000}
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
   }
 
   # Every net on a cell that was added, resized or moved loses its wires.
