@@ -39,8 +39,10 @@ $(KIT)/kit.tcl: $(KIT)/kit.sha
 # of its picture and $(5) what its scan chains run through.
 define back_end
 $(1)/cts.sha: $(1)/placed.odb FORCE
-	@$$(STAMP) $$@ $(1)/placed.odb flow/setup.tcl flow/repair_setup.tcl flow/cts.tcl flow/sdc/$(2)_func.sdc
+	@$$(STAMP) $$@ $(1)/placed.odb flow/setup.tcl flow/repair_setup.tcl flow/cts.tcl flow/sdc/$(2)_func.sdc \
+	  $(if $(filter weever_demod,$(2)),flow/clock_branch_weever_demod.tcl flow/clock_balance_weever_demod.tcl)
 $(1)/cts.odb: $(1)/cts.sha
+	$(if $(filter weever_demod,$(2)),$$(call OPENROAD,$(2),branch,flow/clock_branch_weever_demod.tcl))
 	$$(call OPENROAD,$(2),cts,flow/cts.tcl)
 
 $(1)/grt.sha: $(1)/cts.odb FORCE

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 source flow/repair_setup.tcl
-read_db $out/placed.odb
+read_db [expr {$design eq "weever_demod" ? "$out/branch.odb" : "$out/placed.odb"}]
 read_constraints
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp}
@@ -24,11 +24,19 @@ foreach inst [$block getInsts] {
 puts "sram clock pins held out of the tree: [llength $ram_clock_pins]"
 
 # CLOCK TREE
-# The kit's Liberty allows a fanout of 8, clock nets included.
+# The kit's Liberty allows a fanout of 8, clock nets included. At the top, the front-end branch's tree
+# was built by flow/clock_branch_weever_demod.tcl, and here the main tree is built without it.
 set_wire_rc -clock -layer Metal4
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+set tree_options {-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -repair_clock_nets
+  -distance_between_buffers 150 -repair_clock_nets}
+if {$design eq "weever_demod"} {
+  source flow/clock_balance_weever_demod.tcl
+  clock_tree_synthesis {*}$tree_options -clk_nets {clk pclk}
+  balance_branch
+} else {
+  clock_tree_synthesis {*}$tree_options
+}
 
 # Each RAM clock pin goes to the nearest leaf net of its own clock that has a load to spare.
 proc pin_center {iterm} {
@@ -158,7 +166,10 @@ move_off_macros
 detailed_placement -max_displacement {1000 1000}
 estimate_parasitics -placement
 repair_setup 0.05
-repair_timing -hold -hold_margin 0.15
+# The top repairs hold to 0.05 ns here, as at global route and in the ECO: with the front-end branch on a
+# tree of its own, 0.15 ns took 707 delay cells (a6), beyond the room that the area bound leaves, and
+# 0.05 took 177 (a7).
+repair_timing -hold -hold_margin [expr {$design eq "weever_demod" ? 0.05 : 0.15}]
 move_off_macros
 detailed_placement -max_displacement {1000 1000}
 check_placement
