@@ -38,6 +38,49 @@ global_route -start_incremental
 # cell and moves none far, so the reroute touches only the resized cells' nets (run t08g: 3 cells and 10
 # nets at the top, from -0.098 to +0.053 ns). Buffering stays out of the top's ECO, because rerouting the
 # north APB nets left shorts on the partitions' obstructions (run t08).
+# ELECTRICAL LIMITS
+# At the top, the extracted wires can leave a few pins just over Liberty's slew or capacitance limit (run
+# t11: one SRAM input at 0.613 ns against 0.595, three drivers at up to 309.6 fF against 300), which the
+# estimates at global route did not show. Buffers from repair_design landed over the limit again once
+# routed, so each driver of such a pin is sized up one step instead (x2 to x4 and so on).
+proc next_size {master} {
+  if {![regexp {^(.*_)(\d+)$} [$master getName] -> stem drive]} {
+    return ""
+  }
+  foreach step {2 4 8 16} {
+    set bigger [[ord::get_db] findMaster $stem[expr {$drive * $step}]]
+    if {$bigger ne "NULL"} {
+      return $bigger
+    }
+  }
+  return ""
+}
+if {$design eq "weever_demod"} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins $pin_name]
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+    }
+    set bigger [next_size [$inst getMaster]]
+    if {$bigger eq ""} {
+      error "eco: no larger cell for $name ([[$inst getMaster] getName]), over its slew or capacitance limit"
+    }
+    puts "eco: $name sized from [[$inst getMaster] getName] to [$bigger getName] for a slew or capacitance limit"
+    replace_cell $name [$bigger getName]
+  }
+}
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup
 repair_timing -hold -hold_margin 0.05
 
