@@ -23,7 +23,8 @@ TOP_RTL := $(call design_files,designs/weever_demod.json)
 
 .DELETE_ON_ERROR:
 .PHONY: all kit partition partition-final synth floorplan pdn place picture views top top-synth top-floorplan top-pdn \
-  top-place top-picture top-final top-views handoff signoff checks top-checks withdrawn early mf-trials ci clean FORCE
+  top-place top-picture top-final top-views clock-picture handoff signoff checks top-checks withdrawn early mf-trials ci \
+  clean FORCE
 all: partition-final views top-final
 
 # KIT
@@ -268,3 +269,10 @@ ci:
 
 clean:
 	rm -rf $(PARTITION) $(TOP) $(KIT)
+
+# The top's clock tree over its floorplan: main tree blue, front-end branch red, balancing chains black.
+$(TOP)/clock_tree.png: $(TOP)/final.odb scripts/clock_picture.tcl scripts/clock_picture.py
+	DESIGN=weever_demod OUT=$(TOP) PROBE_DB=$(TOP)/final.odb openroad -no_init -no_splash -exit scripts/clock_picture.tcl \
+	  >$(TOP)/clock_picture.log 2>&1 || { tail -30 $(TOP)/clock_picture.log; exit 1; }
+	$(PYTHON) scripts/clock_picture.py $(TOP) $@
+clock-picture: $(TOP)/clock_tree.png

@@ -73,11 +73,15 @@ def short(name):
 
 def table(title, rows):
     print(title)
+    print("cost = launch - capture - CRPR; common = shared clock stages / launch stages / capture stages")
     print(f"{'slack':>7} {'launch':>6} {'capture':>7} {'CRPR':>5} {'cost':>6} {'common':>9}  path")
     for row in rows:
         cost = row["launch"] - row["capture"] - row["crpr"]
         print(f"{row['slack']:7.3f} {row['launch']:6.3f} {row['capture']:7.3f} {row['crpr']:5.3f} {cost:6.3f} "
               f"{row['common']:3d}/{row['stages'][0]:2d}/{row['stages'][1]:2d}  {short(row['start'])} -> {short(row['end'])}")
+    costs = [row["launch"] - row["capture"] - row["crpr"] for row in rows]
+    print(f"mean skew cost {statistics.mean(costs):.3f}, largest {max(costs):.3f}, "
+          f"mean CRPR {statistics.mean(row['crpr'] for row in rows):.3f}")
     print()
 
 
@@ -92,6 +96,11 @@ def main(folder):
     if not edge:
         raise SystemExit("tree_paths: no path across the branch's edge")
     table("worst paths across the branch's edge", sorted(edge, key=lambda r: r["slack"])[:10])
+
+    gated = paths(folder / "gated_paths.rpt")
+    if not gated:
+        raise SystemExit("tree_paths: no path from the gain and step registers into the loop filters")
+    table("worst paths from the gated gain and step registers into the loop filters", sorted(gated, key=lambda r: r["slack"]))
 
     arrivals = {}
     slews = []

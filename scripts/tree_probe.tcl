@@ -2,7 +2,7 @@
 # paths, paths that cross the branch's edge, clock arrivals by unit, skew and clock-pin slew.
 # Run from the project's root: DESIGN=weever_demod OUT=<folder> THREADS=4 PARTITION_VIEWS=<views>
 #   PROBE_DB=<odb> [PARASITICS=placement|global_route|spef SPEF=<prefix>] openroad -exit scripts/tree_probe.tcl
-# It writes setup_paths.rpt, edge_paths.rpt, hold_paths.rpt, arrivals.txt and slew.txt under OUT;
+# It writes setup_paths.rpt, edge_paths.rpt, gated_paths.rpt, hold_paths.rpt, arrivals.txt and slew.txt under OUT;
 # scripts/tree_paths.py reads them.
 source flow/setup.tcl
 read_db $::env(PROBE_DB)
@@ -61,6 +61,10 @@ report_checks -path_delay max -corner slow -from [dict get $sides branch] -to [d
   -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -digits 3 > $::env(OUT)/edge_paths.rpt
 report_checks -path_delay max -corner slow -from [dict get $sides main] -to [dict get $sides branch] \
   -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded -digits 3 >> $::env(OUT)/edge_paths.rpt
+set gated [get_cells -quiet {u_registers.timing_step* u_registers.loop_gains*}]
+set loops [get_cells -quiet {u_front_end.u_timing_loop_filter.* u_front_end.u_carrier_loop_filter.*}]
+report_checks -path_delay max -corner slow -from $gated -to $loops -group_path_count 5 -endpoint_path_count 1 \
+  -format full_clock_expanded -digits 3 > $::env(OUT)/gated_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
   -format full_clock_expanded -digits 3 > $::env(OUT)/hold_paths.rpt
 report_clock_skew > $::env(OUT)/skew.rpt
