@@ -425,3 +425,78 @@ The three worst ``scan_en`` paths in shift, from sign-off's timing::
     fast, hold   +0.271   scan_en -> bus_data[25]/SCE
                  +0.278   scan_en -> bus_data[19]/SCE
                  +0.283   scan_en -> bus_data[15]/SCE
+
+r07 on the kit's cell Liberty, revision 0.1.4
+---------------------------------------------
+
+Sign-off read the flow platform's copy of the standard-cell Liberty,
+revision 0.1.3, up to release 1.1, while the flow, the views and the
+hand-off read the kit's revision 0.1.4. Both configurations now name the
+kit's files under ``[[corner]]`` (``slow_1p08V_125C``, ``typ_1p20V_25C``,
+``fast_1p32V_m40C``). Sign-off's own timing scripts
+(``build/signoff/sova_partition/timing/*/*/sta.tcl``) then read, at each
+corner:
+
+- ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_<corner>.lib``,
+  revision 0.1.4;
+- the SRAMs' Liberty from ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib``,
+  which the platform does not carry for the 512x32 parts;
+- the SRAMs' LEF from ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef``.
+
+Sign-off takes the cells' LEF through the layout database and their GDS
+through the streamed layout, both of which the flow builds from the kit's
+``sg13g2_tech.lef``, ``sg13g2_stdcell.lef`` and ``sg13g2_stdcell.gds``
+(``build/kit/kit.tcl``). The platform's copies of the two LEF files differ
+from the kit's: its technology LEF has another TopMetal2 pitch (2.28 against
+3.28 um), a wire extension and no TopMetal2 spacing table, and its cell LEF
+writes bus bits with ``<>``. The flow reads the kit's. The platform's cell GDS
+equals the kit's.
+
+A whole run on r07's layout, unchanged
+(``signoff run signoff/sova_partition.toml -j 7``)::
+
+    PASS  slack        42 of 42 items passed, 36 s
+    figures: ... power_mw=35.651 period_ns=8.51 setup_slack_ns=0.68616 hold_slack_ns=0.059899 ...
+    SIGNOFF PASS sova_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r07 on 0.1.3 (rel7)
+     - r07 on 0.1.4
+   * - Setup, func, slow (ns)
+     - +0.700
+     - +0.686
+   * - Hold, fast (ns)
+     - +0.070
+     - +0.060
+   * - Shift setup, slow (ns)
+     - +16.843
+     - +16.778
+   * - Power (mW)
+     - 35.2
+     - 35.7
+   * - Static IR drop
+     - 0.152%
+     - 0.154%
+   * - Clock latency and skew (ns)
+     - 1.491 and 0.153
+     - 1.490 and 0.153
+
+The three worst paths on 0.1.4, from sign-off's timing::
+
+    func, setup, slow   +0.686  u_window.u_ram_b B_DOUT[28] -> u_window.pin_data[60]
+                        +0.748  u_window.u_ram_b B_DOUT[31] -> u_window.pin_data[63]
+                        +0.802  u_window.u_ram_a B_DOUT[0] -> u_window.pin_data[0]
+    func, hold, fast    +0.060  u_acs.word[0] -> u_trace_memory.g_half[1] A_DIN[0]
+                        +0.067  bus_data[51] -> u_window.u_ram_b A_DIN[19]
+                        +0.072  u_acs.word[13] -> u_trace_memory.g_half[1] A_DIN[13]
+    shift, setup, slow  +16.931 scan_en -> u_config.g_pulse[1].g_tap[2].value[6]/SCE
+                        +16.933 scan_en -> u_config.g_pulse[0].g_tap[2].value[3]/SCE
+                        +16.933 scan_en -> u_config.g_pulse[0].g_tap[2].value[6]/SCE
+
+Shift hold is func's. The partition's layout does not change in release
+1.2: its stages rebuilt after the changes to the shared tree and ECO scripts
+gave the same tree and ECO databases, so its final layout and views stay
+r07's.

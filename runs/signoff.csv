@@ -6,10 +6,10 @@ sova_partition,core_area_um2,1.39204e+06
 sova_partition,die_area_um2,1.41312e+06
 sova_partition,excepted_endpoints,0
 sova_partition,exceptions,3
-sova_partition,hold_slack_ns,0.069879
+sova_partition,hold_slack_ns,0.059899
 sova_partition,period_ns,8.51
-sova_partition,power_mw,35.1585
-sova_partition,setup_slack_ns,0.699751
+sova_partition,power_mw,35.6515
+sova_partition,setup_slack_ns,0.686163
 sova_partition,synth_cells,19780
 sova_partition,timed_endpoints,13295
 sova_partition,wire_length_um,875101
