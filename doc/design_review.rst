@@ -6,7 +6,11 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives the failing case, its severity, the fix now in the
 specification (or the reason for none) and the test or run that covers it.
-Bench runs are named by their plusargs (``+test=NAME``).
+Bench runs are named by their plusargs (``+test=NAME``). Rows R12 to R15
+come from a later review of the release 1.2 plan (sign-off on cell Liberty
+revision 0.1.4 and a clock tree for the front end's timing loop), made by
+reading the plan, the records of t10 and of the shorter-tree trial, the
+register block and the flow's tree, ECO and constraints.
 
 The last column gives what the records of the named runs show, and says so
 where there is no record. Top run t08 stopped after 21 checks and failed
@@ -158,6 +162,71 @@ passed 16 of 16 items again. The runs are listed in *Runs*.
      - ``gaps``, ``lowrate``
      - Both pass in sign-off runs t08 (bench 16 of 16) and r06b (bench 15 of
        15).
+   * - R12
+     - A branch for the timing loop that holds only the loop filter, the
+       NCO, the interpolators and the loop registers leaves the Gardner
+       detector, the derotators and the input registers outside it, so the
+       derotator-to-detector and input-to-interpolator paths cross the new
+       split.
+     - high
+     - The branch below ``clkfe_root`` holds the whole front-end cone: input
+       registers, interpolators, lane repacker, derotators and sine tables,
+       both detectors, both loops' filters and NCOs, and the register
+       block's gated coefficient and gain registers.
+     - For each tree attempt, the skew cost and common path of the 20 worst
+       paths inside the branch and of the worst paths across its edge
+       (``scripts/tree_probe.tcl`` and ``scripts/tree_paths.py``)
+     - Recorded for t10 and attempts 1 to 3 in ``runs/top_route.rst``
+       (front-end branch). On t11 at the tree the 20 worst branch paths
+       share 10 to 12 of 17 stages (t10: 3 of 18), with a mean skew cost of
+       0.159 ns against 0.229. The worst edge path (distributor into the
+       Gardner detector) has no common clock path and +0.134 ns.
+   * - R13
+     - ``timing_step``, ``loop_gains`` and the phase coefficients are
+       clocked through their own gates in the register block, so moving the
+       registers alone leaves their clock parting from the loop's at the
+       root.
+     - high
+     - The 18 gates move to the centre of their registers and hang from the
+       branch, and each gets a chain of buffers that brings its registers to
+       the branch's mean arrival, since the tree builder does not balance
+       gated nets that it builds as roots of their own.
+     - The gated registers' clock arrivals against the loop filter's, in
+       each attempt's record
+     - t10: gated registers at 2.679 ns mean against the timing loop
+       filter's 2.782, and their paths into the filter with no common clock
+       path. t11 at the tree: 2.663 against 2.673, and no such path among
+       the 100 worst.
+   * - R14
+     - The ECO's distance rule covered resizes only: its hold repair adds
+       delay cells wherever decap leaves room, and the top runs no antenna
+       repair after its ECO.
+     - medium
+     - Every cell that the ECO adds or resizes takes room cleared of decap
+       within 20 um of its place. A resize without room is undone, and an
+       added cell without room stops the stage. The ``test_mode`` buffer is
+       placed before the tree, so the route stage's antenna repair covers
+       its wire.
+     - The ECO's log of kept, undone and added cells with their distances
+     - On t10's routed database: one resize kept 4.7 um from its place, one
+       undone. On t11: six resizes kept, 0 to 8.1 um from their places, none
+       undone, no cell added (``runs/top_route.rst``, t11). The ``test_mode``
+       buffer now goes in before the tree, and the route stage's antenna
+       repair (3 nets on t11) runs after it.
+   * - R15
+     - A tree as short as the fanout limit allows clocks the distributor
+       before the partitions' flops, costing hold on the broadcast and
+       setup into the reorder, and the area bound leaves room for about 250
+       delay cells.
+     - medium
+     - The main tree keeps repeaters 150 um apart and its registers 1.608 ns
+       after the partitions' clock pins, as in t10, by a chain at its root
+       where needed. Only the branch's own tree is shorter (300 um), and
+       it is balanced to the main tree's mean.
+     - Own-area utilization, port-register skew, clock-pin slew and the
+       number of hold cells in each attempt's record, and sign-off's clocks
+       check
+     - PLACEHOLDER
    * - S1
      - The loop's jitter shortens the strobe spacing to 0.999 input samples
        at full rate, so five strobes fall in one cycle (at 0.002, 1.001,

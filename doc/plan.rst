@@ -294,6 +294,15 @@ Clocks, resets and test
 - ``clk`` enters on the north edge, runs down the channel between the
   northern partitions and is rooted at the centre of the spine. ``pclk``
   clocks only the APB slave and its side of the register handshake.
+- The whole front-end cone hangs from one branch of the top's ``clk`` tree,
+  ``clkfe_root``: the input registers, the interpolators, the lane
+  repacker, the derotators and sine tables, both detectors, both loops'
+  filters and NCOs, and the register block's gated coefficient and gain
+  registers with their gates, each gate at the centre of its registers.
+  The branch's tree has repeaters 300 um apart and the main tree 150 um.
+  Chains of buffers clock the main tree's registers at least 1.608 ns
+  after the partitions' clock pins, as in t10, the branch at the main
+  tree's mean and each gate's registers at the branch's mean.
 - Each reset is synchronized into its own domain with asynchronous
   assertion and release at the second rising edge of that domain's clock.
   A reset never clears flops of the other domain. Each side learns of the

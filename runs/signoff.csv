@@ -16,16 +16,16 @@ sova_partition,wire_length_um,875101
 weever_demod,bench_cycles,4271
 weever_demod,bench_latency_cycles,867
 weever_demod,bench_soft_bits_per_cycle,2
-weever_demod,cell_area_um2,815878
+weever_demod,cell_area_um2,800003
 weever_demod,core_area_um2,7.25896e+06
 weever_demod,die_area_um2,7.38425e+06
 weever_demod,excepted_endpoints,13946
 weever_demod,exceptions,15
-weever_demod,hold_slack_ns,0.099897
+weever_demod,hold_slack_ns,0.06553
 weever_demod,max_delays_ns,28
 weever_demod,period_ns,8.51
-weever_demod,power_mw,196.964
-weever_demod,setup_slack_ns,0.223133
+weever_demod,power_mw,200.599
+weever_demod,setup_slack_ns,0.043433
 weever_demod,synth_cells,98162
 weever_demod,timed_endpoints,25860
-weever_demod,wire_length_um,3.30281e+06
+weever_demod,wire_length_um,3.27123e+06
