@@ -342,3 +342,43 @@ means the stage did not produce the figure.
      - 0
      - partition 326,264 (56.5%); top 815,883 (61.7% of the own area)
      - *rel7* in ``runs/release.rst``; SIGNOFF PASS at both levels, every own check passes
+   * - r07 (0.1.4)
+     - ``sova_partition``, r07's layout, sign-off on the kit's cell Liberty revision 0.1.4
+     - sign-off, whole run
+     - +0.686
+     - 0
+     - +0.060
+     - none
+     - 0
+     - 326,264 (56.5%)
+     - *r07 on the kit's cell Liberty* in ``runs/partition_route.rst``; SIGNOFF PASS, 30 checks, and again with ``--record`` (29 checks)
+   * - t10 (0.1.4)
+     - ``weever_demod``, t10's layout, sign-off on revision 0.1.4
+     - sign-off, whole run
+     - +0.005
+     - 0
+     - +0.061
+     - none
+     - 0
+     - 815,878 (61.7% of the own area)
+     - *t10 on the kit's cell Liberty* in ``runs/top_route.rst``; every check passes but ``record``, whose setup figure was 0.1.3's
+   * - a1 to a7
+     - ``weever_demod``, front-end branch attempts on t10's placement
+     - clock tree; 2b and t11's tree also global route
+     - -0.426 to +0.044 at the tree
+     - -1.595 to 0
+     - 11 to 709 hold cells
+     - 2b and 3: none
+     - -
+     - -
+     - *Front-end clock branch* in ``runs/top_route.rst``; attempt 3 taken
+   * - t11
+     - ``weever_demod`` on r07, front-end branch (attempt 3), ECO placing every cell within 20 um and sizing drivers over a slew or capacitance limit
+     - sign-off, whole run
+     - +0.043
+     - 0
+     - +0.066
+     - none
+     - 0
+     - 800,003 (60.8% of the own area)
+     - *t11* in ``runs/top_route.rst``; SIGNOFF PASS, 30 checks, the kit's extra DRC rules included
