@@ -194,9 +194,10 @@ passed 16 of 16 items again. The runs are listed in *Runs*.
      - The gated registers' clock arrivals against the loop filter's, in
        each attempt's record
      - t10: gated registers at 2.679 ns mean against the timing loop
-       filter's 2.782, and their paths into the filter with no common clock
-       path. t11 at the tree: 2.663 against 2.673, and no such path among
-       the 100 worst.
+       filter's 2.782 at the tree, and their paths into the filter with no
+       common clock path (skew cost 0.327 ns on the final database). t11:
+       2.663 against 2.673 at the tree, and on the final database those
+       paths share 8 clock stages (CRPR 0.119 ns, skew cost 0.233 ns).
    * - R14
      - The ECO's distance rule covered resizes only: its hold repair adds
        delay cells wherever decap leaves room, and the top runs no antenna
@@ -226,7 +227,11 @@ passed 16 of 16 items again. The runs are listed in *Runs*.
      - Own-area utilization, port-register skew, clock-pin slew and the
        number of hold cells in each attempt's record, and sign-off's clocks
        check
-     - PLACEHOLDER
+     - t11: the main tree's registers 1.66 ns after the partitions' clock
+       pins on the final database (t10: 1.54), 177 hold cells at the tree
+       and 9 at global route, own-area utilization 60.8% (t10: 61.7%),
+       port-register skew 0.343 ns and clock-pin slew 142 ps at the typical
+       corner (limit 150), and sign-off's clocks check passes (16 of 16).
    * - S1
      - The loop's jitter shortens the strobe spacing to 0.999 input samples
        at full rate, so five strobes fall in one cycle (at 0.002, 1.001,

@@ -8,11 +8,13 @@ it, and what the hand-off holds. The ports and registers are specified in
 *Weever-DEMOD interface*, and the floorplan of both levels in *Weever-DEMOD
 specification*, section "Floorplan".
 
-The hand-off views of release 1.1 come from the release run rel7, whose
-layouts equal those of runs r07 and t10. Release 1.1 adds decap, spare
-cells, antenna figures in the abstracts and a timed scan enable to the
-layouts of release 1.0 (runs r06 and t09, release run rel5). The figures
-below name their run.
+The hand-off views of release 1.2 come from the layouts of runs r07 and
+t11. Release 1.2 keeps the partition of release 1.1 and rebuilds the top
+with a front-end branch in its clock tree, and both levels are signed off on
+the kit's cell Liberty, revision 0.1.4. Release 1.1 (release run rel7,
+layouts r07 and t10) added decap, spare cells, antenna figures in the
+abstracts and a timed scan enable to the layouts of release 1.0 (runs r06
+and t09, release run rel5). The figures below name their run.
 
 Outline, pins and keep-outs
 ---------------------------
@@ -20,7 +22,7 @@ Outline, pins and keep-outs
 The block is a rectangle of 3,830.40 x 1,927.80 um with its origin at the
 lower left. Its signal pins lie on three edges, and its supply pins are
 TopMetal2 straps over the whole core. The figures below are read from the
-abstract and final database of rel7.
+abstract and final database of t11.
 
 .. list-table::
    :header-rows: 1
@@ -57,13 +59,14 @@ are the only shapes on TopMetal2 that the chip may touch.
 Each port other than ``clk`` meets exactly one cell inside the block,
 besides an antenna diode on some. This is a buffer, except on ``smp_*`` and
 ``rec_in_*``, where it is a delay cell (``sg13g2_dlygate4sd3_1``).
-``apb_penable`` is not read. ``clk`` meets two ``sg13g2_buf_16``, the first
-buffers of its two branches, about 1 mm from the pin near the centre of the
-spine. Every input whose pin lies over 200 um from its first gate has an
-antenna diode on its net, except ``clk`` and ``test_mode``. The
-``sg13g2_buf_16`` of ``test_mode`` stands about 0.8 mm from the pin, halfway
-to its loads. Both wires meet the antenna rules without a diode. These
-connections are those of rel7.
+``apb_penable`` is not read. ``clk`` meets three ``sg13g2_buf_16``, the
+first buffers of the main tree, of the partitions' tree and of the chain to
+the front-end branch, about 1 mm from the pin near the centre of the spine
+(section "Clocks"). Every input whose pin lies over 200 um from its first
+gate has an antenna diode on its net, except ``clk``, whose wire meets the
+antenna rules without one. The ``sg13g2_buf_16`` of ``test_mode`` stands
+about 0.9 mm from the pin, halfway to its loads, with a diode beside its
+input. These connections are those of t11.
 
 The partition
 ~~~~~~~~~~~~~
@@ -152,18 +155,18 @@ TopMetal2 straps comes on top of both.
      - Run
    * - ``sova_partition``, from its TopMetal1 straps
      - 1.5%
-     - 0.152% (1.8 mV)
-     - rel7
+     - 0.154% (1.9 mV)
+     - r07
    * - ``weever_demod``, from its TopMetal2 straps
      - 1.5%
-     - 0.250% (3.0 mV)
-     - rel7
+     - 0.285% (3.4 mV)
+     - t11
 
-Both figures come from the sign-off runs of rel7. The workload draws 197.0
-mW in the block, with each partition counted at 35.2 mW, the figure of its
-own bench's workload, in which it decodes in most cycles. In release 1.0,
-the top's own workload gave 172.8 mW in all and 29.4 mW a partition (t09,
-r06).
+Both figures come from the sign-off runs of r07 and t11. The workload draws
+200.6 mW in the block, with each partition counted at 35.7 mW, the figure
+of its own bench's workload, in which it decodes in most cycles. In release
+1.0, the top's own workload gave 172.8 mW in all and 29.4 mW a partition
+(t09, r06).
 
 Spare cells and decap
 ---------------------
@@ -231,10 +234,10 @@ measured by ``scripts/decap_capacitance.sh`` (ngspice, the kit's models):
      - ``sg13g2_decap_8``
      - ``sg13g2_decap_4``
      - Capacitance, typical corner
-   * - ``weever_demod`` (t10)
-     - 17,444
-     - 6,688
-     - 739 pF
+   * - ``weever_demod`` (t11)
+     - 17,968
+     - 6,884
+     - 761 pF
    * - ``sova_partition`` (r07), each copy
      - 20,891
      - 3,380
@@ -269,8 +272,25 @@ setup and 50 ps of hold uncertainty and with 5% derates, early and late. Each
 clock pin is taken as driven by ``sg13g2_buf_8``.
 
 ``clk`` enters at the north edge, runs down the channel between the northern
-partitions and is rooted at the centre of the spine. The arrivals below are
-late arrivals at the slow corner, counted from the ``clk`` pin.
+partitions and is rooted at the centre of the spine. There the pin's net
+meets three ``sg13g2_buf_16``, each the start of one part of the tree:
+
+- the main tree, which clocks the top's other registers and the two reorder
+  RAMs;
+- the partitions' tree, which reaches the four partition ``clk`` pins
+  through one buffer for each pair;
+- a chain of six buffers that runs about 0.3 mm west along the spine to
+  ``clkfe_root``, the root of the front-end branch.
+
+The branch clocks the front-end cone: the input registers, the
+interpolators, the lane repacker, the derotators and sine tables, the
+detectors, both loops, and the register block's coefficient and gain
+registers behind their clock gates. Its repeaters stand 300 um apart. The
+chain brings the branch's mean arrival to the main tree's, and chains in
+front of the register block's gates bring their registers to the branch's.
+The distributor, which feeds the partitions, stays on the main tree. The
+arrivals below are late arrivals at the slow corner, counted from the
+``clk`` pin.
 
 .. list-table::
    :header-rows: 1
@@ -280,28 +300,38 @@ late arrivals at the slow corner, counted from the ``clk`` pin.
      - Parasitics
      - Run
    * - the top's own 3,672 registers
-     - 2.342 to 2.743, mean 2.580
+     - 2.078 to 2.748, mean 2.444
      - the flow's
-     - t10
+     - t11
+   * - of those, the main tree's 791
+     - 2.078 to 2.748, mean 2.359
+     - the flow's
+     - t11
+   * - of those, the front-end branch's 2,881
+     - 2.361 to 2.643, mean 2.467
+     - the flow's
+     - t11
    * - the partitions' ``clk`` pins
-     - 0.999 to 1.040
+     - 0.678 to 0.718
      - the flow's
-     - t10
+     - t11
    * - a partition's 1,862 registers, behind its ``clk`` pin
      - 1.459 to 1.622, mean 1.583
      - sign-off's
-     - rel7
+     - r07
    * - the registers of both levels
-     - 2.342 to 2.733, mean 2.556
+     - 2.076 to 2.748, mean 2.300
      - sign-off's
-     - rel7, flat
+     - t11, flat
 
-In the flat timing the partitions' registers see their clock at 2.411 to
-2.597 ns, close to the top's mean arrival. Over both levels the spread is
-about 0.39 ns, from ``u_front_end.g_table[1].u_sincos_table.cosine[5]`` to
-``u_registers.g_interp[13].phase_coef[16]``, both in the top. ``pclk``
-reaches its 92 registers 0.622 to 0.643 ns after its pin (t10, the flow's
-parasitics).
+In the flat timing the partitions' registers see their clock at 2.076 to
+2.309 ns, at the early end of the main tree's span. Over both levels the
+spread is about 0.67 ns, from the spare flop ``spare_18_sdfrbpq_1`` of
+``u_partition_3`` to the lockup latch ``g_lockup[1].g_bit[2].scan_lockup``
+in the top, which opens on the falling edge. Within the top the spread is
+the main tree's, and the branch keeps its registers within 0.28 ns.
+``pclk`` reaches its 92 registers 0.699 to 0.722 ns after its pin (t11, the
+flow's parasitics).
 
 Port budgets
 ------------
@@ -378,22 +408,22 @@ arrivals in its first lines.
      - Typical
      - Fast
    * - ``weever_demod``, ``clk``
-     - 2.578, 2.287
-     - 1.680, 1.481
-     - 1.187, 1.043
+     - 2.442, 2.164
+     - 1.595, 1.404
+     - 1.132, 0.989
    * - ``weever_demod``, ``pclk``
-     - 0.632, 0.558
-     - 0.396, 0.348
-     - 0.260, 0.227
+     - 0.708, 0.626
+     - 0.454, 0.400
+     - 0.310, 0.271
    * - ``sova_partition``, ``clk``
      - 1.583, 1.397
      - 1.022, 0.897
      - 0.715, 0.625
 
-These arrivals come from the parasitics that the sign-off runs of rel7
-extracted, the ones in the hand-off. A chip that times the block with other
-parasitics, or with ideal clocks, should know that the numbers already
-include the block's clock latency.
+These arrivals come from the parasitics that the sign-off runs of r07 and
+t11 extracted, the ones in the hand-off. A chip that times the block with
+other parasitics, or with ideal clocks, should know that the numbers
+already include the block's clock latency.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -480,7 +510,7 @@ low. Scan test runs with ``test_mode`` high and both clocks at 40 ns, with
   on the west edge to ``scan_out[k]`` on the east edge. Chain 8 shifts on
   ``pclk`` and the others on ``clk``.
 
-The chains of rel7 are:
+The chains of t11 are:
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +601,7 @@ lists every file with its sha256 and size in bytes.
   partition counts the partition's own figures.
 - ``apb_penable`` meets nothing inside the block, so it alone has no figure.
   Every other input of both levels has a gate area, and every partition
-  input and 55 inputs of the top have a diode's diffusion area as well.
+  input and 56 inputs of the top have a diode's diffusion area as well.
 
 - Each timing model is written in a session of its own corner, with that
   corner's parasitics and propagated clocks, from constraints without a
@@ -622,39 +652,34 @@ Sign-off, the flow, the views and the hand-off all read the kit's
 standard-cell Liberty, revision 0.1.4, from
 ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/``.
 
-On the hand-off of release 1.1 (rel7), all 28 sessions passed, and all 32
-slacks of the comparison pass were within 2 ps of sign-off's, 25 of them to
-the ps. The kit's Liberty gave slacks up to 0.218 ns lower (the top's setup
-at the slow corner, +0.005 against +0.223 ns) and never higher. The
-hand-off of r07 and t10 written before the release gave the same
-``slacks.txt``.
+On the hand-off of r07 and t11, all 20 sessions passed, and all 48 slacks
+of the comparison were within 2 ps of sign-off's, 47 of them to the ps.
 
-The comparison sessions of mode ``func`` at the slow corner gave these
-slacks on rel7:
+The sessions of mode ``func`` at the slow corner gave these slacks on t11:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Setup, sign-off / comparison (ns)
-     - Hold, sign-off / comparison (ns)
-     - Output setup, sign-off / comparison (ns)
-     - Output hold, sign-off / comparison (ns)
+     - Setup, sign-off / read-back (ns)
+     - Hold, sign-off / read-back (ns)
+     - Output setup, sign-off / read-back (ns)
+     - Output hold, sign-off / read-back (ns)
    * - ``sova_partition``
-     - +0.700 / +0.700
-     - +0.224 / +0.224
-     - +1.999 / +1.999
-     - +0.437 / +0.437
+     - +0.686 / +0.686
+     - +0.208 / +0.208
+     - +1.995 / +1.995
+     - +0.435 / +0.435
    * - ``weever_demod``
-     - +0.223 / +0.223
-     - +0.222 / +0.222
-     - +2.969 / +2.967
-     - +0.353 / +0.355
+     - +0.043 / +0.043
+     - +0.185 / +0.185
+     - +2.797 / +2.797
+     - +0.246 / +0.246
 
 The next table gives the top's timing through the partition models, as the
-read-back of rel7 found it with the kit's Liberty, beside the flat timing of
-both netlists on the same sign-off parasitics. The flat timing script covers
-only the slow and fast corners.
+read-back of t11 found it, beside the flat timing of both netlists on the
+same sign-off parasitics. The flat timing script covers only the slow and
+fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -665,42 +690,37 @@ only the slow and fast corners.
      - Setup, flat (ns)
      - Hold, flat (ns)
    * - slow
-     - +0.005
-     - +0.169
-     - +0.005
-     - +0.191
+     - +0.043
+     - +0.185
+     - +0.043
+     - +0.185
    * - typical
-     - +2.145
-     - +0.116
+     - +2.089
+     - +0.130
      - not given
      - not given
    * - fast
-     - +2.825
-     - +0.061
-     - +2.785
+     - +2.727
+     - +0.066
+     - +2.646
      - +0.060
 
-At the slow corner both give +0.005 ns, which is the slack of the flat worst
+At the slow corner both give +0.043 ns, which is the slack of the flat worst
 path, from ``u_front_end.u_timing_loop_filter.spacing[1]`` into a
-``tap_ahead`` register of interpolator 4. At the fast corner the flat worst
-setup path runs from the ``scan_in[7]`` port into a scan flop of
-``u_partition_0`` (+2.785 ns). The model times the partition's pins with its
-own arcs, and through it the worst setup slack is 0.04 ns larger. The worst
-hold path at the slow corner is the top's own, from
-``u_registers.read_data[6]`` into the scan input of
-``u_registers.timing_step[5]``. It has a slack of +0.169 ns through the
-models and of +0.191 ns flat. At the fast corner the flat worst hold paths
-lie inside the partitions, into the trace memory's RAM, which the models do
-not show. They equal the partition's own hold slack in ``slacks.txt``
-(+0.060 ns).
+``tap_ahead`` register of interpolator 1. At the fast corner the flat worst
+setup path runs from the lockup latch ``g_lockup[1].g_bit[2].scan_lockup``
+into a scan flop of ``u_partition_1`` (+2.646 ns). The model times the
+partition's pins with its own arcs, and through it the same path has a
+slack 0.08 ns larger. The worst hold path at the slow corner is the top's
+own, from ``u_registers.read_data[6]`` into the scan input of
+``u_registers.timing_step[5]``. It has a slack of +0.185 ns both through the
+models and flat. At the fast corner the flat worst hold paths lie inside
+the partitions, into the trace memory's RAM, which the models do not show.
+They equal the partition's own hold slack in ``slacks.txt`` (+0.060 ns).
 
-The flow, the views and the flat timing use the kit's Liberty. On the
-flow's own parasitics (t10 and r07), flat timing gives setup and hold slacks
-of +0.005 and +0.191 ns at the slow corner, and of +2.837 and +0.050 ns at
-the fast corner. The sign-off tool times with the platform's older copy of
-the slow Liberty, whose delays were 3 to 4% shorter on the worst path of
-t06e. Its run in rel7 gives a setup slack of +0.223 ns at the slow corner
-and a hold slack of +0.100 ns at the fast corner.
+On the flow's own parasitics (t11 and r07), flat timing gives setup and
+hold slacks of +0.043 and +0.185 ns at the slow corner, and of +2.689
+and +0.050 ns at the fast corner.
 
 In mode ``shift``, OpenSTA's ``check_setup`` counts the four partition
 ``rst_n`` pins as unconstrained, because with ``test_mode`` high they are
