@@ -7,14 +7,138 @@ registers and the soft-bit reorder, and places the hardened partition
 ``sova_partition`` four times. The block uses 18 SRAM macros and none of the
 withdrawn two-port 1024x32.
 
-Release 1.1 records the release run rel7, which rebuilt both levels from a
-clean clone of commit ``bb87780`` and gave SIGNOFF PASS at both levels with
-the release bars and nothing pending. The release commit differs from
-``bb87780`` only in records and documents. Release 1.0 is commit
-``2483156``, which records the release run rel5. No tag marks either.
+Release 1.2 records the release run rel8, which rebuilt both levels from a
+clean clone of commit ``ea72a1f`` and gave SIGNOFF PASS at both levels with
+the release bars and nothing pending. Release 1.1 is commit ``330c669``
+(release run rel7) and release 1.0 is commit ``2483156`` (release run
+rel5). No tag marks any of them.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the RTL, the bench and the cases of release 1.1, and
+changes three things:
+
+- Sign-off reads the kit's standard-cell Liberty, revision 0.1.4, at the
+  slow, typical and fast corners at both levels, the revision that the
+  flow, the views and the hand-off read. Until 1.1 it read the flow
+  platform's copy, revision 0.1.3, whose delays are 3 to 4% shorter on the
+  top's worst path. On 0.1.4 the 1.1 layouts sign off with setup +0.686 ns
+  (partition) and +0.005 ns (top).
+- The top's ``clk`` tree hangs the whole front-end cone from one branch,
+  ``clkfe_root``, with its own tree of repeaters 300 um apart, and chains of
+  buffers balance the main tree, the branch and the register block's 18
+  gates. The loop paths now share 10 to 13 of 17 clock stages instead of 3
+  of 18, and the top's setup slack rose from +0.005 to +0.043 ns.
+- The top's ECO places every cell that it adds or resizes on room cleared
+  of decap within 20 um of its place, and sizes up any driver left over a
+  slew or capacitance limit. The ``test_mode`` buffer goes in before the
+  tree.
+
+The partition's layout is r07's. The top's is that of run t11.
+
+The release run
+~~~~~~~~~~~~~~~
+
+Run rel8 is ``make signoff`` in a clean clone with an empty build folder.
+It took 5,264 s of wall time and passed all 16 steps. The clone was brought
+forward to ``377fefd`` before its sign-off steps, a commit that changes no
+file a build stage reads and adds the top's renewed figures to
+``runs/signoff.csv``. The layouts equal r07's and t11's, and the GDS of both
+levels equal theirs by ``strmcmp``. ``runs/release.rst`` records each step,
+and ``runs/rel8_handoff_manifest.txt`` lists the hand-off views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with the release bars (rel8)
+     - Without them
+   * - ``sova_partition``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks, the kit's extra DRC rules included (r07 on
+       0.1.4)
+   * - ``weever_demod``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 30 checks, the kit's extra DRC rules included (t11)
+
+What changed against 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every other target of 1.1 is met as before, with the figures in the
+README. Timing is on revision 0.1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (rel7, on 0.1.3)
+     - 1.1's layout on 0.1.4
+     - 1.2 (rel8)
+   * - Partition setup and hold (ns)
+     - +0.700 and +0.070
+     - +0.686 and +0.060
+     - +0.686 and +0.060
+   * - Top setup and hold (ns)
+     - +0.223 and +0.100
+     - +0.005 and +0.061
+     - +0.043 and +0.066
+   * - Top ``scan_en`` in shift, setup (ns)
+     - +1.988
+     - +1.792
+     - +1.940
+   * - Flat setup, slow (ns)
+     - +0.005 (kit's Liberty)
+     - +0.005
+     - +0.043
+   * - Loop path: launch, capture, CRPR, skew cost (ns)
+     - not measured on 0.1.3
+     - 2.519, 2.291, 0.060, 0.168
+     - 2.516, 2.220, 0.147, 0.149
+   * - Top clock latency, skew, port-register skew (ns)
+     - 2.434, 0.375, 0.224
+     - 2.433, 0.374, 0.223
+     - 2.303, 0.636, 0.343
+   * - Top clock-pin slew, typical (ps)
+     - 85
+     - 86
+     - 142
+   * - Top own-area utilization
+     - 61.7%
+     - 61.7%
+     - 60.8%
+   * - Top power (mW) and static IR drop
+     - 197.0 and 0.250%
+     - 199.8 and 0.253%
+     - 200.6 and 0.285%
+   * - Top decap
+     - 24,132 cells, 739 pF
+     - as 1.1
+     - 24,852 cells, 761 pF
+
+Open items
+~~~~~~~~~~
+
+Nothing is pending. Notes:
+
+- The top's setup slack at the slow corner is +0.043 ns, short of the
+  +0.15 ns aimed at. Three tree attempts are recorded in
+  ``runs/top_route.rst`` (front-end clock branch). The loop filter feeds
+  registers of all five interpolators up to 1.7 mm away, so each side of
+  the loop path keeps 7 clock stages of its own, and the leaves' spread
+  gives the rest of its 0.149 ns of skew cost. Sizing in the ECO reached
+  +0.066 ns at the flow's timing in a trial and was not taken.
+- The top's clock skew over its own registers rose to 0.636 ns and its
+  clock-pin slew to 142 ps (limit 150). Both pass sign-off's clocks check.
+- Four partition mutants survive, argued equivalent (``runs/mutants.rst``,
+  m05). The bound behind one of them is a model test.
+- The partition's power comes from its own bench's workload.
 
 Release 1.1
 -----------
+
+The section below is release 1.1 as released, on sign-off's Liberty revision
+0.1.3.
 
 Release 1.1 rebuilds both levels on the frozen RTL, with the bench
 unchanged, to fix six faults that a chip team would not accept in a

@@ -414,3 +414,108 @@ The wall time, 5,785 s, is 639 s below rel5's. The partition's build took
 same thread counts. We did not look for the cause. Release 1.1 is the
 commit that records this run, and it differs from ``bb87780`` only in
 records and documents. It carries no tag.
+
+rel8: release 1.2
+-----------------
+
+``make signoff`` in a clean clone of ``ea72a1f`` under ``/work``, with an
+empty build folder and HOME, at 8 threads for the partition and 7 for the
+top. The clone was brought forward to ``377fefd`` while the top was being
+built, before its sign-off step. That commit adds only the top's renewed
+figures in ``runs/signoff.csv`` (from t11's ``--record`` run, which ended
+after the release run had started), the specification's paragraph on the
+front-end branch and the design review's rows R12 to R15. No file that a
+build stage reads changed. Every step passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - partition to GDS and views
+     - passed
+     - 938
+   * - top to GDS and views
+     - passed
+     - 3,044
+   * - partition sign-off, release bars
+     - SIGNOFF PASS, 30 checks (lock compared)
+     - 505
+   * - top sign-off, release bars
+     - SIGNOFF PASS, 31 checks
+     - 954
+   * - scan shift, partition and top
+     - 8 of 8 and 9 of 9 chains
+     - 9 and 427
+   * - DLY pins, four-state reset, latency at 6, 8 and 10 taps
+     - passed
+     - 1, 3 and 119
+   * - physical report, both levels, slow and fast
+     - passed (top own area 60.8%)
+     - 9 to 30
+   * - hand-off and read-back
+     - passed, 20 sessions, 48 slacks within 2 ps of sign-off
+     - 190
+   * - withdrawn macro
+     - passed
+     - 0
+   * - flat timing
+     - passed
+     - 138
+
+The wall time was 5,264 s. The layouts equal the signed-off runs: the
+partition's final DEF and netlist are r07's, the top's placed and final
+DEF, netlist and timing views are t11's, and ``strmcmp`` finds both GDS
+equal to those of the builds that r07 and t11 signed off. The sign-off
+figures equal those of r07 (on 0.1.4) and t11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sova_partition``
+     - ``weever_demod``
+   * - Setup, func, slow (ns)
+     - +0.686
+     - +0.043
+   * - Hold, fast (ns)
+     - +0.060
+     - +0.066
+   * - ``scan_en`` in shift, setup, slow (ns)
+     - +16.778
+     - +1.940
+   * - Power (mW)
+     - 35.7
+     - 200.6
+   * - Static IR drop
+     - 0.154%
+     - 0.285%
+   * - Clock latency, skew, port-register skew (ns)
+     - 1.490, 0.153, 0.117
+     - 2.303, 0.636, 0.343
+   * - Clock-pin slew, typical (ps)
+     - 56
+     - 142
+   * - Mutants, all and control
+     - 28 of 30 and 18 of 20
+     - 27 of 30 and 18 of 20
+   * - Coverage, lines and branches
+     - 100% and 100%
+     - 99.5% and 99.1%
+   * - Utilization, with and without spares
+     - 56.5% and 56.1% of the core
+     - 60.8% and 59.9% of the own area
+
+Flat timing of both levels gave t11's figures::
+
+    mode   corner     setup  setup TNS      hold  failing ends
+    func   slow      0.043      0.000     0.185       0
+    func   fast      2.646      0.000     0.060       0
+    shift  slow      1.940      0.000     0.185       0
+    shift  fast      6.731      0.000     0.060       0
+    flat_timing: PASS, setup and hold met in all 4 sessions
+
+``runs/rel8_handoff_manifest.txt`` lists the hand-off views with each
+file's sha256 and size. Release 1.2 is the commit that records this run.
+It carries no tag.

@@ -382,3 +382,13 @@ means the stage did not produce the figure.
      - 0
      - 800,003 (60.8% of the own area)
      - *t11* in ``runs/top_route.rst``; SIGNOFF PASS, 30 checks, the kit's extra DRC rules included
+   * - rel8
+     - release run of 1.2, ``make signoff`` from a clean clone of ``ea72a1f`` (brought to ``377fefd`` before its sign-off steps); layouts equal to r07 and t11
+     - sign-off with the release bars, both levels
+     - partition +0.686, top +0.043
+     - 0
+     - partition +0.060, top +0.066
+     - none
+     - 0
+     - partition 326,264 (56.5%); top 800,003 (60.8% of the own area)
+     - *rel8* in ``runs/release.rst``; SIGNOFF PASS at both levels, every own check passes, 5,264 s
