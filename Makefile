@@ -24,8 +24,8 @@ TOP_RTL := $(call design_files,designs/weever_demod.json)
 .DELETE_ON_ERROR:
 .PHONY: all kit partition partition-final synth floorplan pdn place picture views top top-synth top-floorplan top-pdn \
   top-place top-picture top-final top-views clock-picture handoff signoff checks top-checks withdrawn early mf-trials ci \
-  clean FORCE
-all: partition-final views top-final
+  clean eco1-src eco1-synth eco1 eco1-final eco1-views FORCE
+all: partition-final views top-final eco1-final
 
 # KIT
 kit: $(KIT)/kit.tcl
@@ -194,25 +194,102 @@ $(TOP)/placed.png: $(TOP)/placed.odb flow/picture.py
 
 $(eval $(call back_end,$(TOP),weever_demod,$(VIEWS)/sova_partition.lef $(PARTITION)/final.gds,0.5,$(PARTITION)/sova_partition_scan_chains.txt))
 
-# TOP VIEWS
-TOP_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(TOP)/views_final/weever_demod_$(corner).lib) $(TOP)/views_final/weever_demod.lef
-top-views: $(TOP_VIEWS)
+# RELEASE 1.3: METAL-ONLY ECO
+# The frozen top stays release 1.2's. eco/apply.sh writes the patched RTL, bench, model and cases to a
+# copy, which is synthesized with the frozen script. eco/spare_map.py maps the changed registers' cones
+# onto the frozen top's spare cells, eco/metal_eco.py rewires and routes them in metal on release 1.2's
+# final database, and the flow's finish stage writes the changed top's database, netlist, parasitics
+# and chain lengths.
+ECO1 := $(BUILD)/weever_demod_eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_INPUTS := $(TOP_RTL) tb/weever_demod_tb.sv $(wildcard model/*.py) $(wildcard tests/cases/*) \
+  designs/weever_demod.json eco/apply.sh eco/release13.patch
+eco1-src: $(ECO1_SRC)/applied
+eco1-synth: $(ECO1)/synth.v
+eco1: $(ECO1)/eco.odb
+eco1-final: $(ECO1)/final.gds
 
-$(TOP)/views_final/views.sha: $(TOP)/final.odb $(VIEWS)/sova_partition.lef FORCE
-	@$(STAMP) $@ $(TOP)/final.odb flow/views_weever_demod.tcl flow/sdc/weever_demod_views.sdc \
+$(ECO1)/src.sha: FORCE
+	@$(STAMP) $@ $(ECO1_INPUTS) $(shell find tb/reset_x tb/scan tb/unit -type f 2>/dev/null | sort)
+$(ECO1_SRC)/applied: $(ECO1)/src.sha
+	eco/apply.sh $(ECO1_SRC)
+	@touch $@
+
+$(ECO1)/synth.sha: $(ECO1_SRC)/applied $(KIT)/kit.tcl FORCE
+	@$(STAMP) $@ $(ECO1)/src.sha flow/synth.tcl flow/abc.script $(KIT)/kit.tcl -- $(PERIOD_PS)
+$(ECO1)/synth.v: $(ECO1)/synth.sha
+	DESIGN=weever_demod OUT=$(@D) DESIGN_JSON=$(ECO1_SRC)/designs/weever_demod_eco1.json PERIOD_PS=$(PERIOD_PS) \
+	  HARD_BLOCKS=sova_partition yosys -q -l $(@D)/synth.log -c flow/synth.tcl >/dev/null \
+	  || { tail -30 $(@D)/synth.log; exit 1; }
+	scripts/check_withdrawn.sh $@
+	$(PYTHON) scripts/check_dly.py $@
+
+$(ECO1)/plan.sha: $(ECO1)/synth.v $(TOP)/final.odb FORCE
+	@$(STAMP) $@ $(ECO1)/synth.v $(TOP)/final.v $(TOP)/final.def eco/spare_map.py eco/netlist.py
+$(ECO1)/plan.json: $(ECO1)/plan.sha
+	$(PYTHON) eco/spare_map.py --netlist $(TOP)/final.v --def $(TOP)/final.def --synth $(ECO1)/synth.v \
+	  --liberty $${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  --plan $@ --log $(@D)/spare_map.log >/dev/null
+
+$(ECO1)/eco.sha: $(ECO1)/plan.json FORCE
+	@$(STAMP) $@ $(ECO1)/plan.json $(TOP)/final.odb $(TOP)/final.def eco/metal_eco.py
+# An attempt that finds held nets in the router's way lists them for release and ends with 3.
+$(ECO1)/eco.odb: $(ECO1)/eco.sha
+	rm -f $(@D)/release.txt
+	for attempt in 1 2 3 4 5 6; do \
+	  START_DB=$(TOP)/final.odb START_DEF=$(TOP)/final.def PLAN=$(ECO1)/plan.json OUT=$(@D) THREADS=$(TOP_THREADS) \
+	    openroad -python -no_splash -exit eco/metal_eco.py >$(@D)/metal_eco_$$attempt.out 2>&1; status=$$?; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	[ $$status -eq 0 ] || { tail -30 $(@D)/metal_eco_$$attempt.out; exit 1; }
+
+$(ECO1)/final.sha: $(ECO1)/eco.odb $(PARTITION)/sova_partition_scan_chains.txt FORCE
+	@$(STAMP) $@ $(ECO1)/eco.odb flow/setup.tcl flow/finish.tcl flow/sdc/weever_demod_func.sdc \
+	  $(PARTITION)/sova_partition_scan_chains.txt
+$(ECO1)/final.odb: $(ECO1)/final.sha
+	DESIGN=weever_demod OUT=$(@D) THREADS=$(TOP_THREADS) openroad -no_init -no_splash -exit flow/finish.tcl \
+	  >$(@D)/finish.log 2>&1 || { tail -30 $(@D)/finish.log; exit 1; }
+$(ECO1)/final.v $(ECO1)/final.def $(ECO1)/weever_demod_scan_chains.txt $(ECO1)/final_slow.spef $(ECO1)/final_typ.spef \
+  $(ECO1)/final_fast.spef: $(ECO1)/final.odb
+	@test -f $@
+
+$(ECO1)/gds.sha: $(ECO1)/final.def $(VIEWS)/sova_partition.lef $(PARTITION)/final.gds FORCE
+	@$(STAMP) $@ $(ECO1)/final.def flow/gds.py $(VIEWS)/sova_partition.lef $(PARTITION)/final.gds
+$(ECO1)/final.gds: $(ECO1)/gds.sha
+	klayout -zz -rd design=weever_demod -rd def_file=$(ECO1)/final.def -rd gds_file=$@ \
+	  -rd extra_lef="$(VIEWS)/sova_partition.lef" -rd extra_gds="$(PARTITION)/final.gds" -r flow/gds.py \
+	  >$(ECO1)/gds.log 2>&1 || { tail -20 $(ECO1)/gds.log; exit 1; }
+
+# TOP VIEWS
+# $(1) is the top's build folder: release 1.2's frozen top or the changed top of release 1.3, whose views
+# are written the same way from its own database and parasitics.
+define top_views
+$(1)/views_final/views.sha: $(1)/final.odb $(VIEWS)/sova_partition.lef FORCE
+	@$$(STAMP) $$@ $(1)/final.odb flow/views_weever_demod.tcl flow/sdc/weever_demod_views.sdc \
 	  scripts/lef_antenna.py $(VIEWS)/sova_partition.lef \
-	  $(foreach corner,$(VIEW_CORNERS),$(TOP)/final_$(corner).spef $(VIEWS)/sova_partition_$(corner).lib)
-$(TOP)/views_final/weever_demod_%.lib: $(TOP)/views_final/views.sha
-	CORNER=$* DESIGN=weever_demod OUT=$(TOP) THREADS=$(THREADS) \
-	  openroad -no_init -no_splash -exit flow/views_weever_demod.tcl >$(TOP)/views_final/views_$*.log 2>&1 \
-	  || { tail -30 $(TOP)/views_final/views_$*.log; exit 1; }
+	  $(foreach corner,$(VIEW_CORNERS),$(1)/final_$(corner).spef $(VIEWS)/sova_partition_$(corner).lib)
+$(1)/views_final/weever_demod_%.lib: $(1)/views_final/views.sha
+	CORNER=$$* DESIGN=weever_demod OUT=$(1) THREADS=$$(THREADS) \
+	  openroad -no_init -no_splash -exit flow/views_weever_demod.tcl >$(1)/views_final/views_$$*.log 2>&1 \
+	  || { tail -30 $(1)/views_final/views_$$*.log; exit 1; }
 # At the top the partitions' pins count by the partition's own abstract. apb_penable meets nothing inside,
 # so it alone has no figure.
-$(TOP)/views_final/weever_demod.lef: $(TOP)/views_final/weever_demod_slow.lib $(VIEWS)/sova_partition.lef
-	kit=$${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref; \
-	$(PYTHON) scripts/lef_antenna.py --abstract $(TOP)/views_final/weever_demod_raw.lef --def $(TOP)/final.def \
-	  --lef $$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $$(for lef in $$kit/sg13g2_sram/lef/*.lef; do echo --lef $$lef; done) \
-	  --lef $(VIEWS)/sova_partition.lef --unconnected apb_penable --output $@
+$(1)/views_final/weever_demod.lef: $(1)/views_final/weever_demod_slow.lib $(VIEWS)/sova_partition.lef
+	kit=$$$${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref; \
+	$$(PYTHON) scripts/lef_antenna.py --abstract $(1)/views_final/weever_demod_raw.lef --def $(1)/final.def \
+	  --lef $$$$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $$$$(for lef in $$$$kit/sg13g2_sram/lef/*.lef; do echo --lef $$$$lef; done) \
+	  --lef $(VIEWS)/sova_partition.lef --unconnected apb_penable --output $$@
+endef
+
+top_view_files = $(foreach corner,$(VIEW_CORNERS),$(1)/views_final/weever_demod_$(corner).lib) $(1)/views_final/weever_demod.lef
+TOP_VIEWS := $(call top_view_files,$(TOP))
+top-views: $(TOP_VIEWS)
+$(eval $(call top_views,$(TOP)))
+
+# RELEASE 1.3 VIEWS
+ECO1_VIEWS := $(call top_view_files,$(ECO1))
+eco1-views: $(ECO1_VIEWS)
+$(eval $(call top_views,$(ECO1)))
 
 # HAND-OFF
 # GDS, abstract, Liberty and parasitics for each corner, the netlist with and without supplies, and a
@@ -221,14 +298,29 @@ $(TOP)/views_final/weever_demod.lef: $(TOP)/views_final/weever_demod_slow.lib $(
 # The parasitics are those of the sign-off runs, which fit only the layouts that they read. So the rule
 # takes the layouts and views as they stand and rebuilds nothing, and the script stops where the layout
 # differs from sign-off's.
+# The hand-off is release 1.3's, with the changed top. handoff-1.2 writes release 1.2's, with the frozen
+# top, to a folder of its own.
 HANDOFF := $(BUILD)/handoff
 SIGNOFF := $(BUILD)/signoff
-handoff: $(SIGNOFF)/sova_partition/report.json $(SIGNOFF)/weever_demod/report.json
-	HANDOFF=$(HANDOFF) PARTITION=$(PARTITION) TOP=$(TOP) PARTITION_VIEWS=$(VIEWS) SIGNOFF=$(SIGNOFF) scripts/handoff.sh
-	HANDOFF=$(HANDOFF) SIGNOFF=$(SIGNOFF) scripts/handoff_check.sh
+ECO1_SIGNOFF := $(SIGNOFF)/weever_demod_eco1
+.PHONY: handoff-1.2
+
+# $(1) is the hand-off folder, $(2) the top's build folder and $(3) its sign-off folder.
+handoff_views = HANDOFF=$(1) PARTITION=$(PARTITION) PARTITION_VIEWS=$(VIEWS) \
+  PARTITION_SIGNOFF=$(SIGNOFF)/sova_partition TOP=$(2) TOP_VIEWS=$(2)/views_final TOP_SIGNOFF=$(3) scripts/handoff.sh
+handoff_read_back = HANDOFF=$(1) PARTITION_SIGNOFF=$(SIGNOFF)/sova_partition TOP_SIGNOFF=$(3) scripts/handoff_check.sh
+
+handoff: $(SIGNOFF)/sova_partition/report.json $(ECO1_SIGNOFF)/report.json
+	$(call handoff_views,$(HANDOFF),$(ECO1),$(ECO1_SIGNOFF))
+	$(call handoff_read_back,$(HANDOFF),$(ECO1),$(ECO1_SIGNOFF))
+
+handoff-1.2: $(SIGNOFF)/sova_partition/report.json $(SIGNOFF)/weever_demod/report.json
+	$(call handoff_views,$(BUILD)/handoff_1.2,$(TOP),$(SIGNOFF)/weever_demod)
+	$(call handoff_read_back,$(BUILD)/handoff_1.2,$(TOP),$(SIGNOFF)/weever_demod)
 
 # SIGN-OFF
-# Hours long, so outside CI: every level rebuilt to GDS, the sign-off command and the own checks.
+# Hours long, so outside CI: every level and the changed top rebuilt to GDS, the sign-off command and the
+# own checks.
 signoff:
 	THREADS=$(THREADS) scripts/signoff.sh
 
@@ -249,10 +341,17 @@ checks: $(PARTITION)/placed.odb $(TOP)/synth.v
 	$(PYTHON) scripts/check_dly.py $(PARTITION)/synth.v $(TOP)/synth.v
 	DESIGN=sova_partition OUT=$(PARTITION) THREADS=$(THREADS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Every netlist of both levels as it stands, so no stage is rebuilt and a missing one fails.
+# Every netlist of both levels and of the changed top as it stands, so no stage is rebuilt and a missing
+# one fails. The hand-off's top is the changed one.
+.PHONY: dly-pins
+FINAL_NETLISTS := $(PARTITION)/final.v $(TOP)/final.v $(ECO1)/final.v \
+  $(HANDOFF)/sova_partition/sova_partition.v $(HANDOFF)/weever_demod/weever_demod.v
 withdrawn:
-	scripts/check_withdrawn.sh $(PARTITION)/synth.v $(TOP)/synth.v $(PARTITION)/placed.def $(TOP)/placed.def \
-	  $(PARTITION)/final.v $(TOP)/final.v $(HANDOFF)/sova_partition/sova_partition.v $(HANDOFF)/weever_demod/weever_demod.v
+	scripts/check_withdrawn.sh $(PARTITION)/synth.v $(TOP)/synth.v $(ECO1)/synth.v $(PARTITION)/placed.def \
+	  $(TOP)/placed.def $(FINAL_NETLISTS)
+
+dly-pins:
+	$(PYTHON) scripts/check_dly.py $(FINAL_NETLISTS)
 
 # The top's floorplan is checked on the placed database, or on the grid's where placement is not reached.
 TOP_CHECK_DB ?= placed

@@ -250,8 +250,8 @@ reference are those of the generated package ``weever_coef_pkg``.
    * - 0x000
      - ``ID``
      - RO
-     - 0x57440001
-     - identification
+     - 0x57440002
+     - identification (0x57440001 in release 1.2)
    * - 0x004
      - ``CONTROL``
      - RW
@@ -261,7 +261,9 @@ reference are those of the generated package ``weever_coef_pkg``.
      - ``STATUS``
      - RW1C
      - 0x0
-     - [0] overflow, set by a repacker overflow, cleared by writing 1
+     - [0] overflow, set by a repacker overflow; [1] timing limit and
+       [2] carrier limit, set by a clamped loop step (see below); each
+       cleared by writing 1. Release 1.2 reads 0 in [2:1].
    * - 0x00C
      - ``TIMING_STEP``
      - RW
@@ -305,6 +307,43 @@ An ``MF_COEF`` address with a tap of ``MF_TAPS`` or above (i up to 15) reads
 0 and ignores writes, without an error. Addresses 0x480 to 0x4FF and their
 copies for the other partitions are not listed. A write to a read-only
 register has no effect and no error.
+
+Loop-limit bits
+~~~~~~~~~~~~~~~
+
+Release 1.3 adds two sticky bits to ``STATUS``, so that software can tell a
+clamped loop integrator from a steady offset. A loop step is a ``clk`` cycle
+in which the front end's input register holds a valid word. The timing limit
+bit is set by a timing-loop step in which ``CONTROL[0]`` is 1 and the
+integrator's update (integrator plus integral term, 25 bits) does not fit
+24 bits, so that the integrator takes its limit (0x7FFFFF or 0x800000)
+instead. The carrier limit bit is set in the same way by the carrier loop and
+``CONTROL[1]``. A step with its loop disabled never sets the bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect on ``STATUS[1]`` or ``STATUS[2]``
+   * - clamped step in cycle n
+     - The loop filter registers the condition at the edge that ends cycle
+       n, with the integrator's clamped value. The bit is 1 from the edge
+       that ends cycle n+1, exactly two ``clk`` edges after the step's
+       cycle begins, and stays 1 until cleared.
+   * - write of 1 to the bit
+     - Clears it at the edge that loads the write, unless a registered
+       clamp condition sets it at the same edge. The set wins.
+   * - write of 0, or a write of 1 to the other bits
+     - No effect on the bit.
+   * - ``rst_n`` low
+     - Clears both bits and the registered conditions.
+
+A write of ``STATUS`` loads at the same ``clk`` edge, counted from the
+transfer, as the one at which a read of ``STATUS`` captures its data. A read
+shows the bits as they stand before that edge, so it shows a bit set at an
+earlier edge, and a write of 1 at the edge that sets the bit leaves it set.
+Release 1.2 has neither bit and reads 0 in ``STATUS[2:1]``, and its ``ID``
+reads 0x57440001.
 
 APB transfers
 -------------
@@ -460,8 +499,8 @@ Shared resources
      - a new transfer while one is outstanding
      - The new transfer waits in its access phase. The slave takes it no
        earlier than the cycle after it answers the first.
-   * - ``STATUS.overflow``
-     - a repacker overflow and a write of 1 in the same ``clk`` cycle
+   * - ``STATUS.overflow``, ``STATUS`` timing and carrier limit bits
+     - a hardware set and a write of 1 in the same ``clk`` cycle
      - The bit stays set. The hardware set wins.
    * - ``MF_COEF`` tap (u, i)
      - writes through the addresses of different partitions k

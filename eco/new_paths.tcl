@@ -1,0 +1,73 @@
+# Release 1.3's new paths at one corner, on a top netlist and its parasitics, with the partitions by their
+# timing views: the loop flags, the limit bits, the read data they reach, and the worst paths of the mode.
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set netlist $::env(NETLIST)
+set spef $::env(SPEF)
+set plan $::env(PLAN)
+set report $::env(REPORT)
+array set view_corner {slow_1p08V_125C slow typ_1p20V_25C typ fast_1p32V_m40C fast}
+set short $view_corner($corner)
+
+# LIBRARIES
+source build/kit/kit.tcl
+read_liberty $kit_cell_lib($short)
+foreach macro $kit_macros {
+  read_liberty $kit_macro_lib($macro,$short)
+}
+read_liberty $::env(PARTITION_VIEWS)/sova_partition_$short.lib
+
+# DESIGN
+read_verilog $netlist
+link_design weever_demod
+read_spef $spef
+read_sdc flow/sdc/weever_demod_$mode.sdc
+set_propagated_clock [all_clocks]
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# NEW PATHS
+# The spare flops and the read-data bits that the patch rewired, by the plan's names.
+set file [open $plan]
+set text [read $file]
+close $file
+set flops [regexp -all -inline {"(spare_\d+_sdfrbpq_1)"} $text]
+set endpoints {}
+foreach {match name} $flops {
+  if {[lsearch $endpoints $name/D] < 0} {
+    lappend endpoints $name/D
+  }
+}
+foreach bit {0 1 2} {
+  lappend endpoints "u_registers.read_data\\\[$bit\\\]\$_DFFE_PP_/D"
+}
+
+set out [open $report w]
+puts $out "corner $corner mode $mode"
+foreach endpoint $endpoints {
+  set pins [get_pins -quiet $endpoint]
+  if {[llength $pins] != 1} {
+    close $out
+    error "no pin $endpoint"
+  }
+  foreach delay {max min} {
+    set paths [find_timing_paths -to $pins -path_delay $delay]
+    if {[llength $paths] == 0} {
+      close $out
+      error "no $delay path to $endpoint"
+    }
+    set path [lindex $paths 0]
+    puts $out [format "%-4s %-48s from %-60s slack %8.3f" $delay $endpoint \
+      [get_full_name [get_property $path startpoint]] [get_property $path slack]]
+  }
+}
+close $out
+sta::redirect_file_append_begin $report
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+sta::redirect_file_end
