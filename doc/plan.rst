@@ -615,3 +615,35 @@ each corner, written from the placed partition. Each model is written in a
 session with that corner alone, from constraints without a driving cell on
 the clock. The models use placement parasitics and ideal clocks, so their
 figures are estimates until the partition is routed and its tree is built.
+
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 adds the loop-limit bits of ``STATUS`` and the ``ID`` revision
+(see *Weever-DEMOD interface*, loop-limit bits) without a new layout. The
+frozen design keeps its RTL, bench, model, cases and scripts, and make still
+builds release 1.2's top from them. The change is made as follows:
+
+- ``eco/release13.patch`` holds the RTL, bench, model and case changes.
+  ``eco/apply.sh`` applies it to a copy under ``build/weever_demod_eco1/src``,
+  whose design file names the copy's sources. The new case files in the
+  patch are written by the patched ``model/gen_cases.py``.
+- The copy is synthesized with the frozen script. ``eco/spare_map.py`` finds,
+  by random simulation of release 1.2's final netlist, the nets that carry
+  each input of the new logic (the clamp conditions of both loop filters,
+  the step with the loop enabled, the register decode and the old next
+  values of ``read_data[2:0]``), and maps the new logic onto the nearest
+  spare groups. Nets on Metal5 or above, and nets at the fanout limit, are
+  not used. It checks the patched netlist's next-state functions against
+  the resynthesized patch on random patterns before any layout step.
+- ``eco/metal_eco.py`` rewires the spares on release 1.2's final database
+  and routes only the nets whose pins changed, on Metal2 to Metal4. Every
+  other wire is held as fixed metal while the router runs and is compared
+  with its start afterwards. Where the router cannot clear a held wire next
+  to a new pin, that net is rerouted too, if it has no shape above Metal4.
+  Via4 to TopMetal2 do not change.
+- Each new flop joins the nearest existing scan chain by metal, between two
+  ``clk`` flops, and the finish stage counts the new chain lengths.
+- The changed top is signed off as ``weever_demod_eco1``, with a ``[frozen]``
+  table against release 1.2's final database and goals of no cell added,
+  removed, moved or resized.

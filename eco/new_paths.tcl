@@ -26,25 +26,33 @@ set_propagated_clock [all_clocks]
 if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
-} else {
-  set_case_analysis 1 [get_ports scan_en]
-  set_case_analysis 1 [get_ports test_mode]
 }
 
 # NEW PATHS
-# The spare flops and the read-data bits that the patch rewired, by the plan's names.
-set file [open $plan]
-set text [read $file]
-close $file
-set flops [regexp -all -inline {"(spare_\d+_sdfrbpq_1)"} $text]
+# In func the spare flops' and the rewired read-data bits' D pins, in shift the scan links into and out
+# of each spare flop, by the plan's names.
 set endpoints {}
-foreach {match name} $flops {
-  if {[lsearch $endpoints $name/D] < 0} {
-    lappend endpoints $name/D
+if {$plan ne ""} {
+  set file [open $plan]
+  set text [read $file]
+  close $file
+  if {$mode eq "func"} {
+    foreach {match name} [regexp -all -inline {"(spare_\d+_sdfrbpq_1)"} $text] {
+      if {[lsearch $endpoints $name/D] < 0} {
+        lappend endpoints $name/D
+      }
+    }
+    foreach bit {0 1 2} {
+      lappend endpoints "u_registers.read_data\\\[$bit\\\]\$_DFFE_PP_/D"
+    }
+  } else {
+    foreach {match name following} [regexp -all -inline {"flop": "(spare_\d+_sdfrbpq_1)",\s*"after": "[^"]*",\s*"before": "([^"]*)"} $text] {
+      lappend endpoints $name/SCD [string map {[ \\[ ] \\]} $following]/SCD
+    }
   }
 }
-foreach bit {0 1 2} {
-  lappend endpoints "u_registers.read_data\\\[$bit\\\]\$_DFFE_PP_/D"
+if {$plan ne "" && [llength $endpoints] == 0} {
+  error "no endpoint read from $plan"
 }
 
 set out [open $report w]

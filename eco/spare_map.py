@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Netlist  # noqa: E402
 
 WIDTH = 2048
+MAX_FANOUT = 8
 ALLOWED_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4"}
 TIMING_LOOP = "u_front_end.u_timing_loop_filter"
 CARRIER_LOOP = "u_front_end.u_carrier_loop_filter"
@@ -154,11 +155,15 @@ class Plan:
     def routable(self, net):
         return net in self.layers and self.layers[net] <= ALLOWED_LAYERS and "clk" not in net
 
+    # The kit's fanout limit of 8 holds on every net that takes a new load.
+    def has_room(self, net):
+        return len(self.netlist.loads.get(net, [])) < MAX_FANOUT
+
     # The nearest net that carries the signal in the asked polarity and lies on Metal1 to Metal4 only,
     # since its wiring is replaced and the upper layers must not change.
     def pick(self, label, candidates, point):
         usable = [(min((math.dist(point, p) for p in self.net_pins(net)), default=1e9), net)
-                  for net in candidates if self.routable(net)]
+                  for net in candidates if self.routable(net) and self.has_room(net)]
         if not usable:
             raise SystemExit(f"no routable net carries {label}: {sorted(candidates)[:8]}")
         distance, net = min(usable)
@@ -232,7 +237,7 @@ def reset_net(plan, pattern, point):
         if not re.match(pattern, name) or not re.search(r'\$_DFFE?_PN[01]', name):
             continue
         net = pins.get("RESET_B")
-        if not net or not plan.routable(net) or name not in plan.components:
+        if not net or not plan.routable(net) or not plan.has_room(net) or name not in plan.components:
             continue
         distance = math.dist(point, plan.where(name))
         if best is None or distance < best[0]:
@@ -261,7 +266,7 @@ def scan_link(plan, spare, taken):
             continue
         if "pclk" in pins.get("CLK", "pclk") or "pclk" in previous_pins.get("CLK", "pclk"):
             continue
-        if not (plan.routable(scan_net) and plan.routable(pins.get("SCE", ""))):
+        if not (plan.routable(scan_net) and plan.routable(pins.get("SCE", "")) and plan.has_room(pins["SCE"])):
             continue
         if name not in plan.components or previous not in plan.components:
             continue
