@@ -24,7 +24,7 @@ TOP_RTL := $(call design_files,designs/weever_demod.json)
 .DELETE_ON_ERROR:
 .PHONY: all kit partition partition-final synth floorplan pdn place picture views top top-synth top-floorplan top-pdn \
   top-place top-picture top-final top-views clock-picture handoff signoff checks top-checks withdrawn early mf-trials ci \
-  clean eco1-src eco1-synth eco1 eco1-final eco1-views FORCE
+  clean eco1-src eco1-synth eco1 eco1-final eco1-views eco1-picture FORCE
 all: partition-final views top-final eco1-final
 
 # KIT
@@ -259,6 +259,13 @@ $(ECO1)/final.gds: $(ECO1)/gds.sha
 	klayout -zz -rd design=weever_demod -rd def_file=$(ECO1)/final.def -rd gds_file=$@ \
 	  -rd extra_lef="$(VIEWS)/sova_partition.lef" -rd extra_gds="$(PARTITION)/final.gds" -r flow/gds.py \
 	  >$(ECO1)/gds.log 2>&1 || { tail -20 $(ECO1)/gds.log; exit 1; }
+
+# The changed region: the spare cells used and the nets routed, over the rest of the routing.
+$(ECO1)/region.png: $(ECO1)/final.def $(ECO1)/plan.json eco/picture.py
+	klayout -zz -rd def_file=$(ECO1)/final.def -rd png_file=$@ -rd width=1600 -rd aspect=0.5 \
+	  -rd extra_lef=$(VIEWS)/sova_partition.lef -rd plan_file=$(ECO1)/plan.json -rd log_file=$(ECO1)/metal_eco.log \
+	  -r eco/picture.py >$(ECO1)/picture.log 2>&1 || { tail -20 $(ECO1)/picture.log; exit 1; }
+eco1-picture: $(ECO1)/region.png
 
 # TOP VIEWS
 # $(1) is the top's build folder: release 1.2's frozen top or the changed top of release 1.3, whose views

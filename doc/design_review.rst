@@ -10,7 +10,12 @@ Bench runs are named by their plusargs (``+test=NAME``). Rows R12 to R15
 come from a later review of the release 1.2 plan (sign-off on cell Liberty
 revision 0.1.4 and a clock tree for the front end's timing loop), made by
 reading the plan, the records of t10 and of the shorter-tree trial, the
-register block and the flow's tree, ECO and constraints.
+register block and the flow's tree, ECO and constraints. Rows R16 to R18
+come from a review of the release 1.3 plan (two sticky loop-limit bits in
+``STATUS`` and an ``ID`` revision, made as a metal-only ECO with the top's
+spare cells), made by reading the plan, the register block, the loop
+filters, the spare-cell, scan and ECO scripts, the top's sign-off
+configuration and the t11 record.
 
 The last column gives what the records of the named runs show, and says so
 where there is no record. Top run t08 stopped after 21 checks and failed
@@ -232,6 +237,45 @@ passed 16 of 16 items again. The runs are listed in *Runs*.
        and 9 at global route, own-area utilization 60.8% (t10: 61.7%),
        port-register skew 0.343 ns and clock-pin slew 142 ps at the typical
        corner (limit 150), and sign-off's clocks check passes (16 of 16).
+   * - R16
+     - The changed top's configuration includes the top's limits. Sign-off's
+       lock check wants every configuration to include the locked limits of
+       its own name, so it fails on every run, and naming the configuration
+       ``weever_demod`` instead makes both tops share one build folder and
+       one row of the run table.
+     - high
+     - The changed top is signed off as ``weever_demod_eco1``, which includes
+       the locked ``weever_demod_eco1.limits.toml``, equal to the top's
+       limits, with its own build folder and rows in ``runs/signoff.csv``.
+     - The lock check and the changed top's whole sign-off run
+     - e2: lock 3 of 3 and SIGNOFF PASS (``runs/eco1.rst``).
+   * - R17
+     - The top's flow has a routed database and, after its timing ECO, a
+       final one. A metal-only stage started from the routed one and frozen
+       against the final one shows six resized and four added cells and
+       brings back an SRAM input at 0.613 ns of slew and three nets at up to
+       309.6 fF.
+     - medium
+     - ``eco/metal_eco.py`` starts from ``build/weever_demod/final.odb``, the
+       database that release 1.2's sign-off judged, and the ``[frozen]``
+       table names the same file.
+     - The frozen check's figures (cells added, removed, resized and moved)
+       and the electrical check of the changed top
+     - e2: frozen 12 of 12, with cells added, removed, resized and moved all
+       0, and electrical 19 of 19.
+   * - R18
+     - Synthesis folds ``ID_VALUE`` into the read multiplexer, so no tie
+       carries its bits, and a plan that rewires constants leaves ``ID`` at
+       0x57440001.
+     - medium
+     - ``ID`` bits 0 and 1 are logic at the next values of ``read_data[0]``
+       and ``read_data[1]``, from spare gates beside the register block
+       that also serve the ``STATUS`` read.
+     - The patched bench's ``ID`` read, equivalence with the resynthesized
+       patch, and the ECO's log of spare cells
+     - e2: bench 16 of 16 (every ``apb`` run reads ``ID``), equiv 6 of 6,
+       and ``build/weever_demod_eco1/spare_map.log`` lists the spares, among
+       them the ``ID read`` inverter and the ``read_data[0] next`` NOR.
    * - S1
      - The loop's jitter shortens the strobe spacing to 0.999 input samples
        at full rate, so five strobes fall in one cycle (at 0.002, 1.001,

@@ -76,6 +76,6 @@ foreach endpoint $endpoints {
 }
 close $out
 sta::redirect_file_append_begin $report
-report_checks -path_delay max -group_path_count 3 -format end
-report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 3 -format end -digits 3
+report_checks -path_delay min -group_path_count 3 -format end -digits 3
 sta::redirect_file_end

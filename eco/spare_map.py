@@ -444,18 +444,30 @@ def main():
     failed = [r for r in results if r[1]]
     for register, differ in results:
         plan.log.append(f"check {register}: {'equal' if not differ else f'{differ} of {WIDTH} patterns differ'}")
+    # Each used spare's distance to the frozen cells that its nets reach, nearest and farthest.
     cells = []
     for group, roles in sorted(plan.used.items()):
         for kind, role in sorted(roles.items()):
             name, x, y = plan.groups[group][kind]
-            cells.append({"cell": name, "group": group, "function": role, "x": x, "y": y})
+            reach = []
+            for pin, net in plan.netlist.insts[name][1].items():
+                if not net or net.startswith("spare_"):
+                    continue
+                ends = plan.netlist.loads.get(net, []) + ([plan.netlist.driver[net]] if net in plan.netlist.driver else [])
+                reach += [math.dist((x, y), plan.where(other)) for other, _ in ends
+                          if other != name and not other.startswith("spare_") and other in plan.components]
+            cells.append({"cell": name, "group": group, "function": role, "x": x, "y": y,
+                          "nearest_um": round(min(reach), 1) if reach else None,
+                          "farthest_um": round(max(reach), 1) if reach else None})
     json.dump({"edits": plan.edits, "cells": cells, "flops": flops, "scan": chains,
                "registers": {flops[role]: NEW_REGISTERS[role] for role in flops}}, open(args.plan, "w"), indent=1)
     with open(args.log, "w") as out:
         out.write("\n".join(plan.log) + "\n")
         for cell in cells:
+            reach = (f"frozen cells it joins {cell['nearest_um']} to {cell['farthest_um']} um away"
+                     if cell["nearest_um"] is not None else "joins only other spare cells")
             out.write(f"spare {cell['cell']} group {cell['group']} at ({cell['x']:.1f}, {cell['y']:.1f}): "
-                      f"{cell['function']}\n")
+                      f"{cell['function']}; {reach}\n")
     print("\n".join(plan.log))
     if failed:
         raise SystemExit(f"the patched top differs from synthesis at {[r[0] for r in failed]}")

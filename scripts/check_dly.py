@@ -46,10 +46,18 @@ def check(netlist, pins):
 
 
 def main():
+    if len(sys.argv) < 2:
+        print("FAIL dly: no netlist given")
+        return 1
     pins = dly_pins()
     status = 0
     for netlist in sys.argv[1:]:
-        checked, failures = check(netlist, pins)
+        try:
+            checked, failures = check(netlist, pins)
+        except (OSError, UnicodeDecodeError) as error:
+            print(f"FAIL dly: {netlist}: {error}")
+            status = 1
+            continue
         for failure in failures:
             print(f"FAIL dly: {netlist}: {failure}")
         if checked == 0:

@@ -28,6 +28,10 @@ signoff_only() {
 step kit make kit
 step signoff_partition signoff_only sova_partition
 step signoff_top signoff_only weever_demod
+# The changed top's mutants and coverage run outside CI, which would take too long with them.
+step eco1_source make eco1-src
+step signoff_eco1 signoff run signoff/weever_demod_eco1.toml --only lock,design,bench -j "$THREADS" \
+  --out build/weever_demod_eco1/signoff_ci
 step model_self_test python3 model/test_model.py
 step unit_front_end make -C tb/unit/front_end
 step unit_partition make -C tb/unit/partition

@@ -3,8 +3,6 @@ set corner $::env(CORNER)
 if {$mode ni {func shift} || $corner ni {slow fast}} {
   error "MODE must be func or shift and CORNER slow or fast, not '$mode' and '$corner'"
 }
-set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "build/sova_partition"}]
-set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "build/weever_demod"}]
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/flat_timing"}]
 set sdc [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "flow/sdc"}]/weever_demod_$mode.sdc
 set report $out/${mode}_$corner.rpt
@@ -13,17 +11,30 @@ set instances {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
 # INPUTS
 # By default each level's netlist and parasitics are the ones that its sign-off run wrote (layout/final.v
 # and parasitics/CORNER.spef under build/signoff/NAME), so flat timing sees sign-off's extraction.
-# PARASITICS=flow takes the flow's own final.v and final_CORNER.spef instead.
+# PARASITICS=flow takes the flow's own final.v and final_CORNER.spef instead. PARTITION_SIGNOFF and
+# TOP_SIGNOFF name the sign-off folders, PARTITION_BUILD and TOP_BUILD the build folders, and PARTITION
+# and TOP, where set, the folder of whichever kind is read.
+proc folder {names default} {
+  foreach name $names {
+    if {[info exists ::env($name)]} {
+      return $::env($name)
+    }
+  }
+  return $default
+}
+
 set source [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "signoff"}]
 array set corner_name {slow slow_1p08V_125C fast fast_1p32V_m40C}
 if {$source eq "signoff"} {
-  set partition [expr {[info exists ::env(PARTITION)] ? $::env(PARTITION) : "build/signoff/sova_partition"}]
-  set top [expr {[info exists ::env(TOP)] ? $::env(TOP) : "build/signoff/weever_demod"}]
+  set partition [folder {PARTITION PARTITION_SIGNOFF} build/signoff/sova_partition]
+  set top [folder {TOP TOP_SIGNOFF} build/signoff/weever_demod]
   set partition_netlist $partition/layout/final.v
   set partition_spef $partition/parasitics/$corner_name($corner).spef
   set top_netlist $top/layout/final.v
   set top_spef $top/parasitics/$corner_name($corner).spef
 } elseif {$source eq "flow"} {
+  set partition [folder {PARTITION PARTITION_BUILD} build/sova_partition]
+  set top [folder {TOP TOP_BUILD} build/weever_demod]
   set partition_netlist $partition/final.v
   set partition_spef $partition/final_$corner.spef
   set top_netlist $top/final.v

@@ -7,6 +7,8 @@ top=${TOP:-build/weever_demod}
 partition_views=${PARTITION_VIEWS:-$partition/views_final}
 top_views=${TOP_VIEWS:-$top/views_final}
 signoff=${SIGNOFF:-build/signoff}
+partition_signoff=${PARTITION_SIGNOFF:-$signoff/sova_partition}
+top_signoff=${TOP_SIGNOFF:-$signoff/weever_demod}
 logs=${LOGS:-$handoff.logs}
 limit=${TIMEOUT:-1800}
 corners="slow typ fast"
@@ -30,19 +32,28 @@ for tool in openroad timeout sha256sum cmp; do
   command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
 
+# The build, views and sign-off folders of a level.
+folders() {
+  if [ "$1" = sova_partition ]; then
+    build=$partition views=$partition_views run=$partition_signoff
+  else
+    build=$top views=$top_views run=$top_signoff
+  fi
+}
+
 # INPUTS
 # Each line is a source and its name in the hand-off. The parasitics are those that the sign-off run
 # extracted and timed.
 sources() {
   for level in sova_partition weever_demod; do
-    if [ "$level" = sova_partition ]; then build=$partition; views=$partition_views; else build=$top; views=$top_views; fi
+    folders "$level"
     echo "$build/final.gds $level/$level.gds"
     echo "$build/final.v $level/$level.v"
     echo "$build/final_pg.v $level/${level}_pg.v"
     echo "$views/$level.lef $level/$level.lef"
     for corner in $corners; do
       echo "$views/${level}_$corner.lib $level/${level}_$corner.lib"
-      echo "$signoff/$level/parasitics/$(corner_name "$corner").spef $level/${level}_$corner.spef"
+      echo "$run/parasitics/$(corner_name "$corner").spef $level/${level}_$corner.spef"
     done
   done
 }
@@ -57,10 +68,10 @@ without_decap() {
 }
 
 for level in sova_partition weever_demod; do
-  if [ "$level" = sova_partition ]; then build=$partition; else build=$top; fi
+  folders "$level"
   for pair in final.odb:final.odb final.v:final.v final_pg.v:final.pg.v; do
     ours=$build/${pair%%:*}
-    theirs=$signoff/$level/layout/${pair#*:}
+    theirs=$run/layout/${pair#*:}
     [ -s "$theirs" ] || fail "missing or empty: $theirs"
     case $ours in
       *.v) cmp -s "$ours" "$theirs" || without_decap "$ours" | cmp -s - "$theirs" \
@@ -82,7 +93,7 @@ done || fail "copy failed"
 # the final database and the hand-off's parasitics and writes it with the reference pins as numbers.
 session() {
   level=$1 mode=$2 corner=$3
-  if [ "$level" = sova_partition ]; then build=$partition; else build=$top; fi
+  folders "$level"
   LEVEL=$level MODE=$mode CORNER=$corner LEVEL_BUILD=$build PARTITION_VIEWS=$partition_views \
     SPEF="$handoff/$level/${level}_$corner.spef" SDC="$handoff/$level/${level}_${mode}_$corner.sdc" \
     timeout "$limit" openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl \
@@ -146,4 +157,5 @@ fi
   done >MANIFEST
 ) || fail "manifest failed"
 
+echo "handoff: the top from $top and $top_signoff, the partition from $partition and $partition_signoff"
 echo "handoff: $(wc -l <"$handoff/MANIFEST") files in $handoff, listed in $handoff/MANIFEST (sha256, bytes, name)"

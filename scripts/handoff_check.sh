@@ -6,6 +6,8 @@ logs=${LOGS:-$handoff.check}
 limit=${TIMEOUT:-900}
 flat=${FLAT_TIMING:-}
 signoff=${SIGNOFF:-build/signoff}
+partition_signoff=${PARTITION_SIGNOFF:-$signoff/sova_partition}
+top_signoff=${TOP_SIGNOFF:-$signoff/weever_demod}
 levels="sova_partition weever_demod"
 corners="slow typ fast"
 modes="func shift"
@@ -13,6 +15,11 @@ modes="func shift"
 fail() {
   echo "handoff_check: FAIL, $*" >&2
   exit 1
+}
+
+# The sign-off run of a level.
+level_signoff() {
+  if [ "$1" = sova_partition ]; then echo "$partition_signoff"; else echo "$top_signoff"; fi
 }
 
 for tool in openroad sta klayout timeout sha256sum cmp python3; do
@@ -68,19 +75,20 @@ fi
 
 # The parasitics are the files that sign-off extracted and timed.
 for level in $levels; do
+  run=$(level_signoff "$level")
   for corner in $corners; do
     case $corner in
       slow) name=slow_1p08V_125C ;;
       typ) name=typ_1p20V_25C ;;
       fast) name=fast_1p32V_m40C ;;
     esac
-    if [ ! -s "$signoff/$level/parasitics/$name.spef" ]; then
+    if [ ! -s "$run/parasitics/$name.spef" ]; then
       problems="$problems
-missing sign-off parasitics $signoff/$level/parasitics/$name.spef"
+missing sign-off parasitics $run/parasitics/$name.spef"
     elif [ -s "$handoff/$level/${level}_$corner.spef" ] \
-        && ! cmp -s "$handoff/$level/${level}_$corner.spef" "$signoff/$level/parasitics/$name.spef"; then
+        && ! cmp -s "$handoff/$level/${level}_$corner.spef" "$run/parasitics/$name.spef"; then
       problems="$problems
-$level/${level}_$corner.spef differs from $signoff/$level/parasitics/$name.spef"
+$level/${level}_$corner.spef differs from $run/parasitics/$name.spef"
     fi
   done
 done
@@ -121,8 +129,8 @@ session() {
       HANDOFF=$handoff LEVEL=$level CHECK=$check timeout "$limit" \
         sta -threads 1 -no_init -no_splash -exit scripts/handoff_check.tcl >"$log" 2>&1 ;;
     timing)
-      HANDOFF=$handoff SIGNOFF=$signoff LEVEL=$level CHECK=$check MODE=$3 CORNER=$4 timeout "$limit" \
-        sta -threads 1 -no_init -no_splash -exit scripts/handoff_check.tcl >"$log" 2>&1 ;;
+      HANDOFF=$handoff LEVEL_SIGNOFF=$(level_signoff "$level") LEVEL=$level CHECK=$check MODE=$3 CORNER=$4 \
+        timeout "$limit" sta -threads 1 -no_init -no_splash -exit scripts/handoff_check.tcl >"$log" 2>&1 ;;
   esac
   status=$?
   case $status in
@@ -200,14 +208,15 @@ for job in $jobs; do
   case $job in timing:*) ;; *) continue ;; esac
   grep '^handoff_check timing ' "$logs/$(echo "$job" | tr : _).log" 2>/dev/null | tail -n 1 \
     | sed 's/^handoff_check timing //'
-done | SIGNOFF=$signoff SLACKS="$logs/slacks.txt" LEVELS=$levels MODES=$modes CORNERS=$corners python3 -c '
+done | PARTITION_SIGNOFF=$partition_signoff TOP_SIGNOFF=$top_signoff SLACKS="$logs/slacks.txt" LEVELS=$levels \
+  MODES=$modes CORNERS=$corners python3 -c '
 import json, os, sys
 
 # Figures are rounded to 1 ps.
 tolerance = 0.002
 names = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 slacks = ("setup", "hold", "output_setup", "output_hold")
-signoff = os.environ["SIGNOFF"]
+runs = {"sova_partition": os.environ["PARTITION_SIGNOFF"], "weever_demod": os.environ["TOP_SIGNOFF"]}
 figures = {}
 revisions = set()
 for line in sys.stdin:
@@ -221,14 +230,14 @@ for line in sys.stdin:
 rows = []
 compared = over = 0
 for level in os.environ["LEVELS"].split():
-    with open(os.path.join(signoff, level, "report.json")) as report:
+    with open(os.path.join(runs[level], "report.json")) as report:
         report = json.load(report)["figures"]
     for mode in os.environ["MODES"].split():
         for corner in os.environ["CORNERS"].split():
             name = names[corner]
             theirs = {"setup": report[f"setup_slack_{mode}_{name}_ns"], "hold": report[f"hold_slack_{mode}_{name}_ns"]}
             ports = {"max": [], "min": []}
-            with open(os.path.join(signoff, level, "timing", mode, name, "sta.tsv")) as table:
+            with open(os.path.join(runs[level], "timing", mode, name, "sta.tsv")) as table:
                 for row in table:
                     fields = row.rstrip("\n").split("\t")
                     if fields[0] == "slack" and fields[3] == "1":
@@ -269,7 +278,7 @@ cat "$logs/slacks.txt" 2>/dev/null
 result=$(tail -n 1 "$logs/comparison.txt" 2>/dev/null)
 if [ $status -ne 0 ] || ! echo "$result" | grep -qE '^compared [0-9]+ over [0-9]+$'; then
   problems="$problems
-the comparison with sign-off in $signoff failed: ${result:-no output}"
+the comparison with sign-off in $partition_signoff and $top_signoff failed: ${result:-no output}"
 else
   compared=$(echo "$result" | awk '{print $2}')
   over=$(echo "$result" | awk '{print $4}')
@@ -309,4 +318,5 @@ if [ -n "$problems" ]; then
   echo "$problems" | sed '/^$/d; s/^/handoff_check: /' >&2
   fail "$(echo "$problems" | sed '/^$/d' | wc -l) problems in $handoff (logs in $logs)"
 fi
-echo "handoff_check: PASS, $(echo $jobs | wc -w) sessions read every view of $handoff (logs in $logs)"
+echo "handoff_check: PASS, $(echo $jobs | wc -w) sessions read every view of $handoff against $partition_signoff and" \
+  "$top_signoff (logs in $logs)"

@@ -219,7 +219,7 @@ switch $check {
     # Sign-off's slacks are comparable only if its run read the kit's revision of the cell Liberty. The
     # file is the one named in the run's own timing script.
     set corner_name [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-    set script $::env(SIGNOFF)/$level/timing/$mode/$corner_name/sta.tcl
+    set script $::env(LEVEL_SIGNOFF)/timing/$mode/$corner_name/sta.tcl
     if {![file isfile $script]} {
       error "no sign-off timing script $script"
     }

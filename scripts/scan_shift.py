@@ -30,6 +30,13 @@ LEVELS = {
         "chains": "build/weever_demod/weever_demod_scan_chains.txt",
         "ports": ["clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode"],
     },
+    "weever_demod_eco1": {
+        "module": "weever_demod",
+        "netlists": ["build/weever_demod_eco1/final.v", "build/sova_partition/final.v"],
+        "chains": "build/weever_demod_eco1/weever_demod_scan_chains.txt",
+        "frozen": "build/weever_demod/weever_demod_scan_chains.txt",
+        "ports": ["clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode"],
+    },
 }
 
 MODULE = re.compile(r"^\s*module\s+([A-Za-z_][\w$]*)", re.M)
@@ -294,18 +301,21 @@ def main():
     arguments = parser.parse_args()
 
     level = LEVELS[arguments.level]
+    module = level.get("module", arguments.level)
     netlists = [ROOT / path for path in level["netlists"]]
     if arguments.netlist:
         netlists[0] = Path(arguments.netlist)
     if arguments.partition_netlist:
         if len(netlists) < 2:
-            parser.error("--partition-netlist is for weever_demod only")
+            parser.error("--partition-netlist is for the top only")
         netlists[1] = Path(arguments.partition_netlist)
     chain_file = Path(arguments.chains) if arguments.chains else ROOT / level["chains"]
     work = (Path(arguments.work) if arguments.work else ROOT / "build/scan_shift" / arguments.level).resolve()
 
+    frozen = [ROOT / level["frozen"]] if "frozen" in level else []
+
     try:
-        for path in [*netlists, chain_file, BENCH, WRAPPERS, *CELL_MODELS]:
+        for path in [*netlists, chain_file, *frozen, BENCH, WRAPPERS, *CELL_MODELS]:
             if not path.is_file():
                 raise Failure(f"missing file {path}")
         if arguments.margin < 16:
@@ -313,13 +323,20 @@ def main():
         expected = read_chain_file(chain_file)
         work.mkdir(parents=True, exist_ok=True)
 
-        files, ports, wrapped, stubs, sources = prepare_netlists(netlists, arguments.level, work,
-                                                                 arguments.output_delay > 0)
-        write_instance(arguments.level, ports, len(expected), level["ports"], work / "scan_dut.vh")
+        files, ports, wrapped, stubs, sources = prepare_netlists(netlists, module, work, arguments.output_delay > 0)
+        write_instance(module, ports, len(expected), level["ports"], work / "scan_dut.vh")
         cycles = 2 * max(expected) + arguments.margin
         sent = write_pattern(len(expected), cycles, f"{arguments.seed}:{arguments.level}", work / "scan_in.pattern")
         print(f"scan shift: {arguments.level} from {', '.join(map(str, netlists))}")
         print(f"scan shift: {len(expected)} chains, {sum(expected)} flops in {chain_file}, {cycles} cycles")
+        for path in frozen:
+            before = read_chain_file(path)
+            if len(before) != len(expected):
+                raise Failure(f"{path} lists {len(before)} chains, {chain_file} {len(expected)}")
+            changes = ", ".join(f"chain {chain} {after - length:+d}"
+                                for chain, (length, after) in enumerate(zip(before, expected)) if after != length)
+            print(f"scan shift: {sum(expected) - sum(before):+d} flops against {path}"
+                  + (f" ({changes})" if changes else ""))
         delayed = ", ".join(f"{count} {cell}" for cell, count in sorted(wrapped.items())) or "no cell"
         print(f"scan shift: {arguments.output_delay} ns output delay on {delayed}"
               + (f", stubs for {', '.join(stubs)}" if stubs else ""))

@@ -4,12 +4,15 @@ set -u
 # The release run: both levels rebuilt to GDS and views, the sign-off command with its release bars at
 # each level, partition first, the project's own checks on the final netlists and layouts, and the
 # hand-off. The partition's sign-off runs while the top is built on the partition's views; the top's
-# sign-off runs beside the own checks that read only the build. The hand-off and flat timing, which read
-# the sign-off runs' parasitics, come last. Each step's log is in $LOGS, and the wall time of each step and
-# of the whole run is printed.
+# sign-off runs beside the own checks that read only the build. Release 1.3's changed top is then made
+# from the frozen one in metal and signed off beside its own checks. The hand-offs and flat timing, which
+# read the sign-off runs' parasitics, come last. Each step's log is in $LOGS, and the wall time of each
+# step and of the whole run is printed.
 THREADS=${THREADS:-8}
 PARTITION_JOBS=${PARTITION_JOBS:-4}
 TOP_JOBS=${TOP_JOBS:-8}
+ECO1_JOBS=${ECO1_JOBS:-8}
+ECO1=build/weever_demod_eco1
 LOGS=${LOGS:-build/release}
 mkdir -p "$LOGS" || exit 1
 run_start=$(date +%s)
@@ -86,12 +89,32 @@ done
 wait
 tally signoff_top
 
+# CHANGED TOP
+# The four-state reset runs from the bench folder inside the patched copy, whose root is then the copy,
+# so that it simulates the patched RTL; its results stay in the copy.
+step build_eco1 make THREADS="$THREADS" eco1-final eco1-views
+background signoff_eco1 signoff run signoff/weever_demod_eco1.toml -j "$ECO1_JOBS" --release
+step scan_shift_eco1 python3 scripts/scan_shift.py weever_demod_eco1
+step dly_pins_eco1 python3 scripts/check_dly.py "$ECO1/final.v"
+step reset_four_state_eco1 make -C "$ECO1/src/tb/reset_x"
+for corner in slow fast; do
+  step "physical_eco1_$corner" env DESIGN=weever_demod OUT="$ECO1" CORNER="$corner" THREADS="$THREADS" \
+    openroad -no_init -no_splash -exit scripts/report_physical.tcl
+done
+wait
+tally signoff_eco1
+
 # HAND-OFF AND FLAT TIMING
-# Both read the netlists and parasitics that the sign-off runs wrote. The withdrawn-macro check reads the
-# hand-off netlists too, so it follows the hand-off.
+# Both read the netlists and parasitics that the sign-off runs wrote. The hand-off is release 1.3's, with
+# the changed top, and release 1.2's, with the frozen top, goes to a folder of its own. The withdrawn-macro
+# and DLY checks read the hand-off netlists too, so they follow the hand-off.
 step handoff make THREADS="$THREADS" handoff
+step handoff_1.2 make THREADS="$THREADS" handoff-1.2
 step withdrawn_macro make withdrawn
+step dly_pins_all make dly-pins
 step flat_timing scripts/flat_timing.sh
+step flat_timing_eco1 env OUT=build/flat_timing_eco1 TOP_BUILD="$ECO1" TOP_SIGNOFF=build/signoff/weever_demod_eco1 \
+  scripts/flat_timing.sh
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed, wall time $(($(date +%s) - run_start)) s"

@@ -13,7 +13,7 @@ gds = "build/weever_demod_eco1/final.gds"
 [frozen]
 start = "build/weever_demod/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only change: spare cells rewired on Metal1 to Metal4 and Via1 to Via3, with the grid, Metal5 and the top-level routing above it held"
 
 [[goal]]
