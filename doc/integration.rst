@@ -8,8 +8,15 @@ it, and what the hand-off holds. The ports and registers are specified in
 *Weever-DEMOD interface*, and the floorplan of both levels in *Weever-DEMOD
 specification*, section "Floorplan".
 
-The hand-off views of release 1.2 come from the layouts of runs r07 and
-t11. Release 1.2 keeps the partition of release 1.1 and rebuilds the top
+The hand-off views of release 1.3 come from the layouts of runs r07 and
+e2. Release 1.3 is release 1.2's top, t11, with the ``STATUS`` loop-limit
+bits and ``ID`` 0x57440002 wired from its spare cells on Metal1 to Metal4
+(run e2). Its outline, pins, placement, clock tree, grid and routing from
+Via4 up are t11's, as sign-off's frozen check shows. The figures below that
+name t11 were measured on t11 and not again on e2. On e2 the hand-off
+read-back matched sign-off's 48 slacks within 2 ps, setup stays +0.043 ns,
+and the worst hold path is now +0.063 ns (t11: +0.066) on a new scan link. Release 1.2's views are built by ``make
+handoff-1.2``. Release 1.2 keeps the partition of release 1.1 and rebuilds the top
 with a front-end branch in its clock tree, and both levels are signed off on
 the kit's cell Liberty, revision 0.1.4. Release 1.1 (release run rel7,
 layouts r07 and t10) added decap, spare cells, antenna figures in the

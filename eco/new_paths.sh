@@ -11,10 +11,11 @@ mkdir -p "$out" || exit 1
 status=0
 for mode in func shift; do
   for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
-    for file in "$signoff/layout/final.v" "$signoff/parasitics/$corner.spef"; do
+    sdc=$signoff/timing/$mode/$corner/effective.sdc
+    for file in "$signoff/layout/final.v" "$signoff/parasitics/$corner.spef" "$sdc"; do
       test -f "$file" || { echo "missing $file"; exit 1; }
     done
-    CORNER=$corner MODE=$mode NETLIST=$signoff/layout/final.v SPEF=$signoff/parasitics/$corner.spef PLAN=$plan \
+    CORNER=$corner MODE=$mode NETLIST=$signoff/layout/final.v SPEF=$signoff/parasitics/$corner.spef SDC=$sdc PLAN=$plan \
       REPORT=$out/${mode}_$corner.rpt PARTITION_VIEWS=${PARTITION_VIEWS:-build/sova_partition/views_final} \
       timeout 900 sta -no_init -no_splash -exit eco/new_paths.tcl >"$out/${mode}_$corner.log" 2>&1
     result=$?

@@ -21,12 +21,9 @@ read_liberty $::env(PARTITION_VIEWS)/sova_partition_$short.lib
 read_verilog $netlist
 link_design weever_demod
 read_spef $spef
-read_sdc flow/sdc/weever_demod_$mode.sdc
+# The constraints that sign-off wrote for this mode and corner, port budgets and case analysis included.
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-if {$mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_en]
-  set_case_analysis 0 [get_ports test_mode]
-}
 
 # NEW PATHS
 # In func the spare flops' and the rewired read-data bits' D pins, in shift the scan links into and out

@@ -135,22 +135,107 @@ carrier limit bit (73)     ``u_reorder.window_count[12]`` and
 Timing
 ------
 
-The new paths at the flow's extraction (``eco/new_paths.tcl``), worst
-setup at the slow corner and worst hold at the fast one:
+``eco/new_paths.sh`` times the new paths on e2's sign-off netlist and
+parasitics, with the constraints that sign-off wrote for each mode and
+corner (``eco/new_paths.tcl``). Setup and hold slack in ns, worst path into
+each endpoint:
 
-=======================================  =============  ============
-Endpoint                                 Setup (ns)     Hold (ns)
-=======================================  =============  ============
-timing flag, from the loop gains         +0.259         +0.245
-carrier flag                             +0.960         +0.401
-timing limit bit, from ``write_status``  +6.827         +0.111
-carrier limit bit                        +6.796         +0.100
-``read_data[0]``                         +1.605         +0.416
-``read_data[1]``                         +1.852         +0.398
-``read_data[2]``                         +1.237         +0.467
-=======================================  =============  ============
+.. list-table::
+   :header-rows: 1
 
-The timing flag's setup path runs from the integral shift through the adder
-to the clamp terms, the flow's slowest part of the loop filter, and still
-leaves +0.259 ns, so the flag takes the clamp condition directly and the bit
-keeps the latency that the specification gives.
+   * - Endpoint (func)
+     - Slow setup / hold
+     - Typical setup / hold
+     - Fast setup / hold
+   * - timing flag, from the integral shift through the adder
+     - +0.259 / +0.744
+     - +3.278 / +0.432
+     - +4.993 / +0.247
+   * - carrier flag
+     - +0.960 / +1.225
+     - +3.738 / +0.713
+     - +5.279 / +0.414
+   * - timing limit bit, from ``write_status`` and the flag
+     - +6.827 / +0.573
+     - +7.365 / +0.277
+     - +7.678 / +0.113
+   * - carrier limit bit
+     - +6.796 / +0.547
+     - +7.360 / +0.261
+     - +7.680 / +0.102
+   * - ``read_data[0]``
+     - +1.605 / +1.433
+     - +4.362 / +0.821
+     - +5.909 / +0.440
+   * - ``read_data[1]``
+     - +1.852 / +1.210
+     - +4.534 / +0.695
+     - +6.014 / +0.417
+   * - ``read_data[2]``
+     - +1.237 / +1.472
+     - +4.145 / +0.833
+     - +5.767 / +0.496
+
+In shift mode the new scan links have 38.5 ns or more of setup and at least
++0.063 ns of hold at every corner. The tightest is the carrier flag's link
+into ``u_carrier_loop_filter.phase_step[5]``, 5 um from it on the same
+leaf, which is now the top's worst hold path (+0.063 ns at the fast corner,
+in both modes, against +0.066 ns in t11). The timing flag's setup path runs
+from the integral shift through the adder to the clamp terms and leaves
++0.259 ns at the slow corner, so the flag takes the clamp condition directly
+and the bit keeps the latency that the specification gives.
+
+The three worst paths of each mode in sign-off's own reports, t11 against
+e2 (slack in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and check
+     - t11 (release 1.2)
+     - e2 (release 1.3)
+   * - func setup, slow
+     - +0.043, +0.066, +0.104 (interpolators 1, 1 and 4)
+     - +0.043, +0.065, +0.104 (the same endpoints)
+   * - func hold, fast
+     - +0.066, +0.068, +0.068 (``phase_coef`` registers)
+     - +0.063 (``phase_step[5]``), +0.066, +0.068
+   * - shift setup, slow
+     - +1.940, +1.940, +1.941 (``u_recorder.west_data``)
+     - +1.940, +1.940, +1.941 (the same)
+   * - shift hold, fast
+     - +0.066, +0.068, +0.068 (``phase_coef`` registers)
+     - +0.063 (``phase_step[5]``), +0.066, +0.068
+
+Sign-off
+--------
+
+e2 is ``signoff run signoff/weever_demod_eco1.toml -j 8 --record`` on the
+changed top: SIGNOFF PASS with 31 checks (rebuilt, faults and record not
+applicable), 41 minutes of wall time, the kit's extra DRC rules included.
+
+- frozen 12 of 12: ports, pins, pin order, outline, placement, base layers
+  and clock tree unchanged, and Metal5, TopVia1, TopMetal1, TopVia2 and
+  TopMetal2 unchanged. Figures: cells added, removed, resized and moved 0,
+  nets rerouted 68. Via4 was added to the kept layers after e2. A probe
+  with every routing layer listed passes Via4 and fails Metal1 to Metal4
+  and Via1 to Via3, with 55, 68, 67 and 26 changed nets on Metal1, Metal2,
+  Metal3 and Metal4.
+- equiv 6 of 6 against the resynthesized patch, and rtl 6 of 6 against the
+  patched RTL.
+- bench 16 of 16, gatesim 24 of 24 (the new tests on the final netlist
+  too), coverage 99.55% of lines and 99.15% of branches, mutants 27 of 30
+  and 18 of 20. No mutant of the default draw lies in the new logic, and
+  the five survivors are elsewhere.
+- electrical 19 of 19, clocks 16 of 16, slack 39 of 39 (setup +0.043 ns,
+  hold +0.063 ns), power 200.6 mW (t11: 200.6 mW), IR and the rest as t11.
+- The own checks on e2 pass: scan shift 9 of 9 chains (10,988 flops),
+  four-state reset on the patched copy (908,463 checks, ``ID`` read
+  0x57440002), DLY pins, physical report at both corners (own area 60.8%),
+  and flat timing (func setup +0.043 ns at slow, hold +0.060 ns at fast,
+  shift setup +1.940 ns). The hand-off's read-back passes, 48 slacks within
+  2 ps in 20 sessions.
+
+Not done: no mutant draw was aimed at the new logic, and the new bits' edge
+timing is checked at the pins only within the bounds that the APB transfer
+allows (the bench's ``limit_edges`` test).

@@ -392,3 +392,23 @@ means the stage did not produce the figure.
      - 0
      - partition 326,264 (56.5%); top 800,003 (60.8% of the own area)
      - *rel8* in ``runs/release.rst``; SIGNOFF PASS at both levels, every own check passes, 5,264 s
+   * - e1
+     - ``weever_demod_eco1``, first spare mapping of release 1.3 on t11's final database
+     - sign-off without function and decks
+     - +0.043
+     - 0
+     - +0.063
+     - none
+     - -
+     - 800,003 (t11's cells)
+     - *Mapping* in ``runs/eco1.rst``; electrical fails on five nets tapped at fanout 8; power and IR drop stopped when the partial run's workload simulation did not find the patched cases (both pass in e2); the other 19 checks pass
+   * - e2
+     - ``weever_demod_eco1``, release 1.3: 24 spare cells, 68 nets routed on Metal2 to Metal4 in three attempts, Via4 and above held
+     - sign-off, whole run
+     - +0.043
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 800,003 (t11's cells)
+     - ``runs/eco1.rst``; SIGNOFF PASS, 31 checks, the kit's extra DRC rules included; frozen 12 of 12 with no cell added, removed, resized or moved

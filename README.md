@@ -8,7 +8,9 @@ registers and the soft-bit reorder, and places the hardened partition
 `sova_partition` four times. Each partition decodes every fourth window of
 512 trellis steps with a two-step soft-output Viterbi algorithm on a 4-state
 trellis. The design uses 18 SRAM macros and none of the withdrawn two-port
-1024x32.
+1024x32. Release 1.3 adds two sticky loop-limit bits to `STATUS` and reads
+`ID` 0x57440002, made as a metal-only change of release 1.2's top with its
+spare cells.
 
 <img src="doc/images/weever_demod_routed.png" width="640" alt="Routed top level">
 
@@ -20,6 +22,14 @@ at its east end, the two reorder RAMs.*
 
 *The top's `clk` tree (t11): the main tree in blue, the front-end branch
 under `clkfe_root` in red, the balancing chains in black.*
+
+<img src="doc/images/weever_demod_eco1_region.png" width="640" alt="Changed region of release 1.3">
+
+*Release 1.3's change (run e2), in the spine between x = 1.8 and 2.4 mm:
+the 24 spare cells used (blue) and the 68 nets routed on Metal2 to Metal4
+(red), over the rest of the routing on those layers (grey). The register
+block lies left of centre, the timing and carrier loop filters at the
+right.*
 
 ## Status
 
@@ -73,6 +83,30 @@ row names another run. Timing is on the kit's cell Liberty, revision 0.1.4.
 | Mutants | 26 of 30 and 14 of 20 in control; 85% at a release | top 27 of 30 (90%) and 18 of 20; partition 28 of 30 (93.3%) and 18 of 20, with its own bench | rel8 |
 | Power | workload activity | partition 35.7 mW each (its own bench's workload); top 200.6 mW, the partitions counted at that figure | rel8 |
 | Spare cells and decap | about 1% of the logic cells; decap before detailed routing | partition 29 groups, 24,271 decap cells (802 pF); top 80 groups, 24,852 decap cells (761 pF) | r07, t11 |
+
+### Release 1.3: the changed top
+
+The changed top `weever_demod_eco1` is release 1.2's final top with the
+loop-limit bits and the `ID` revision wired from spare cells in metal.
+Figures are from its sign-off run e2 (`signoff run
+signoff/weever_demod_eco1.toml --record`, on the layout that `make
+eco1-final` builds) unless a row names another run. Every row of the
+table above holds for it as well, with the figures given there, except
+where this table differs.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS, nothing pending | SIGNOFF PASS, 31 checks, the kit's extra DRC rules included | e2 |
+| Metal only | no cell added, removed, moved or resized; Via4 and above unchanged | frozen 12 of 12: cells added, removed, resized and moved 0, 68 nets rerouted; ports, pins, pin order, outline, placement, base layers and clock tree unchanged; Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged, and Via4 by the stage's own comparison | e2 |
+| New function | loop-limit bits and `ID` 0x57440002 as specified | bench 16 of 16 with the new tests, gate simulation 24 of 24 on the synthesized and final netlists, equivalence with the resynthesized patch 6 of 6, RTL check 6 of 6 | e2 |
+| Core clock, setup and hold | 8.51 ns; every corner, both modes | setup +0.043 ns (slow); hold +0.063 ns (fast, the new scan link into `phase_step[5]`; t11 +0.066 ns) | e2 |
+| New paths | every corner | flags +0.259 and +0.960 ns of setup at slow, limit bits +6.8 ns, `read_data[2:0]` +1.237 ns or more; hold +0.102 ns or more at fast | `eco/new_paths.sh`, e2 |
+| Scan | full scan, chain lengths in the scan definition | 9 chains, chains 6 and 7 at 1,362 and 1,368 flops; shift simulation 9 of 9 (10,988 flops) | `scripts/scan_shift.py weever_demod_eco1` |
+| Flat timing | both levels together | func setup +0.043 ns (slow), hold +0.060 ns (fast); shift setup +1.940 ns | `scripts/flat_timing.sh`, e2 |
+| Clock tree | cells, places and wires unchanged; clock-pin slew at most 150 ps | clock_tree unchanged (frozen); clock-pin slew 142.28 ps (t11 142.22 ps, from the new wires' coupling) | e2 |
+| Power and IR drop | workload activity; 1.5% | 200.6 mW; 0.285% | e2 |
+| Four-state reset | no unknown control output | 908,463 checks over 1,409 cycles on the patched RTL, none unknown | `tb/reset_x` in the patched copy |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20, 85% at a release | 99.55% of lines and 99.15% of branches of the patched RTL; mutants 27 of 30 (90%) and 18 of 20, none of the draw in the new logic | e2 |
 
 `MF_TAPS` is 6: the trial synthesis gave 18,732, 23,547 and 27,599 cells a
 partition at 6, 8 and 10 taps. The top's own logic is nearly three times its
@@ -130,16 +164,20 @@ Python 3 with NumPy runs the reference model.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage at both levels, the model's self-test, the unit benches, the four-state reset simulation, the latency check at 6, 8 and 10 taps, the partition through placement, the top through placement on the placed partition's views, the floorplan checks and `signoff run --early` at both levels |
-| `make signoff` | the release run: every level rebuilt to GDS and hand-off views, `signoff run --release` at the partition and then at the top, and the project's own checks, with each step's log and time in `build/release`; about two hours |
+| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage at both levels, lock, design and bench of the changed top on the patched copy, the model's self-test, the unit benches, the four-state reset simulation, the latency check at 6, 8 and 10 taps, the partition through placement, the top through placement on the placed partition's views, the floorplan checks and `signoff run --early` at both levels |
+| `make signoff` | the release run: every level rebuilt to GDS and hand-off views, the changed top made from the frozen one, `signoff run --release` at the partition, the frozen top and the changed top, and the project's own checks on each, with each step's log and time in `build/release`; over two hours |
 | `make partition-final views` | the partition to GDS, and its abstract and timing views, one corner a session |
 | `make top-final` | the top to GDS on the routed partition's views |
-| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlists with and without supplies, stand-alone SDC for each mode and corner, and a manifest, for both levels in `build/handoff`, then every view read back |
+| `make eco1-src` | the patched copy of the RTL, bench, model and cases in `build/weever_demod_eco1/src` (`eco/apply.sh`, `eco/release13.patch`) |
+| `make eco1-final`, `make eco1-views` | the changed top: the patch synthesized, mapped onto spare cells (`eco/spare_map.py`), wired and routed in metal on release 1.2's final database (`eco/metal_eco.py`), finished to GDS, and its views |
+| `make eco1-picture` | the changed region with the spare cells used and the nets routed (`doc/images/weever_demod_eco1_region.png`) |
+| `eco/new_paths.sh SIGNOFF_DIR OUT [PLAN]` | the new paths and the worst paths of each mode at every corner, on a sign-off run's netlist and parasitics |
+| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlists with and without supplies, stand-alone SDC for each mode and corner, and a manifest, for the partition and the changed top in `build/handoff`, then every view read back; `make handoff-1.2` does the same for release 1.2's top in `build/handoff_1.2` |
 | `make clock-picture` | the top's clock tree over its floorplan (`doc/images/weever_demod_clock_tree.png`) |
 | `scripts/tree_probe.tcl`, `python3 scripts/tree_paths.py DIR` | clock paths of the top's worst paths, of the paths across the front-end branch's edge and of the gated registers into the loop filters, with clock arrivals by group |
-| `make withdrawn` | the withdrawn-macro check on the synthesized, placed, final and hand-off netlists of both levels |
-| `python3 scripts/scan_shift.py LEVEL` | shift simulation of every scan chain of a final netlist |
-| `scripts/flat_timing.sh` | both levels' netlists and parasitics from their sign-off runs timed together at each corner and mode, with the clock spread over both levels |
+| `make withdrawn` | the withdrawn-macro check on the synthesized, placed, final and hand-off netlists of both levels and of the changed top |
+| `python3 scripts/scan_shift.py LEVEL` | shift simulation of every scan chain of a final netlist (`sova_partition`, `weever_demod` or `weever_demod_eco1`) |
+| `scripts/flat_timing.sh` | both levels' netlists and parasitics from their sign-off runs timed together at each corner and mode, with the clock spread over both levels; `TOP_BUILD` and `TOP_SIGNOFF` select the changed top |
 | `python3 scripts/rc_correlation.py` | the flow's wire figures against an extraction of the same routed layout, by layer and net length |
 | `python3 scripts/rebank_map.py` | regenerates the rebank map's tables from the databases and sign-off reports |
 | `make -C tb/reset_x` | four-state Icarus simulation: no unknown control value after reset |
@@ -158,4 +196,4 @@ the content of its inputs changes.
 - `doc/integration.rst`: integration notes and the hand-off views
 - `doc/rebank.rst`: the traceback ping-pong on two 512x32 macros, their places and the measured latency
 - `doc/release.rst`: the release notes, each target against the release run
-- `runs/`: the run table and the records of runs that decided something
+- `runs/`: the run table and the records of runs that decided something, among them `runs/eco1.rst`, the metal-only change of release 1.3
