@@ -7,11 +7,99 @@ registers and the soft-bit reorder, and places the hardened partition
 ``sova_partition`` four times. The block uses 18 SRAM macros and none of the
 withdrawn two-port 1024x32.
 
-Release 1.2 records the release run rel8, which rebuilt both levels from a
-clean clone of commit ``ea72a1f`` and gave SIGNOFF PASS at both levels with
-the release bars and nothing pending. Release 1.1 is commit ``330c669``
-(release run rel7) and release 1.0 is commit ``2483156`` (release run
-rel5). No tag marks any of them.
+Release 1.3 records the release run rel9, which rebuilt the partition, the
+frozen top of release 1.2 and the changed top of release 1.3 from a clean
+clone of commit ``5ce7df5`` and gave SIGNOFF PASS at all three with the
+release bars and nothing pending. Release 1.2 is commit ``77c18bd``
+(release run rel8), release 1.1 is commit ``330c669`` (rel7) and release
+1.0 is commit ``2483156`` (rel5). No tag marks any of them.
+
+
+Release 1.3
+-----------
+
+Release 1.3 changes the function for the first time since the RTL freeze,
+as a metal-only ECO on release 1.2's final top:
+
+- ``STATUS`` gains two sticky bits, [1] timing limit and [2] carrier limit,
+  set by a loop step whose integrator update the saturation unit clamps
+  (see *Weever-DEMOD interface*, loop-limit bits). Each reads 1 exactly two
+  ``clk`` edges after the clamped step's cycle begins, is cleared by
+  writing 1, and a set wins over a clear in the same cycle.
+- ``ID`` reads 0x57440002.
+- Ports, latency (867 cycles), throughput, the other registers and the
+  partition do not change.
+
+What release 1.2 reads instead: ``ID`` 0x57440001 and 0 in ``STATUS[2:1]``.
+Software tells the two apart by ``ID``.
+
+The frozen design (RTL, bench, model, cases and scripts) is release 1.2's,
+and make still builds release 1.2's top from it. The change is
+``eco/release13.patch``, which make applies to a copy under ``build/``, and
+the changed top ``weever_demod_eco1`` is made from release 1.2's final
+database by ``eco/spare_map.py`` and ``eco/metal_eco.py`` (see *Weever-DEMOD
+specification*, metal-only change of release 1.3, and ``runs/eco1.rst``):
+
+- 24 spare cells in 9 groups beside the loop filters and the register
+  block, four of them flops. No cell is added, removed, moved or resized,
+  and decap and fill stay.
+- 68 nets routed: 24 new, 41 whose pins changed and 3 neighbours released
+  for the router, on Metal2 to Metal4 (8,682 um).
+- Changed layers: Metal1 (via landings only), Via1, Metal2, Via2, Metal3,
+  Via3 and Metal4. Unchanged: Via4, Metal5, TopVia1, TopMetal1, TopVia2,
+  TopMetal2 and the base layers.
+- The four new flops join scan chains 6 and 7 by metal, which grow from
+  1,361 to 1,362 and from 1,365 to 1,368 flops.
+
+The release run
+~~~~~~~~~~~~~~~
+
+Run rel9 is ``make signoff`` in a clean clone of ``5ce7df5`` with an empty
+build folder, left unchanged while it ran. It took 6,975 s of wall time and
+passed all 26 steps. It builds the partition, release 1.2's top and the
+changed top, whose layouts equal those of r07, t11 and e2 (the changed
+top's GDS by ``strmcmp``). ``runs/release.rst`` records each step, and
+``runs/rel9_handoff_manifest.txt`` lists the hand-off views, which are the
+partition's and the changed top's. ``make handoff-1.2`` builds release
+1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with the release bars (rel9)
+     - Without them
+   * - ``sova_partition``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks (r07 on 0.1.4)
+   * - ``weever_demod``, release 1.2's top
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 30 checks (t11)
+   * - ``weever_demod_eco1``, release 1.3's top
+     - SIGNOFF PASS, 32 checks, frozen and record compared
+     - SIGNOFF PASS, 31 checks (e2)
+
+Against release 1.2 the changed top keeps setup (+0.043 ns), power
+(200.6 mW), IR drop (0.285%), coverage and mutants. Hold falls from +0.066
+to +0.063 ns on a new scan link, and flat timing is unchanged but for up
+to 5 ps in shift mode. The bench gains the tests of the new bits, in the
+patched copy only: the frozen bench stays at release 1.1's content.
+
+Open items
+~~~~~~~~~~
+
+Nothing is pending. Release 1.2's open items stand, and the changed top
+adds these notes:
+
+- The top's worst hold path is now the carrier flag's scan link into
+  ``u_carrier_loop_filter.phase_step[5]``, +0.063 ns at the fast corner
+  (release 1.2: +0.066 ns), since a metal-only change cannot add delay.
+- The clock-pin slew reads 142.28 ps against 142.22 ps in release 1.2. The
+  tree's cells and wires are unchanged, and the new wires beside it add
+  coupling.
+- The bench checks the new bits' edge timing at the pins within the bounds
+  that an APB transfer allows. A design that loaded a ``STATUS`` write one
+  edge before a read and let the clear win would look the same there.
 
 Release 1.2
 -----------

@@ -236,6 +236,18 @@ applicable), 41 minutes of wall time, the kit's extra DRC rules included.
   shift setup +1.940 ns). The hand-off's read-back passes, 48 slacks within
   2 ps in 20 sessions.
 
-Not done: no mutant draw was aimed at the new logic, and the new bits' edge
-timing is checked at the pins only within the bounds that the APB transfer
-allows (the bench's ``limit_edges`` test).
+Sign-off's mutant draw cannot be aimed at a module, so two more draws
+probed the patched RTL (``signoff run signoff/weever_demod_eco1.toml --only
+mutants --seed N``). Seed 2 passes (28 of 30 and 20 of 20) with no mutant in
+the new logic. Seed 3 passes (27 of 30 and 14 of 20) and draws one there,
+``integral_clamped`` of the carrier loop filter inverted, which the
+``reset_apb`` run catches. None of the eleven survivors of the two draws is
+in the new logic. Before sign-off, hand-made faults in scratch copies of the
+patched RTL showed that the bench fails when a clear wins over a set, when
+the timing bit is cleared by ``wdata[2]``, and when either flag ignores its
+loop enable.
+
+Not done: the new bits' edge timing is checked at the pins only within the
+bounds that the APB transfer allows (the bench's ``limit_edges`` test), and
+a design that loaded a ``STATUS`` write one edge before a read and let the
+clear win would look the same there.

@@ -1,4 +1,4 @@
-rel1 to rel7: release runs
+rel1 to rel9: release runs
 ==========================
 
 A release run is ``make signoff`` in a clean clone with an empty build
@@ -519,3 +519,122 @@ Flat timing of both levels gave t11's figures::
 ``runs/rel8_handoff_manifest.txt`` lists the hand-off views with each
 file's sha256 and size. Release 1.2 is the commit that records this run.
 It carries no tag.
+
+rel9: release 1.3
+-----------------
+
+``make signoff`` in a clean clone of ``5ce7df5`` under ``/work``, with an
+empty build folder and HOME, at 8 threads for the partition and 7 for the
+top's layout stages and the metal-only stage. The clone was left unchanged
+while the run went on. It built the partition, release 1.2's top and the
+changed top of release 1.3, and every step passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - partition to GDS and views
+     - passed
+     - 1,074
+   * - frozen top to GDS and views
+     - passed
+     - 2,858
+   * - partition sign-off, release bars
+     - SIGNOFF PASS, 30 checks (lock and record compared)
+     - 509
+   * - frozen top sign-off, release bars
+     - SIGNOFF PASS, 31 checks
+     - 858
+   * - scan shift, partition and frozen top
+     - 8 of 8 and 9 of 9 chains
+     - 7 and 315
+   * - DLY pins, four-state reset, latency at 6, 8 and 10 taps
+     - passed
+     - 1, 3 and 122
+   * - physical report, both levels, slow and fast
+     - passed (top own area 60.8%)
+     - 9 to 29
+   * - changed top: patch, synthesis, spare mapping, metal-only stage (3
+       attempts), finish, GDS and views
+     - passed
+     - 650
+   * - changed top sign-off, release bars
+     - SIGNOFF PASS, 32 checks (frozen and record compared)
+     - 878
+   * - changed top: scan shift, DLY pins, four-state reset on the patched
+       copy, physical report at slow and fast
+     - 9 of 9 chains (10,988 flops); passed
+     - 272, 1, 3, 26 and 28
+   * - hand-off of the partition and the changed top, and read-back
+     - passed, 20 sessions, 48 slacks within 2 ps of sign-off
+     - 188
+   * - release 1.2's hand-off (``make handoff-1.2``) and read-back
+     - passed, 20 sessions
+     - 194
+   * - withdrawn macro, DLY pins of every final and hand-off netlist
+     - passed
+     - 2 and 1
+   * - flat timing, frozen top and changed top
+     - passed
+     - 137 and 135
+
+The wall time was 6,975 s (``26 passed, 0 failed``). The layouts equal the
+signed-off runs: the partition's final DEF and netlist are r07's, the frozen
+top's final DEF and netlist are t11's, and the changed top's final DEF and
+netlist are e2's, and ``strmcmp`` finds its GDS equal to e2's. Its
+metal-only stage took the same three attempts and released the same three
+nets as e2. The sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sova_partition``
+     - ``weever_demod`` (1.2)
+     - ``weever_demod_eco1`` (1.3)
+   * - Setup, func, slow (ns)
+     - +0.686
+     - +0.043
+     - +0.043
+   * - Hold, fast (ns)
+     - +0.060
+     - +0.066
+     - +0.063
+   * - Power (mW)
+     - 35.7
+     - 200.6
+     - 200.6
+   * - Static IR drop
+     - 0.154%
+     - 0.285%
+     - 0.285%
+   * - Mutants, all and control
+     - 28 of 30 and 18 of 20
+     - 27 of 30 and 18 of 20
+     - 27 of 30 and 18 of 20
+   * - Coverage, lines and branches
+     - 100% and 100%
+     - 99.54% and 99.14%
+     - 99.55% and 99.15%
+   * - Frozen
+     - -
+     - -
+     - 12 of 12; no cell added, removed, resized or moved; 68 nets
+       rerouted
+
+Flat timing of the changed top gave the frozen top's figures, but for up to 5 ps
+in shift mode (setup 6.730 ns at fast against 6.731, boundary setup 4.357
+and 7.690 ns against 4.362 and 7.691)::
+
+    mode   corner     setup  setup TNS      hold  failing ends boundary setup/hold
+    func   slow      0.043      0.000     0.185       0     0     0.817     0.610  PASS
+    func   fast      2.646      0.000     0.060       0     0     2.646     0.204  PASS
+    shift  slow      1.940      0.000     0.185       0     0     4.357     0.610  PASS
+    shift  fast      6.730      0.000     0.060       0     0     7.690     0.204  PASS
+    flat_timing: PASS, setup and hold met in all 4 sessions (reports in build/flat_timing_eco1)
+
+``runs/rel9_handoff_manifest.txt`` lists the hand-off views (the partition
+and the changed top) with each file's sha256 and size. Release 1.3 is the
+commit that records this run. It carries no tag.

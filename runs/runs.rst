@@ -412,3 +412,13 @@ means the stage did not produce the figure.
      - 0
      - 800,003 (t11's cells)
      - ``runs/eco1.rst``; SIGNOFF PASS, 31 checks, the kit's extra DRC rules included; frozen 12 of 12 with no cell added, removed, resized or moved
+   * - rel9
+     - release run of 1.3, ``make signoff`` from a clean clone of ``5ce7df5``; layouts equal to r07, t11 and e2
+     - sign-off with the release bars, partition, frozen top and changed top
+     - partition +0.686, tops +0.043
+     - 0
+     - partition +0.060, frozen top +0.066, changed top +0.063
+     - none
+     - 0
+     - partition 326,264 (56.5%); tops 800,003 (60.8% of the own area)
+     - *rel9* in ``runs/release.rst``; SIGNOFF PASS at all three, every own check passes, 6,975 s

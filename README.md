@@ -33,27 +33,38 @@ right.*
 
 ## Status
 
-**Release 1.2 is signed off.** Its release run rel8 (`make signoff` in a
-clean clone of commit `ea72a1f`, 5,264 s) gave SIGNOFF PASS at both levels
-with the release bars and nothing pending, and every own check and flat
-timing passed. Sign-off now reads the kit's cell Liberty, revision 0.1.4, at
-every corner. The layouts equal those of runs r07 (partition) and t11 (top).
-Release 1.1 is commit `330c669` (release run rel7) and release 1.0 is
-commit `2483156` (rel5). No tag marks any of them. The release notes are in
-`doc/release.rst`.
+**Release 1.3 is signed off.** Its release run rel9 (`make signoff` in a
+clean clone of commit `5ce7df5`, 6,975 s) built the partition, release
+1.2's top and release 1.3's changed top, and gave SIGNOFF PASS at all three
+with the release bars and nothing pending. Every own check, both hand-offs
+and flat timing of both tops passed. The layouts equal those of runs r07
+(partition), t11 (release 1.2's top) and e2 (the changed top). Release 1.2
+is commit `77c18bd` (release run rel8), release 1.1 is commit `330c669`
+(rel7) and release 1.0 is commit `2483156` (rel5). No tag marks any of
+them. The release notes are in `doc/release.rst`.
 
-Release 1.2 hangs the top's front-end cone from its own clock branch, which
+Release 1.3 adds `STATUS[1]` (timing limit) and `STATUS[2]` (carrier limit),
+sticky bits set by a clamped loop integrator, and reads `ID` 0x57440002;
+release 1.2 reads 0x57440001 and 0 in `STATUS[2:1]`. The change is a
+metal-only ECO on release 1.2's final top (`eco/`, `runs/eco1.rst`): 24
+spare cells, 68 nets routed on Metal2 to Metal4, no cell added, removed,
+moved or resized, and Via4 to TopMetal2 and the base layers unchanged. The
+frozen design (RTL, bench, model, cases, scripts) is release 1.2's, and the
+change is a patch that make applies to a copy under `build/`. The hand-off
+views are the changed top's.
+
+Release 1.2 hung the top's front-end cone from its own clock branch, which
 took the top's setup slack on 0.1.4 from +0.005 to +0.043 ns, short of the
-+0.15 ns aimed at (see below). The top's ECO places every cell that it adds
-or resizes within 20 um of its place, in room cleared of decap.
++0.15 ns aimed at (see below).
 
 ## Targets and results
 
-Figures are release 1.2's, from the release run rel8 (`make signoff` in a
-clean clone of commit `ea72a1f`, brought to `377fefd` before its sign-off
-steps), whose layouts equal runs r07 (partition) and t11 (top), unless a
-row names another run. Timing is on the kit's cell Liberty, revision 0.1.4.
-`runs/runs.rst` lists every run.
+Figures in this table are the partition's and release 1.2's top, from the
+release run rel8 (`make signoff` in a clean clone of commit `ea72a1f`,
+brought to `377fefd` before its sign-off steps), whose layouts equal runs
+r07 (partition) and t11 (top), unless a row names another run. rel9 rebuilt
+both layouts equal to them and gave the same sign-off figures. Timing is on
+the kit's cell Liberty, revision 0.1.4. `runs/runs.rst` lists every run.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -90,7 +101,9 @@ The changed top `weever_demod_eco1` is release 1.2's final top with the
 loop-limit bits and the `ID` revision wired from spare cells in metal.
 Figures are from its sign-off run e2 (`signoff run
 signoff/weever_demod_eco1.toml --record`, on the layout that `make
-eco1-final` builds) unless a row names another run. Every row of the
+eco1-final` builds) unless a row names another run. The release run rel9
+rebuilt the same layout and gave SIGNOFF PASS with the release bars (32
+checks, frozen and record compared). Every row of the
 table above holds for it as well, with the figures given there, except
 where this table differs.
 
@@ -115,7 +128,19 @@ that four (and at times five) samples a cycle need.
 
 ## What is open
 
-Nothing stands in `signoff/pending`. Open after release 1.2:
+Nothing stands in `signoff/pending`. Open after release 1.3:
+
+- The changed top's worst hold path is the carrier flag's new scan link
+  into `u_carrier_loop_filter.phase_step[5]`, +0.063 ns at the fast corner
+  (release 1.2: +0.066 ns). A metal-only change can add no delay there.
+- Its clock-pin slew reads 142.28 ps against 142.22 ps in release 1.2: the
+  tree's cells and wires are unchanged, and the new wires beside it add
+  coupling.
+- The bench checks the new bits' edge timing at the pins within the bounds
+  that an APB transfer allows, so a design that loaded a `STATUS` write one
+  edge before a read and let the clear win would pass it.
+
+Open since release 1.2:
 
 - The top's setup slack at the slow corner is +0.043 ns on the kit's
   Liberty (t11 and rel8, at sign-off and flat), short of the +0.15 ns aimed
