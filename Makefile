@@ -25,7 +25,7 @@ TOP_RTL := $(call design_files,designs/weever_demod.json)
 .PHONY: all kit partition partition-final synth floorplan pdn place picture views top top-synth top-floorplan top-pdn \
   top-place top-picture top-final top-views clock-picture handoff signoff checks top-checks withdrawn early mf-trials ci \
   clean eco1-src eco1-synth eco1 eco1-final eco1-views eco1-picture FORCE
-all: partition-final views top-final eco1-final
+all: partition-final views top-final eco1-final lp-final lp-views block
 
 # KIT
 kit: $(KIT)/kit.tcl
@@ -37,34 +37,34 @@ $(KIT)/kit.tcl: $(KIT)/kit.sha
 # BACK END
 # Clock tree, global route, detailed route, the ECO and the final database, netlist, parasitics and GDS of one
 # level: $(1) is its build folder, $(2) its name, $(3) what its GDS merges beyond the kit, $(4) the aspect
-# of its picture and $(5) what its scan chains run through.
+# of its picture, $(5) what its scan chains run through and $(6) its flow settings.
 define back_end
 $(1)/cts.sha: $(1)/placed.odb FORCE
 	@$$(STAMP) $$@ $(1)/placed.odb flow/setup.tcl flow/repair_setup.tcl flow/cts.tcl flow/sdc/$(2)_func.sdc \
-	  $(if $(filter weever_demod,$(2)),flow/clock_branch_weever_demod.tcl flow/clock_balance_weever_demod.tcl)
+	  $(if $(filter weever_demod,$(2)),flow/clock_branch_weever_demod.tcl flow/clock_balance_weever_demod.tcl) $(6)
 $(1)/cts.odb: $(1)/cts.sha
 	$(if $(filter weever_demod,$(2)),$$(call OPENROAD,$(2),branch,flow/clock_branch_weever_demod.tcl))
 	$$(call OPENROAD,$(2),cts,flow/cts.tcl)
 
 $(1)/grt.sha: $(1)/cts.odb FORCE
-	@$$(STAMP) $$@ $(1)/cts.odb flow/setup.tcl flow/global_route.tcl flow/sdc/$(2)_func.sdc
+	@$$(STAMP) $$@ $(1)/cts.odb flow/setup.tcl flow/global_route.tcl flow/sdc/$(2)_func.sdc $(6)
 $(1)/grt.odb: $(1)/grt.sha
 	$$(call OPENROAD,$(2),grt,flow/global_route.tcl)
 
 $(1)/routed.sha: $(1)/grt.odb FORCE
-	@$$(STAMP) $$@ $(1)/grt.odb flow/setup.tcl flow/detail_route.tcl
+	@$$(STAMP) $$@ $(1)/grt.odb flow/setup.tcl flow/detail_route.tcl $(6)
 $(1)/routed.odb: $(1)/routed.sha
 	$$(call OPENROAD,$(2),route,flow/detail_route.tcl)
 
 # The last timing misses are mended on the routed database, with extracted wires.
 $(1)/eco.sha: $(1)/routed.odb FORCE
-	@$$(STAMP) $$@ $(1)/routed.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/sdc/$(2)_func.sdc
+	@$$(STAMP) $$@ $(1)/routed.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/sdc/$(2)_func.sdc $(6)
 $(1)/eco.odb: $(1)/eco.sha
 	$$(call OPENROAD,$(2),extract,flow/extract.tcl)
 	$$(call OPENROAD,$(2),eco,flow/eco.tcl)
 
 $(1)/final.sha: $(1)/eco.odb $(5) FORCE
-	@$$(STAMP) $$@ $(1)/eco.odb flow/setup.tcl flow/finish.tcl flow/sdc/$(2)_func.sdc $(5)
+	@$$(STAMP) $$@ $(1)/eco.odb flow/setup.tcl flow/finish.tcl flow/scan_walk.tcl flow/sdc/$(2)_func.sdc $(5) $(6)
 $(1)/final.odb: $(1)/final.sha
 	$$(call OPENROAD,$(2),finish,flow/finish.tcl)
 $(1)/final.v $(1)/final.def $(1)/$(2)_scan_chains.txt $(1)/final_slow.spef $(1)/final_typ.spef $(1)/final_fast.spef: $(1)/final.odb
@@ -149,6 +149,71 @@ $(VIEWS)/sova_partition_%.lib: $(VIEWS)/views.sha
 $(VIEWS)/sova_partition.lef: $(VIEWS)/sova_partition_slow.lib
 	kit=$${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref; \
 	$(PYTHON) scripts/lef_antenna.py --abstract $(VIEWS)/sova_partition_raw.lef --def $(PARTITION)/$(VIEW_SOURCE).def \
+	  --lef $$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $$(for lef in $$kit/sg13g2_sram/lef/*.lef; do echo --lef $$lef; done) \
+	  --output $@
+
+# RELEASE 1.4: LOW-POWER PARTITION
+# The partition's RTL and scripts with the flow settings that its own design file names, built to a
+# folder of its own. The cell keeps the name sova_partition, and its pin cells are release 1.3's, taken
+# from the partition's final database.
+LP := $(BUILD)/sova_partition_lp
+LP_JSON := designs/sova_partition_lp.json
+LP_SETTINGS := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"]["config"])' $(LP_JSON))
+LP_VIEWS := $(LP)/views_final
+LP_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(LP_VIEWS)/sova_partition_$(corner).lib) $(LP_VIEWS)/sova_partition.lef
+$(LP)/%: export FLOW_SETTINGS := $(LP_SETTINGS)
+.PHONY: lp-synth lp-place lp-cts lp-grt lp-final lp-views
+lp-synth: $(LP)/synth.v
+lp-place: $(LP)/placed.odb
+lp-cts: $(LP)/cts.odb
+lp-grt: $(LP)/grt.odb
+lp-final: $(LP)/final.gds $(LP)/routed.png
+lp-views: $(LP_VIEW_FILES)
+
+$(LP)/pin_cells.sha: $(PARTITION)/final.odb FORCE
+	@$(STAMP) $@ $(PARTITION)/final.def scripts/pin_cells.tcl
+$(LP)/pin_cells.txt: $(LP)/pin_cells.sha
+	START_DB=$(PARTITION)/final.odb TABLE=$@ openroad -no_init -no_splash -exit scripts/pin_cells.tcl \
+	  >$(@D)/pin_cells.log 2>&1 || { tail -30 $(@D)/pin_cells.log; exit 1; }
+
+$(LP)/synth.sha: $(KIT)/kit.tcl FORCE
+	@$(STAMP) $@ $(PARTITION_RTL) flow/synth.tcl flow/abc.script $(KIT)/kit.tcl $(LP_SETTINGS) -- $(PERIOD_PS) $(PARTITION_RTL)
+$(LP)/synth.v: $(LP)/synth.sha
+	DESIGN=sova_partition OUT=$(@D) DESIGN_JSON=$(LP_JSON) PERIOD_PS=$(PERIOD_PS) \
+	  yosys -q -l $(@D)/synth.log -c flow/synth.tcl >/dev/null || { tail -30 $(@D)/synth.log; exit 1; }
+	scripts/check_withdrawn.sh $@
+	$(PYTHON) scripts/check_dly.py $@
+	@cat $(@D)/synth_cells.txt
+
+$(LP)/floorplan.sha: $(LP)/synth.v FORCE
+	@$(STAMP) $@ $(LP)/synth.v flow/setup.tcl flow/floorplan_sova_partition.tcl flow/sdc/sova_partition_func.sdc \
+	  $(KIT)/kit.tcl $(LP_SETTINGS)
+$(LP)/floorplan.odb: $(LP)/floorplan.sha
+	$(call OPENROAD,sova_partition,floorplan,flow/floorplan_sova_partition.tcl)
+
+$(LP)/pdn.sha: $(LP)/floorplan.odb FORCE
+	@$(STAMP) $@ $(LP)/floorplan.odb flow/setup.tcl flow/pdn_sova_partition.tcl $(LP_SETTINGS)
+$(LP)/pdn.odb: $(LP)/pdn.sha
+	$(call OPENROAD,sova_partition,pdn,flow/pdn_sova_partition.tcl)
+
+$(LP)/placed.sha: $(LP)/pdn.odb $(LP)/pin_cells.txt FORCE
+	@$(STAMP) $@ $(LP)/pdn.odb flow/setup.tcl flow/place.tcl flow/spares.tcl flow/scan_chains.tcl \
+	  flow/sdc/sova_partition_func.sdc $(LP_SETTINGS) $(LP)/pin_cells.txt
+$(LP)/placed.odb: $(LP)/placed.sha
+	$(call OPENROAD,sova_partition,place,flow/place.tcl)
+
+$(eval $(call back_end,$(LP),sova_partition,,0.47,,$(LP_SETTINGS)))
+
+$(LP_VIEWS)/views.sha: $(LP)/final.odb FORCE
+	@$(STAMP) $@ $(LP)/final.odb flow/views_sova_partition.tcl flow/sdc/sova_partition_views.sdc \
+	  scripts/lef_antenna.py $(foreach corner,$(VIEW_CORNERS),$(LP)/final_$(corner).spef)
+$(LP_VIEWS)/sova_partition_%.lib: $(LP_VIEWS)/views.sha
+	CORNER=$* VIEW_SOURCE=final DESIGN=sova_partition OUT=$(LP) THREADS=$(THREADS) \
+	  openroad -no_init -no_splash -exit flow/views_sova_partition.tcl >$(LP_VIEWS)/views_$*.log 2>&1 \
+	  || { tail -30 $(LP_VIEWS)/views_$*.log; exit 1; }
+$(LP_VIEWS)/sova_partition.lef: $(LP_VIEWS)/sova_partition_slow.lib
+	kit=$${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref; \
+	$(PYTHON) scripts/lef_antenna.py --abstract $(LP_VIEWS)/sova_partition_raw.lef --def $(LP)/final.def \
 	  --lef $$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $$(for lef in $$kit/sg13g2_sram/lef/*.lef; do echo --lef $$lef; done) \
 	  --output $@
 
@@ -244,7 +309,7 @@ $(ECO1)/eco.odb: $(ECO1)/eco.sha
 	[ $$status -eq 0 ] || { tail -30 $(@D)/metal_eco_$$attempt.out; exit 1; }
 
 $(ECO1)/final.sha: $(ECO1)/eco.odb $(PARTITION)/sova_partition_scan_chains.txt FORCE
-	@$(STAMP) $@ $(ECO1)/eco.odb flow/setup.tcl flow/finish.tcl flow/sdc/weever_demod_func.sdc \
+	@$(STAMP) $@ $(ECO1)/eco.odb flow/setup.tcl flow/finish.tcl flow/scan_walk.tcl flow/sdc/weever_demod_func.sdc \
 	  $(PARTITION)/sova_partition_scan_chains.txt
 $(ECO1)/final.odb: $(ECO1)/final.sha
 	DESIGN=weever_demod OUT=$(@D) THREADS=$(TOP_THREADS) openroad -no_init -no_splash -exit flow/finish.tcl \
@@ -268,24 +333,25 @@ $(ECO1)/region.png: $(ECO1)/final.def $(ECO1)/plan.json eco/picture.py
 eco1-picture: $(ECO1)/region.png
 
 # TOP VIEWS
-# $(1) is the top's build folder: release 1.2's frozen top or the changed top of release 1.3, whose views
-# are written the same way from its own database and parasitics.
+# $(1) is the top's build folder: release 1.2's frozen top, the changed top of release 1.3 or release 1.4's
+# block, whose views are written the same way from its own database and parasitics, and $(2) the
+# partition's views where they are not release 1.3's.
 define top_views
-$(1)/views_final/views.sha: $(1)/final.odb $(VIEWS)/sova_partition.lef FORCE
+$(1)/views_final/views.sha: $(1)/final.odb $(or $(2),$(VIEWS))/sova_partition.lef FORCE
 	@$$(STAMP) $$@ $(1)/final.odb flow/views_weever_demod.tcl flow/sdc/weever_demod_views.sdc \
-	  scripts/lef_antenna.py $(VIEWS)/sova_partition.lef \
-	  $(foreach corner,$(VIEW_CORNERS),$(1)/final_$(corner).spef $(VIEWS)/sova_partition_$(corner).lib)
+	  scripts/lef_antenna.py $(or $(2),$(VIEWS))/sova_partition.lef \
+	  $(foreach corner,$(VIEW_CORNERS),$(1)/final_$(corner).spef $(or $(2),$(VIEWS))/sova_partition_$(corner).lib)
 $(1)/views_final/weever_demod_%.lib: $(1)/views_final/views.sha
-	CORNER=$$* DESIGN=weever_demod OUT=$(1) THREADS=$$(THREADS) \
+	CORNER=$$* DESIGN=weever_demod OUT=$(1) THREADS=$$(THREADS) PARTITION_VIEWS=$(or $(2),$(VIEWS)) \
 	  openroad -no_init -no_splash -exit flow/views_weever_demod.tcl >$(1)/views_final/views_$$*.log 2>&1 \
 	  || { tail -30 $(1)/views_final/views_$$*.log; exit 1; }
 # At the top the partitions' pins count by the partition's own abstract. apb_penable meets nothing inside,
 # so it alone has no figure.
-$(1)/views_final/weever_demod.lef: $(1)/views_final/weever_demod_slow.lib $(VIEWS)/sova_partition.lef
+$(1)/views_final/weever_demod.lef: $(1)/views_final/weever_demod_slow.lib $(or $(2),$(VIEWS))/sova_partition.lef
 	kit=$$$${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref; \
 	$$(PYTHON) scripts/lef_antenna.py --abstract $(1)/views_final/weever_demod_raw.lef --def $(1)/final.def \
 	  --lef $$$$kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $$$$(for lef in $$$$kit/sg13g2_sram/lef/*.lef; do echo --lef $$$$lef; done) \
-	  --lef $(VIEWS)/sova_partition.lef --unconnected apb_penable --output $$@
+	  --lef $(or $(2),$(VIEWS))/sova_partition.lef --unconnected apb_penable --output $$@
 endef
 
 top_view_files = $(foreach corner,$(VIEW_CORNERS),$(1)/views_final/weever_demod_$(corner).lib) $(1)/views_final/weever_demod.lef
@@ -298,6 +364,54 @@ ECO1_VIEWS := $(call top_view_files,$(ECO1))
 eco1-views: $(ECO1_VIEWS)
 $(eval $(call top_views,$(ECO1)))
 
+# RELEASE 1.4: THE BLOCK
+# Release 1.3's changed top read again over the low-power partition's abstract into a database of its
+# own, with its chain lengths and parasitics, and streamed with the low-power partition's GDS.
+BLOCK := $(BUILD)/weever_demod_lp
+.PHONY: block block-views
+block: $(BLOCK)/final.gds
+$(BLOCK)/final.sha: $(ECO1)/final.odb $(LP_VIEWS)/sova_partition.lef $(LP)/final.odb FORCE
+	@$(STAMP) $@ $(ECO1)/final.def flow/block_lp.tcl flow/scan_walk.tcl $(LP_VIEWS)/sova_partition.lef \
+	  $(LP)/sova_partition_scan_chains.txt
+$(BLOCK)/final.odb: $(BLOCK)/final.sha
+	OUT=$(@D) START=$(ECO1) PARTITION_LEF=$(LP_VIEWS)/sova_partition.lef \
+	  PARTITION_CHAINS=$(LP)/sova_partition_scan_chains.txt THREADS=$(TOP_THREADS) \
+	  openroad -no_init -no_splash -exit flow/block_lp.tcl >$(@D)/block.log 2>&1 || { tail -30 $(@D)/block.log; exit 1; }
+$(BLOCK)/final.v $(BLOCK)/final.def $(BLOCK)/weever_demod_scan_chains.txt $(BLOCK)/final_slow.spef \
+  $(BLOCK)/final_typ.spef $(BLOCK)/final_fast.spef: $(BLOCK)/final.odb
+	@test -f $@
+
+$(BLOCK)/gds.sha: $(BLOCK)/final.def $(LP_VIEWS)/sova_partition.lef $(LP)/final.gds FORCE
+	@$(STAMP) $@ $(BLOCK)/final.def flow/gds.py $(LP_VIEWS)/sova_partition.lef $(LP)/final.gds
+$(BLOCK)/final.gds: $(BLOCK)/gds.sha
+	klayout -zz -rd design=weever_demod -rd def_file=$(BLOCK)/final.def -rd gds_file=$@ \
+	  -rd extra_lef="$(LP_VIEWS)/sova_partition.lef" -rd extra_gds="$(LP)/final.gds" -r flow/gds.py \
+	  >$(BLOCK)/gds.log 2>&1 || { tail -20 $(BLOCK)/gds.log; exit 1; }
+
+BLOCK_VIEWS := $(call top_view_files,$(BLOCK))
+block-views: $(BLOCK_VIEWS)
+$(eval $(call top_views,$(BLOCK),$(LP_VIEWS)))
+
+# PIN VIEWS AND CLOCK GATES
+# The low-power partition's pins against release 1.3's views, by capacitance, arcs and antenna figures, and
+# its abstract against release 1.3's outside the antenna figures. gate-duty gives the clock-gating
+# candidates and their enables' duty on the workload.
+.PHONY: lp-pins gate-duty
+lp-pins: $(LP_VIEW_FILES) $(PARTITION_VIEW_FILES)
+	$(PYTHON) scripts/compare_pins.py --old $(VIEWS) --new $(LP_VIEWS) --cell sova_partition --out $(LP)/pins.rst --lef-diff
+gate-duty: $(KIT)/kit.tcl
+	scripts/gate_duty.sh $(BUILD)/gate_duty
+
+# RAM CLOCKS
+# Every RAM clock pin of the low-power partition reaches clk through buffers alone; the check is also
+# run on a copy with one RAM moved under a clock gate, where it must fail.
+.PHONY: ram-clocks
+ram-clocks: $(LP)/final.v
+	$(PYTHON) scripts/check_ram_clock.py $(LP)/final.v
+	@! $(PYTHON) scripts/check_ram_clock.py --join-under-gate $(LP)/final.v >$(LP)/ram_clock_fault.log 2>&1 \
+	  || { cat $(LP)/ram_clock_fault.log; echo "check_ram_clock passed a RAM under a clock gate"; exit 1; }
+	@grep "does not reach clk through buffers alone: clock gate" $(LP)/ram_clock_fault.log
+
 # HAND-OFF
 # GDS, abstract, Liberty and parasitics for each corner, the netlist with and without supplies, and a
 # stand-alone SDC for each mode and corner, by level, with a manifest of sizes and hashes. The check then
@@ -305,25 +419,33 @@ $(eval $(call top_views,$(ECO1)))
 # The parasitics are those of the sign-off runs, which fit only the layouts that they read. So the rule
 # takes the layouts and views as they stand and rebuilds nothing, and the script stops where the layout
 # differs from sign-off's.
-# The hand-off is release 1.3's, with the changed top. handoff-1.2 writes release 1.2's, with the frozen
-# top, to a folder of its own.
+# The hand-off is release 1.4's, the low-power partition and the block. handoff-1.3 writes release 1.3's,
+# with release 1.3's partition and the changed top, and handoff-1.2 release 1.2's, with the frozen top,
+# each to a folder of its own.
 HANDOFF := $(BUILD)/handoff
 SIGNOFF := $(BUILD)/signoff
 ECO1_SIGNOFF := $(SIGNOFF)/weever_demod_eco1
-.PHONY: handoff-1.2
+LP_SIGNOFF := $(SIGNOFF)/sova_partition_lp
+BLOCK_SIGNOFF := $(SIGNOFF)/weever_demod_lp
+.PHONY: handoff-1.3 handoff-1.2
 
-# $(1) is the hand-off folder, $(2) the top's build folder and $(3) its sign-off folder.
-handoff_views = HANDOFF=$(1) PARTITION=$(PARTITION) PARTITION_VIEWS=$(VIEWS) \
-  PARTITION_SIGNOFF=$(SIGNOFF)/sova_partition TOP=$(2) TOP_VIEWS=$(2)/views_final TOP_SIGNOFF=$(3) scripts/handoff.sh
-handoff_read_back = HANDOFF=$(1) PARTITION_SIGNOFF=$(SIGNOFF)/sova_partition TOP_SIGNOFF=$(3) scripts/handoff_check.sh
+# $(1) is the hand-off folder, $(2) the top's build folder, $(3) its sign-off folder, and $(4), $(5) and $(6)
+# the partition's build, views and sign-off folders.
+handoff_views = HANDOFF=$(1) PARTITION=$(4) PARTITION_VIEWS=$(5) \
+  PARTITION_SIGNOFF=$(6) TOP=$(2) TOP_VIEWS=$(2)/views_final TOP_SIGNOFF=$(3) scripts/handoff.sh
+handoff_read_back = HANDOFF=$(1) PARTITION_SIGNOFF=$(6) TOP_SIGNOFF=$(3) scripts/handoff_check.sh
 
-handoff: $(SIGNOFF)/sova_partition/report.json $(ECO1_SIGNOFF)/report.json
-	$(call handoff_views,$(HANDOFF),$(ECO1),$(ECO1_SIGNOFF))
-	$(call handoff_read_back,$(HANDOFF),$(ECO1),$(ECO1_SIGNOFF))
+handoff: $(LP_SIGNOFF)/report.json $(BLOCK_SIGNOFF)/report.json
+	$(call handoff_views,$(HANDOFF),$(BLOCK),$(BLOCK_SIGNOFF),$(LP),$(LP_VIEWS),$(LP_SIGNOFF))
+	$(call handoff_read_back,$(HANDOFF),$(BLOCK),$(BLOCK_SIGNOFF),$(LP),$(LP_VIEWS),$(LP_SIGNOFF))
+
+handoff-1.3: $(SIGNOFF)/sova_partition/report.json $(ECO1_SIGNOFF)/report.json
+	$(call handoff_views,$(BUILD)/handoff_1.3,$(ECO1),$(ECO1_SIGNOFF),$(PARTITION),$(VIEWS),$(SIGNOFF)/sova_partition)
+	$(call handoff_read_back,$(BUILD)/handoff_1.3,$(ECO1),$(ECO1_SIGNOFF),$(PARTITION),$(VIEWS),$(SIGNOFF)/sova_partition)
 
 handoff-1.2: $(SIGNOFF)/sova_partition/report.json $(SIGNOFF)/weever_demod/report.json
-	$(call handoff_views,$(BUILD)/handoff_1.2,$(TOP),$(SIGNOFF)/weever_demod)
-	$(call handoff_read_back,$(BUILD)/handoff_1.2,$(TOP),$(SIGNOFF)/weever_demod)
+	$(call handoff_views,$(BUILD)/handoff_1.2,$(TOP),$(SIGNOFF)/weever_demod,$(PARTITION),$(VIEWS),$(SIGNOFF)/sova_partition)
+	$(call handoff_read_back,$(BUILD)/handoff_1.2,$(TOP),$(SIGNOFF)/weever_demod,$(PARTITION),$(VIEWS),$(SIGNOFF)/sova_partition)
 
 # SIGN-OFF
 # Hours long, so outside CI: every level and the changed top rebuilt to GDS, the sign-off command and the

@@ -27,9 +27,9 @@ puts "sram clock pins held out of the tree: [llength $ram_clock_pins]"
 # The kit's Liberty allows a fanout of 8, clock nets included. At the top, the front-end branch's tree
 # was built by flow/clock_branch_weever_demod.tcl, and here the main tree is built without it.
 set_wire_rc -clock -layer Metal4
-set tree_options {-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+set tree_options [setting clock_tree_options {-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -repair_clock_nets}
+  -distance_between_buffers 150 -repair_clock_nets}]
 if {$design eq "weever_demod"} {
   source flow/clock_balance_weever_demod.tcl
   clock_tree_synthesis {*}$tree_options -clk_nets {clk pclk}
@@ -38,7 +38,41 @@ if {$design eq "weever_demod"} {
   clock_tree_synthesis {*}$tree_options
 }
 
-# Each RAM clock pin goes to the nearest leaf net of its own clock that has a load to spare.
+# ROOT DELAY
+# Buffers that the design's settings list go in series behind the clock pin, ahead of every tree, so that
+# a tree of weaker buffers reaches the flops as late as the tree that the top was balanced against.
+set root_cells [setting clock_root_delay {}]
+if {[llength $root_cells] > 0} {
+  set net [[$block findBTerm clk] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set box [[[lindex $loads 0] getInst] getBBox]
+  set index 0
+  foreach master $root_cells {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_root_delay_$index]
+    set output [odb::dbNet_create $block clock_root_delay_${index}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr index
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "clock root delay: [join $root_cells {, }] ahead of [llength $loads] loads"
+}
+
+# RAM CLOCK PINS
+# Each RAM clock pin goes to the nearest leaf net of its own clock that has a load to spare, and that the
+# root reaches through buffers alone, so that no clock gate stops the RAM's clock.
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -50,7 +84,7 @@ proc clock_nets_below {net} {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_slgcp_* $master]} continue
+    if {![string match sg13g2_buf_* $master]} continue
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
         lappend found {*}[clock_nets_below [$output getNet]]
@@ -113,7 +147,7 @@ foreach pair $ram_clock_pins {
 # CLOCK FANOUT
 # The tree builder can leave a buffer over the kit's fanout limit of 8 (run t05: the pclk root drove 16
 # buffers), so the loads of such a net are split by position between new buffers on the same net.
-set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set clock_buffer [[ord::get_db] findMaster [setting clock_fanout_buffer sg13g2_buf_16]]
 set splits 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -170,6 +204,9 @@ repair_setup 0.05
 # tree of its own, 0.15 ns took 707 delay cells (a6), beyond the room that the area bound leaves, and
 # 0.05 took 177 (a7).
 repair_timing -hold -hold_margin [expr {$design eq "weever_demod" ? 0.05 : 0.15}]
+if {[setting power_recovery 0] > 0} {
+  repair_timing -recover_power [setting power_recovery 0] -setup_margin [setting power_recovery_margin 0.4]
+}
 move_off_macros
 detailed_placement -max_displacement {1000 1000}
 check_placement

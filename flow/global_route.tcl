@@ -27,7 +27,12 @@ proc add_diode {iterm name} {
   set box [[$iterm getInst] getBBox]
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect [$iterm getNet]
+  # A pin net that the flow keeps as it is takes its diode all the same.
+  set net [$iterm getNet]
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
 }
 set diodes 0
 if {$design eq "sova_partition"} {

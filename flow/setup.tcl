@@ -3,6 +3,19 @@ set design $::env(DESIGN)
 set out $::env(OUT)
 set_thread_count $::env(THREADS)
 
+# FLOW SETTINGS
+# A design file's flow settings override the defaults below, which are those of the partition and top.
+set flow_settings {}
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
+proc setting {name default} {
+  if {[dict exists $::flow_settings $name]} {
+    return [dict get $::flow_settings $name]
+  }
+  return $default
+}
+
 # TIMING VIEWS
 # Both corners carry the SRAMs' own Liberty, so repair sees the macros at each.
 define_corners slow fast

@@ -36,6 +36,28 @@ chformal -remove
 splitnets
 yosys rename -wire t:*DFF*
 
+# CLOCK GATES
+# Only a design file's flow settings ask for them. Each bank of flops that shares an enable gets a gate,
+# whose test enable is joined to test_mode, so that every flop is clocked in scan.
+set clock_gate_min_flops 0
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+  if {[dict exists $flow_settings clock_gate_min_flops]} {
+    set clock_gate_min_flops [dict get $flow_settings clock_gate_min_flops]
+  }
+}
+if {$clock_gate_min_flops > 0} {
+  set rtl_gates [split [string trim [tee -q -s result.string select -list t:sg13g2_slgcp_1]] "\n"]
+  clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size $clock_gate_min_flops
+  set inserted 0
+  foreach cell [split [string trim [tee -q -s result.string select -list t:sg13g2_slgcp_1]] "\n"] {
+    if {$cell in $rtl_gates} continue
+    connect -port [lindex [split $cell /] end] SCE test_mode
+    incr inserted
+  }
+  puts "clock gates inserted: $inserted"
+}
+
 # MAPPING
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1 sg13g2_antennanp}

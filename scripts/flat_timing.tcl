@@ -287,6 +287,45 @@ foreach {kind delay} {SETUP max HOLD min} {
   }
 }
 
+# The worst setup and hold slack through each partition pin, for comparison between releases. A
+# hierarchical pin has no slack of its own, so it takes the worst of the leaf pins that it alone feeds:
+# the loads inside the partition for an input, and those beyond it for an output, through any other
+# partition's input on the way.
+proc leaf_loads {net} {
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} continue
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "sova_partition"} {
+      lappend loads {*}[leaf_loads [get_nets [get_full_name $pin]]]
+    } else {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+set channel [open $out/${mode}_${corner}_pins.tsv w]
+puts $channel "pin\tdirection\tsetup\thold"
+foreach pin [concat $inward $outward] {
+  if {[get_property $pin direction] eq "input"} {
+    set loads [leaf_loads [get_nets [get_full_name $pin]]]
+  } else {
+    set loads [leaf_loads [get_nets -of_objects $pin]]
+  }
+  set values {}
+  foreach property {slack_max slack_min} {
+    set worst ""
+    foreach leaf $loads {
+      set value [get_property $leaf $property]
+      if {[string is double -strict $value] && abs($value) < 1e6 && ($worst eq "" || $value < $worst)} {
+        set worst $value
+      }
+    }
+    lappend values [expr {$worst eq "" ? "-" : [format %.4f $worst]}]
+  }
+  puts $channel [join [list [get_full_name $pin] [get_property $pin direction] {*}$values] \t]
+}
+close $channel
+
 set channel [open $report a]
 puts $channel "\nCHECK_SETUP\n"
 close $channel

@@ -30,6 +30,18 @@ LEVELS = {
         "chains": "build/weever_demod/weever_demod_scan_chains.txt",
         "ports": ["clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode"],
     },
+    "sova_partition_lp": {
+        "module": "sova_partition",
+        "netlists": ["build/sova_partition_lp/final.v"],
+        "chains": "build/sova_partition_lp/sova_partition_scan_chains.txt",
+        "ports": ["clk", "rst_n", "scan_en", "test_mode"],
+    },
+    "weever_demod_lp": {
+        "module": "weever_demod",
+        "netlists": ["build/weever_demod_lp/final.v", "build/sova_partition_lp/final.v"],
+        "chains": "build/weever_demod_lp/weever_demod_scan_chains.txt",
+        "ports": ["clk", "pclk", "rst_n", "presetn", "scan_en", "test_mode"],
+    },
     "weever_demod_eco1": {
         "module": "weever_demod",
         "netlists": ["build/weever_demod_eco1/final.v", "build/sova_partition/final.v"],

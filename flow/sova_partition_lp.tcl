@@ -1,0 +1,27 @@
+set flow_settings {}
+
+# SYNTHESIS
+# Banks of 8 flops or more that share an enable get a clock gate.
+dict set flow_settings clock_gate_min_flops 8
+
+# PLACEMENT
+# Release 1.3's pin cells, and each gate's flops in clusters of 8 behind copies of the gate.
+dict set flow_settings pin_cells build/sova_partition_lp/pin_cells.txt
+dict set flow_settings clock_gate_cluster 8
+
+# CLOCK TREE
+# Every clock buffer is sg13g2_buf_8, with repeaters 300 um apart, where release 1.3's tree used sg13g2_buf_16.
+# In trials on this placement the tree drew 5.0 mW at the slow corner against 8.3 mW for release 1.3's
+# settings, and reached the flops 0.12 ns earlier on average, so two more buffers behind the clock pin
+# bring the arrivals back within 70 ps of release 1.3's at both corners. The tree builder keeps its
+# buffers under each clock gate, because a gate alone drove its 8 flops with a 0.49 ns slew.
+dict set flow_settings clock_tree_options {-root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_8} -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_8 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 300 -repair_clock_nets}
+dict set flow_settings clock_root_delay {sg13g2_buf_8 sg13g2_buf_8}
+dict set flow_settings clock_fanout_buffer sg13g2_buf_8
+
+# REPAIR
+# Cells on paths with more than 0.45 ns of setup slack are sized down after the tree.
+dict set flow_settings power_recovery 100
+dict set flow_settings power_recovery_margin 0.45

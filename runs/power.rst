@@ -1,0 +1,128 @@
+Partition power: release 1.3's breakdown and the levers of release 1.4
+======================================================================
+
+Release 1.3's partition draws 35.65 mW on the workload in its sign-off run
+r07 (typical corner, ``+test=workload``, 8.51 ns, the bench's own activity).
+We took the breakdown below from that run before changing anything, restated
+the aim from it, and predicted each lever before the first run that used it.
+The tables come from ``scripts/power_breakdown.py`` on sign-off's
+per-instance table (``power/instances.tsv``), r07's final netlist and DEF, and
+its ``report.json``. Every instance lands in exactly one row, and the rows sum
+to sign-off's figure.
+
+Breakdown of release 1.3 (r07)
+------------------------------
+
+=====================  ========  ======
+Sign-off figure        mW        Share
+=====================  ========  ======
+Clock network          10.090    28.3%
+Registers              11.821    33.2%
+Combinational           6.380    17.9%
+RAM macros              7.361    20.6%
+Leakage (in the above)  0.023     0.1%
+Internal                27.025    75.8%
+Switching               8.603    24.1%
+Total                  35.652    100%
+=====================  ========  ======
+
+By unit and cell class (mW):
+
+================================================  ======  =======  =========  =======
+Row                                               Cells   Internal Switching  Total
+================================================  ======  =======  =========  =======
+Window buffer (``u_window``)                         269    0.937     0.136    1.073
+Matched filters (``u_filter``)                    14,149    8.272     3.343   11.617
+Branch metrics and ACS (``u_branch``, ``u_acs``)   2,726    1.829     0.828    2.658
+Traceback (``u_trace_control``, ``u_trace_memory``)  510   0.418     0.019    0.437
+Reliability unit (``u_reliability``)                 782    0.829     0.063    0.892
+Configuration (``u_config``, ``cfg_*`` registers)    277    0.142     0.001    0.143
+Clock tree buffers                                   466    6.684     3.384   10.068
+Clock gates                                           12    0.021     0.000    0.021
+Repair buffers (``place``, ``input``, ``output``)  1,554    0.143     0.706    0.849
+Hold buffers                                         443    0.256     0.115    0.371
+Decap                                             24,271    0         0        0.018
+Spares                                               261    0.144     0         0.144
+RAM ``u_trace_memory.g_half[0]``                       1    2.341     0.001    2.342
+RAM ``u_trace_memory.g_half[1]``                       1    1.668     0.001    1.668
+RAM ``u_window.u_ram_a``                               1    1.672     0.003    1.676
+RAM ``u_window.u_ram_b``                               1    1.671     0.004    1.675
+Fill, tap, diodes, ties, shared logic             81,889    0         0        0.000
+Total                                            127,613   27.025     8.603   35.652
+================================================  ======  =======  =========  =======
+
+Logic cells take the unit that holds most of the registers, RAMs and ports
+that their outputs reach. Only one cell (0.3 uW) had no majority. The units'
+rows include their registers, which draw most of their power: 1,862 scan flops
+draw 11.82 mW, of which the clock pins take about 9.2 mW (each flop about
+5.0 uW with a running clock, estimated from the 29 spare flops, whose other
+inputs are tied). The matched filters alone hold 1,062 registers and 13,087
+logic cells.
+
+The four RAMs draw 7.36 mW, not the 17 mW that the plan estimated from the
+datasheet energies, because sign-off's Liberty gives each access less energy
+at the typical corner. The clock tree is the largest single class: 403
+``sg13g2_buf_16`` buffers, 14 dummy loads and 4 delay buffers, 10.07 mW.
+
+Aim restated
+------------
+
+The aim is 32.1 mW, 3.57 mW below 35.65 mW. Outside the RAMs the partition
+draws 28.29 mW, so the aim is 12.6% of that power.
+
+Clock-gating candidates
+-----------------------
+
+Only 8 banks of 8 flops or more share an enable. ``scripts/gate_duty.sh``
+inserts the gates as synthesis does, simulates the generic netlist on the
+workload, and counts the cycles in which each gate is open; each count equals
+that of the bank's RTL condition in the RTL bench. The duty is over the run's
+11,477 ``clk`` edges.
+
+==================================  ===============  =====  ======
+Bank (enable)                       Unit             Flops  Duty
+==================================  ===============  =====  ======
+``final_metric[55:0]`` (window end) ``u_acs``           56   0.15%
+``line[159:32]``                    ``u_filter``       128  80.92%
+``line[191:160]`` (pin load)        ``u_filter``        32  40.45%
+``metric[55:0]``, ``step[8:0]``     ``u_acs``           65  80.78%
+``write_count[8:0]``                ``u_window``         9  40.59%
+``read_word[7:0]``                  ``u_window``         8  40.46%
+``read_addr[8:0]``                  ``u_trace_control``  9  57.03%
+``step_count``, ``step_half``       ``u_filter``        10  80.85%
+==================================  ===============  =====  ======
+
+A gate at 4 flops would add ``u_reliability.soft_bit[5:0]`` (37.92%). The
+8 gates cover 317 flops at a width-weighted duty of 59.7%, and remove 127.8
+flop clock edges a cycle, 7.0% of all. 1,404 flops have no enable at all, so
+synthesis cannot gate them.
+
+Levers and their predictions
+----------------------------
+
+Each saving below was predicted before the first layout run that used the
+lever, from trials on the partition's own placement or from the breakdown.
+
+- **Clock tree buffers.** The tree builder picks the largest buffer that it
+  is given, so release 1.3's tree is 403 ``sg13g2_buf_16``, whose internal
+  power (6.68 mW) is two thirds of the clock network's. In trials of the tree
+  alone on this netlist's placement (``clock_tree_synthesis`` and the
+  placement estimate, slow corner, inputs at 0.2 toggles a cycle), a tree of
+  ``sg13g2_buf_8`` with repeaters 300 um apart drew 4.99 mW against 8.29 mW
+  for release 1.3's settings, 40% less. Predicted: 4.0 mW off the 10.07 mW of
+  clock buffers at the typical corner.
+- **Clock gates at synthesis** on the 8 banks above. The gated flops lose
+  127.8 clock edges a cycle, about 0.63 mW of clock-pin power at 5.0 uW a
+  flop, and about 0.15 mW of leaf wire and pin switching. The 43 gates (8 from
+  synthesis and 35 copies, one for each cluster of 8 flops) draw about
+  0.08 mW. Predicted: 0.7 mW.
+- **Cells sized down** (``repair_timing -recover_power`` after the tree, on
+  paths with more than 0.45 ns of setup slack). Combinational logic draws
+  6.38 mW, nearly all in cells of the smallest drive. Predicted: under 0.1 mW.
+- **Repair buffering beyond the limits.** Not applied. ``repair_design``
+  runs with no slew or capacitance margin, so each of its buffers answers a
+  limit of the kit's Liberty, and all 1,554 repair buffers draw 0.85 mW.
+- **Decap** is no lever: 24,271 cells leak 0.018 mW in all.
+
+The predictions add up to 4.8 mW, so 32.1 mW is in reach, with the clock
+tree giving most of it.
