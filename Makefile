@@ -171,9 +171,10 @@ lp-final: $(LP)/final.gds $(LP)/routed.png
 lp-views: $(LP_VIEW_FILES)
 
 $(LP)/pin_cells.sha: $(PARTITION)/final.odb FORCE
-	@$(STAMP) $@ $(PARTITION)/final.def scripts/pin_cells.tcl
+	@$(STAMP) $@ $(PARTITION)/final.def $(PARTITION)/final_slow.spef scripts/pin_cells.tcl flow/sdc/sova_partition_func.sdc
 $(LP)/pin_cells.txt: $(LP)/pin_cells.sha
-	START_DB=$(PARTITION)/final.odb TABLE=$@ openroad -no_init -no_splash -exit scripts/pin_cells.tcl \
+	START_DB=$(PARTITION)/final.odb SPEF=$(PARTITION)/final_slow.spef TABLE=$@ \
+	  openroad -no_init -no_splash -exit scripts/pin_cells.tcl \
 	  >$(@D)/pin_cells.log 2>&1 || { tail -30 $(@D)/pin_cells.log; exit 1; }
 
 $(LP)/synth.sha: $(KIT)/kit.tcl FORCE
@@ -470,14 +471,14 @@ checks: $(PARTITION)/placed.odb $(TOP)/synth.v
 	$(PYTHON) scripts/check_dly.py $(PARTITION)/synth.v $(TOP)/synth.v
 	DESIGN=sova_partition OUT=$(PARTITION) THREADS=$(THREADS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# Every netlist of both levels and of the changed top as it stands, so no stage is rebuilt and a missing
-# one fails. The hand-off's top is the changed one.
+# Every netlist of both levels, of the changed top and of release 1.4's partition and block as they
+# stand, so no stage is rebuilt and a missing one fails. The hand-off is release 1.4's.
 .PHONY: dly-pins
-FINAL_NETLISTS := $(PARTITION)/final.v $(TOP)/final.v $(ECO1)/final.v \
+FINAL_NETLISTS := $(PARTITION)/final.v $(TOP)/final.v $(ECO1)/final.v $(LP)/final.v $(BLOCK)/final.v \
   $(HANDOFF)/sova_partition/sova_partition.v $(HANDOFF)/weever_demod/weever_demod.v
 withdrawn:
-	scripts/check_withdrawn.sh $(PARTITION)/synth.v $(TOP)/synth.v $(ECO1)/synth.v $(PARTITION)/placed.def \
-	  $(TOP)/placed.def $(FINAL_NETLISTS)
+	scripts/check_withdrawn.sh $(PARTITION)/synth.v $(TOP)/synth.v $(ECO1)/synth.v $(LP)/synth.v $(PARTITION)/placed.def \
+	  $(TOP)/placed.def $(LP)/placed.def $(FINAL_NETLISTS)
 
 dly-pins:
 	$(PYTHON) scripts/check_dly.py $(FINAL_NETLISTS)

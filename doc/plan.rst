@@ -647,3 +647,41 @@ builds release 1.2's top from them. The change is made as follows:
 - The changed top is signed off as ``weever_demod_eco1``, with a ``[frozen]``
   table against release 1.2's final database and goals of no cell added,
   removed, moved or resized.
+
+Low-power partition of release 1.4
+----------------------------------
+
+Release 1.4 lowers the partition's power in its implementation alone and
+delivers it as a drop-in replacement under release 1.3's top. The RTL, bench,
+model and cases do not change, and make still builds release 1.3's partition
+from the same scripts. The new partition is signed off as
+``sova_partition_lp``, with its own design file
+(``designs/sova_partition_lp.json``), whose flow configuration
+``flow/sova_partition_lp.tcl`` holds the settings that differ, by stage:
+
+- Synthesis inserts a clock gate (``sg13g2_slgcp_1``) on each bank of 8 flops
+  or more that shares an enable, with the gate's test enable on
+  ``test_mode``, so that every flop shifts in scan. At placement each gate's
+  flops are split by place into clusters of 8, each behind its own copy of
+  the gate.
+- The cells that face the pins take release 1.3's masters and places from
+  release 1.3's final database (``scripts/pin_cells.tcl``): the delay cells
+  and port buffer of each signal port, and the register behind them. They are
+  fixed and kept out of repair, and each scan chain starts and ends on
+  release 1.3's flops.
+- The clock tree is built of ``sg13g2_buf_8`` with repeaters 300 um apart,
+  and two more ``sg13g2_buf_8`` behind the clock pin bring the flops' clock
+  back to release 1.3's latency. The tree builder keeps its buffers under
+  each clock gate, since the gate alone cannot drive 8 flops within the slew
+  limit.
+- A RAM's clock pin joins only a leaf of the tree that the clock pin reaches
+  through buffers alone (``scripts/check_ram_clock.py`` checks the final
+  netlist).
+
+The cell keeps the name ``sova_partition``, and its outline, pins, pin order,
+macro places and supply grid are release 1.3's. The block that uses it,
+``weever_demod_lp``, is release 1.3's changed top read again from its DEF over
+the new abstract (``flow/block_lp.tcl``) and streamed with the new
+partition's GDS. Its ``[frozen]`` table holds every layer, the placement and
+the clock tree against release 1.3's changed top, with no cell added,
+removed, moved or resized and no net rerouted.

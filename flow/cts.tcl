@@ -199,14 +199,83 @@ repair_clock_nets
 move_off_macros
 detailed_placement -max_displacement {1000 1000}
 estimate_parasitics -placement
+
+# BOUNDARY REGISTER CLOCKS
+# Where the design's settings name a table of another layout's pin cells, each register near a port whose
+# clock, against the mean of all registers, arrives earlier than it did in that layout by more than
+# 40 ps goes behind buffers on its leaf, one sg13g2_buf_8 for each step of the table's delay. Its ports
+# then keep their budgets, and hold repair adds no delay on their paths that the top would pay for.
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+    dict set arrivals [get_full_name $cell] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+set pin_cell_table [setting pin_cells ""]
+if {$pin_cell_table ne "" && [setting boundary_clock_step 0] > 0} {
+  set step [setting boundary_clock_step 0]
+  set arrivals [register_arrivals]
+  set mean [expr {[::tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set groups {}
+  set table [open $pin_cell_table]
+  foreach line [split [read $table] \n] {
+    if {[lindex $line 0] ne "register"} continue
+    lassign $line - name relative
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "boundary clocks: register $name is not in the netlist"
+    }
+    set late [expr {$relative - ([dict get $arrivals [string map {\\ {}} $name]] - $mean)}]
+    set stages [expr {$late > 0.04 ? max(1, int(round($late / $step))) : 0}]
+    if {$stages > 0} {
+      set clock_pin [$inst findITerm CLK]
+      dict lappend groups [list [[$clock_pin getNet] getName] $stages] $clock_pin
+    }
+  }
+  close $table
+  set buffers 0
+  set moved 0
+  foreach {key clock_pins} $groups {
+    lassign $key net_name stages
+    set net [$block findNet $net_name]
+    set x 0
+    set y 0
+    foreach iterm $clock_pins {
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $clock_pins]}]
+      set y [expr {$y + $pin_y / [llength $clock_pins]}]
+    }
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] boundary_clock_$buffers]
+      set output [odb::dbNet_create $block boundary_clock_${buffers}_net]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net $output
+      incr buffers
+    }
+    foreach iterm $clock_pins {
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+  }
+  puts "boundary clocks: $moved registers behind $buffers buffers, mean arrival [format %.3f $mean] ns"
+  global_connect
+  detailed_placement -max_displacement {1000 1000}
+  estimate_parasitics -placement
+}
+
 repair_setup 0.05
 # The top repairs hold to 0.05 ns here, as at global route and in the ECO: with the front-end branch on a
 # tree of its own, 0.15 ns took 707 delay cells (a6), beyond the room that the area bound leaves, and
 # 0.05 took 177 (a7).
 repair_timing -hold -hold_margin [expr {$design eq "weever_demod" ? 0.05 : 0.15}]
-if {[setting power_recovery 0] > 0} {
-  repair_timing -recover_power [setting power_recovery 0] -setup_margin [setting power_recovery_margin 0.4]
-}
 move_off_macros
 detailed_placement -max_displacement {1000 1000}
 check_placement

@@ -81,8 +81,34 @@ if {$design eq "weever_demod"} {
     replace_cell $name [$bigger getName]
   }
 }
+# The design's settings can widen the hold margin, because a hold buffer that legalization moves and the
+# router joins can lose part of its delay.
+# MACRO OUTPUTS
+# A RAM output whose routed net is over the pin's capacitance limit drives a buffer beside the pin that
+# takes all of the net's loads (the low-power partition: B_DOUT[30] at 70.4 fF against 64, to a register
+# that placement drew 295 um away).
+if {$design eq "sova_partition"} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set macro_buffers 0
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins $pin_name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock]} continue
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] ok x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name macro_output_$macro_buffers
+    puts "eco: $pin_name over its capacitance limit drives macro_output_$macro_buffers"
+    incr macro_buffers
+  }
+  if {$macro_buffers > 0} {
+    move_off_macros
+  }
+}
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup
-repair_timing -hold -hold_margin 0.05
+repair_timing -hold -hold_margin [setting eco_hold_margin 0.05]
 
 proc changed_cells {positions} {
   set changed {}

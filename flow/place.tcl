@@ -37,9 +37,10 @@ if {$pin_cell_table ne ""} {
   set table [open $pin_cell_table]
   set delay_cells 0
   set registers 0
+  set bypasses 0
   set ports 0
   foreach line [split [read $table] \n] {
-    if {$line eq "" || [string match #* $line]} continue
+    if {$line eq "" || [string match #* $line] || [lindex $line 0] eq "register"} continue
     lassign $line port direction chain register
     set port_net [[$block findBTerm $port] getNet]
     lappend pin_nets_kept $port_net
@@ -52,16 +53,19 @@ if {$pin_cell_table ne ""} {
       lassign $entry role master x y orient
       if {$role eq "port_buffer"} {
         pin_cell $buffer $master $x $y $orient
+        set port_net [[$buffer findITerm X] getNet]
         continue
       }
-      # A delay cell goes between the pin and the port buffer's input, or between the port buffer's
-      # input and what drove it.
+      # A cell goes between the pin and the port buffer's input or behind the port buffer's output, on the
+      # way in, or between the port buffer's input and what drove it, on the way out.
       set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] pin_delay_$delay_cells]
       set net [odb::dbNet_create $block pin_delay_${delay_cells}_net]
       if {$direction eq "INPUT"} {
         foreach iterm [$port_net getITerms] {
-          $iterm disconnect
-          $iterm connect $net
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+          }
         }
         [$cell findITerm A] connect $port_net
         [$cell findITerm X] connect $net
@@ -77,9 +81,15 @@ if {$pin_cell_table ne ""} {
       }
       pin_cell $cell $master $x $y $orient
       lappend pin_nets_kept $net
+      if {$direction eq "INPUT"} {
+        lappend pin_nets_kept [[$cell findITerm A] getNet]
+      }
       incr delay_cells
     }
     if {$register ne ""} {
+      if {$direction eq "INPUT"} {
+        lappend pin_nets_kept $port_net
+      }
       lassign $register name master x y orient
       set inst [$block findInst $name]
       if {$inst eq "NULL"} {
@@ -87,6 +97,29 @@ if {$pin_cell_table ne ""} {
       }
       pin_cell $inst $master $x $y $orient 1
       incr registers
+
+      # Synthesis can leave a buffer between an output register and its port, which repair took out in
+      # the other layout but cannot take out next to a kept cell, so it goes here.
+      if {$direction ne "INPUT"} {
+        set input [$buffer findITerm A]
+        for {set step 0} {$step < 8} {incr step} {
+          set driver ""
+          foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set driver [$iterm getInst]
+            }
+          }
+          if {$driver eq "" || $driver eq $inst || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+          set bypassed [$input getNet]
+          $input disconnect
+          $input connect [[$driver findITerm A] getNet]
+          if {[llength [$bypassed getITerms]] == 1 && [llength [$bypassed getBTerms]] == 0} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $bypassed
+            incr bypasses
+          }
+        }
+      }
     }
     incr ports
   }
@@ -97,10 +130,17 @@ if {$pin_cell_table ne ""} {
   foreach inst $pin_cells_kept {
     $inst setDoNotTouch 1
   }
+  # A net behind a port buffer stays free where it also feeds other logic.
   foreach net $pin_nets_kept {
-    $net setDoNotTouch 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads == 1 || [llength [$net getBTerms]] > 0} {
+      $net setDoNotTouch 1
+    }
   }
-  puts "pin cells: $ports ports, $delay_cells delay cells, $registers registers fixed"
+  puts "pin cells: $ports ports, $delay_cells delay cells, $registers registers fixed, $bypasses buffers taken out"
 }
 
 # CLOCK GATE CLUSTERS

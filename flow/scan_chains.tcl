@@ -75,14 +75,58 @@ foreach flop $flops {
 # back down the right half, so both of its ends lie near the pin edge.
 set strips {}
 set sorted [lsort -real -index 0 $flops]
+set orders {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
   set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
   set strip [lrange $sorted $first $last]
   set half [expr {[llength $strip] / 2}]
-  set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1] \
+  lappend orders [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1] \
     [serpentine [lrange $strip $half end] 0]]
+}
 
+# Where the design's settings name a table of another layout's pin cells, each chain starts and ends on
+# the flops that faced its scan ports there, so that the ports keep their paths.
+set pin_cell_table [setting pin_cells ""]
+if {$pin_cell_table ne ""} {
+  set ends {}
+  set table [open $pin_cell_table]
+  foreach line [split [read $table] \n] {
+    if {$line eq "" || [string match #* $line] || [lindex $line 0] eq "register"} continue
+    lassign $line port direction chain register
+    if {[regexp {^scan_(in|out)\[(\d+)\]$} $port -> side number] && $register ne ""} {
+      set inst [$block findInst [lindex $register 0]]
+      if {$inst eq "NULL"} {
+        error "scan chains: [lindex $register 0] is not in the netlist"
+      }
+      dict set ends $number $side $inst
+    }
+  }
+  close $table
+  set forced [concat {*}[lmap {number sides} $ends {dict values $sides}]]
+  set kept {}
+  foreach order $orders {
+    lappend kept [lmap inst $order {
+      if {$inst in $forced} continue
+      set inst
+    }]
+  }
+  set orders $kept
+  foreach {number sides} $ends {
+    set order [lindex $orders $number]
+    if {[dict exists $sides in]} {
+      set order [linsert $order 0 [dict get $sides in]]
+    }
+    if {[dict exists $sides out] && [dict get $sides out] ne [lindex $order 0]} {
+      lappend order [dict get $sides out]
+    }
+    lset orders $number $order
+  }
+  puts "scan chains: ends of [dict size $ends] chains taken from $pin_cell_table"
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set order [lindex $orders $chain]
   set previous [port_net "scan_in\[$chain\]"]
   foreach inst $order {
     set iterm [$inst findITerm SCD]

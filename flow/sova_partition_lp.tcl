@@ -20,8 +20,11 @@ dict set flow_settings clock_tree_options {-root_buf sg13g2_buf_8 -buf_list {sg1
   -distance_between_buffers 300 -repair_clock_nets}
 dict set flow_settings clock_root_delay {sg13g2_buf_8 sg13g2_buf_8}
 dict set flow_settings clock_fanout_buffer sg13g2_buf_8
+# Registers near the ports keep release 1.3's clock arrival against the mean, in steps of one buffer,
+# about 90 ps at the slow corner.
+dict set flow_settings boundary_clock_step 0.09
 
-# REPAIR
-# Cells on paths with more than 0.45 ns of setup slack are sized down after the tree.
-dict set flow_settings power_recovery 100
-dict set flow_settings power_recovery_margin 0.45
+# ECO
+# Hold is repaired to 0.12 ns on the routed database, because legalization and routing of the new
+# buffers took 0.07 ns off a 0.05 ns margin in a trial.
+dict set flow_settings eco_hold_margin 0.12

@@ -126,3 +126,36 @@ lever, from trials on the partition's own placement or from the breakdown.
 
 The predictions add up to 4.8 mW, so 32.1 mW is in reach, with the clock
 tree giving most of it.
+
+Attempts
+--------
+
+Each attempt was judged at the tree stage, against release 1.3's tree
+(``scripts/tree_report.tcl``: arrivals at the flops, slow and fast, with the
+clock wires estimated on Metal4 as the tree builder sees them; on release
+1.3's tree this gave arrivals within 65 ps of sign-off's), and at global
+route, and routed only if it held the floors and the latency window.
+
+=====  ==============================================  =====================================================
+Run    Change                                          Result
+=====  ==============================================  =====================================================
+lp1    Clock gates, pin cells, leaves of 6 flops on    Tree stage: arrivals 0.16 to 0.23 ns later than
+       ``sg13g2_buf_4`` and a trunk of                 release 1.3's at slow (platform estimate). Not
+       ``sg13g2_buf_8``, power recovery                routed.
+lp2    Tree of ``sg13g2_buf_8`` with a                 Tree stage: gates alone drove their 8 flops with
+       ``sg13g2_buf_16`` root; the buffers under each  0.49 ns of slew at typical, and the gated flops
+       gate taken out                                  spread from 0.39 ns early to 0.02 ns late. Not routed.
+T1-T4  Tree trials on lp2's placement, buffers under   All-``sg13g2_buf_8`` tree with two buffers behind the
+       the gates kept                                  pin (T3): earliest, latest and mean arrival within
+                                                       70 ps of release 1.3's at slow and fast.
+lp3    T3's tree, power recovery                       Routed and signed off but for the record: 31.70 mW,
+                                                       setup +0.646 ns, hold +0.080 ns. Paths through the
+                                                       pins lost up to 0.77 ns in flat timing.
+lp4    lp3 without power recovery; scan chains start   Sign-off timing: hold -0.022 ns at a RAM input and a
+       and end on release 1.3's flops; synthesis       RAM output at 67.7 fF (limit 64). Paths through the
+       buffers at output registers taken out           pins lost up to 0.94 ns: hold repair put delay cells
+                                                       on input paths where release 1.3 had none.
+lp5    lp4 with ``repair_design`` and a 0.12 ns hold   Flow's final setup +0.156 ns: ``repair_design`` on
+       margin in the ECO                               the routed reset tree added weak fanout buffers. Not
+                                                       signed off.
+=====  ==============================================  =====================================================

@@ -29,8 +29,9 @@ proc driver {net} {
 }
 
 # CHAINS
-# From each signal port but the clock: the delay cells and the port buffer in the order met from the pin,
-# then the register behind them where there is exactly one.
+# From each signal port but the clock: every cell met from the pin while each net has one load, in order,
+# the delay cells ahead of the port buffer, the port buffer, and the delay cells and repair buffers behind
+# it, then the register behind them where there is exactly one.
 set table [open $table_file w]
 puts $table "# port direction {{role master x y orient} ...} {register master x y orient}"
 set ports 0
@@ -49,7 +50,8 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
         lappend chain [cell_entry hold $inst]
       } elseif {[string match sg13g2_buf_* $master] && [lsearch -index 0 $chain port_buffer] < 0} {
         lappend chain [cell_entry port_buffer $inst]
-      } elseif {[string match sg13g2_dlygate* $master]} {
+      } elseif {[string match sg13g2_dlygate* $master] || [string match sg13g2_buf_* $master]} {
+        lappend chain [cell_entry inner $inst]
       } else {
         if {[is_register $inst] && [lsearch -index 0 $chain port_buffer] >= 0} {
           set register [cell_entry [$inst getName] $inst]
@@ -66,8 +68,8 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_buf_* $master] && [llength $chain] == 0} {
         lappend chain [cell_entry port_buffer $inst]
-      } elseif {[string match sg13g2_dlygate* $master] && [llength $chain] > 0} {
-        lappend chain [cell_entry hold $inst]
+      } elseif {([string match sg13g2_dlygate* $master] || [string match sg13g2_buf_* $master]) && [llength $chain] > 0} {
+        lappend chain [cell_entry inner $inst]
       } else {
         if {[is_register $inst] && [llength $chain] > 0} {
           set register [cell_entry [$inst getName] $inst]
@@ -85,3 +87,63 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
 }
 close $table
 puts "pin cells: $ports ports in $table_file"
+
+# BOUNDARY REGISTERS
+# Where the start database's parasitics are given, each register within three cells of a signal port gets
+# its clock arrival at the slow corner less the mean over all registers, which the port budgets follow.
+if {[info exists ::env(SPEF)]} {
+  source build/kit/kit.tcl
+  read_liberty $kit_cell_lib(slow)
+  foreach macro {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_liberty $kit_macro_lib($macro,slow)
+  }
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+  read_sdc flow/sdc/sova_partition_func.sdc
+  set_propagated_clock [all_clocks]
+
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    dict set arrivals [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[dict values $arrivals]]] / [dict size $arrivals]}]
+
+  # Registers reached from an input, or reaching an output, through at most three cells.
+  proc boundary_registers {net forward depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} continue
+      if {[is_register $inst]} {
+        lappend found [$inst getName]
+      } elseif {$depth < 3} {
+        foreach next [$inst getITerms] {
+          if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL" &&
+              [[$next getNet] getSigType] eq "SIGNAL"} {
+            lappend found {*}[boundary_registers [$next getNet] $forward [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+    return $found
+  }
+  set boundary {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en test_mode} || [$bterm getNet] eq "NULL"} continue
+    foreach name [boundary_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}] 0] {
+      set cell_name [get_full_name [get_cells [string map {\\ {}} $name]]]
+      if {[dict exists $arrivals $cell_name] && ![dict exists $boundary $name]} {
+        dict set boundary $name [expr {[dict get $arrivals $cell_name] - $mean}]
+      }
+    }
+  }
+  set table [open $table_file a]
+  puts $table "# register name arrival_less_mean"
+  dict for {name relative} $boundary {
+    puts $table [list register $name [format %.4f $relative]]
+  }
+  close $table
+  puts "boundary registers: [dict size $boundary], mean arrival [format %.3f $mean] ns"
+}
