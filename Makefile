@@ -162,13 +162,17 @@ LP_SETTINGS := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.
 LP_VIEWS := $(LP)/views_final
 LP_VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(LP_VIEWS)/sova_partition_$(corner).lib) $(LP_VIEWS)/sova_partition.lef
 $(LP)/%: export FLOW_SETTINGS := $(LP_SETTINGS)
-.PHONY: lp-synth lp-place lp-cts lp-grt lp-final lp-views
+.PHONY: lp-synth lp-place lp-cts lp-grt lp-final lp-views lp-picture
 lp-synth: $(LP)/synth.v
 lp-place: $(LP)/placed.odb
 lp-cts: $(LP)/cts.odb
 lp-grt: $(LP)/grt.odb
 lp-final: $(LP)/final.gds $(LP)/routed.png
 lp-views: $(LP_VIEW_FILES)
+lp-picture: $(LP)/gates.png
+$(LP)/gates.png: $(LP)/final.def scripts/gate_picture.py
+	klayout -zz -rd def_file=$(LP)/final.def -rd png_file=$@ -rd width=1600 -rd aspect=0.47 \
+	  -rd layer_props=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -r scripts/gate_picture.py
 
 $(LP)/pin_cells.sha: $(PARTITION)/final.odb FORCE
 	@$(STAMP) $@ $(PARTITION)/final.def $(PARTITION)/final_slow.spef scripts/pin_cells.tcl flow/sdc/sova_partition_func.sdc

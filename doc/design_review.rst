@@ -15,7 +15,12 @@ come from a review of the release 1.3 plan (two sticky loop-limit bits in
 ``STATUS`` and an ``ID`` revision, made as a metal-only ECO with the top's
 spare cells), made by reading the plan, the register block, the loop
 filters, the spare-cell, scan and ECO scripts, the top's sign-off
-configuration and the t11 record.
+configuration and the t11 record. Rows R19 to R23 come from a review of the
+release 1.4 plan (the partition's power lowered in its implementation and
+delivered as a drop-in partition under release 1.3's top), made by reading
+the plan, the clock-tree, synthesis and views scripts, the sign-off
+configurations and the command's rules for levels, frozen layouts and
+power, and the r07, e2 and rel9 records.
 
 The last column gives what the records of the named runs show, and says so
 where there is no record. Top run t08 stopped after 21 checks and failed
@@ -276,6 +281,70 @@ passed 16 of 16 items again. The runs are listed in *Runs*.
      - e2: bench 16 of 16 (every ``apb`` run reads ``ID``), equiv 6 of 6,
        and ``build/weever_demod_eco1/spare_map.log`` lists the spares, among
        them the ``ID read`` inverter and the ``read_data[0] next`` NOR.
+   * - R19
+     - The tree script joins each RAM clock pin to the nearest leaf net with a
+       load to spare, walking through clock gates as well as buffers. Once
+       synthesis gates wider banks, a RAM can join a leaf under a gate and
+       loses its edges while that bank is idle.
+     - high
+     - A RAM clock pin joins only a leaf that the root reaches through
+       buffers alone, and a netlist check shows that every RAM clock pin
+       reaches ``clk`` through buffers alone.
+     - ``make ram-clocks`` (``scripts/check_ram_clock.py``), which also moves
+       one RAM under a gate in memory and must then fail; the partition's
+       gate simulation and equivalence
+     - lp6: 6 of 6 RAM clock pins reach ``clk`` through 8 to 10 buffers, and
+       the moved pin fails ("clock gate ... drives net"); gatesim and equiv
+       pass in the sign-off run (``runs/power.rst``).
+   * - R20
+     - If the block's layout is release 1.3's changed top database or a copy
+       of it, the frozen check compares a database with itself and stops,
+       and the top's antenna check judges the old abstract's pins.
+     - high
+     - ``flow/block_lp.tcl`` reads the changed top's DEF over the new
+       partition abstract into ``build/weever_demod_lp/final.odb`` and
+       streams its GDS with the new partition's GDS; ``frozen.start`` stays
+       at release 1.3's changed top.
+     - The block's frozen check and goals, and its antenna check
+     - See the block's sign-off run in ``runs/power.rst``.
+   * - R21
+     - Down-sizing and buffer removal on the partition's own 5 ns port
+       budgets pick the port buffers and pin registers first, which changes
+       the pins' capacitance, arcs and antenna figures under a frozen top.
+     - medium
+     - The pin cells (delay cells, port buffer and the register behind them)
+       take release 1.3's masters and places from its final database and are
+       held; the pins are compared with release 1.3's views before the block
+       is run.
+     - ``make lp-pins`` (``scripts/compare_pins.py``), the block's flat
+       timing and antenna check
+     - lp6: the abstract differs from release 1.3's only in the ``clk`` pin's
+       antenna figures. Power recovery (lp3) lost up to 0.77 ns on paths
+       through the pins and was left out. Paths through the pins still lose
+       more than 0.1 ns (open, ``runs/power.rst``).
+   * - R22
+     - A 25 ps latency window cannot hold inserted clock gates, and the
+       boundary paths have far more slack than that window protects.
+     - medium
+     - The latency window and the loss allowed on a path through a pin are
+       100 ps. Gated branches are balanced by the tree builder, and the
+       latency is judged at the tree stage.
+     - ``scripts/tree_report.tcl`` at each attempt's tree stage, the latency
+       at slow and fast in the sign-off run, the block's flat timing
+     - T3 and lp6: earliest, latest and mean arrival within 70 ps of release
+       1.3's at the tree stage; sign-off figures in ``runs/power.rst``.
+   * - R23
+     - The aim was fixed before the breakdown, with the RAMs estimated at
+       about half of the partition's power.
+     - medium
+     - The breakdown is recorded first, the aim restated as a share of the
+       power outside the RAMs, and each lever predicted before its run.
+       Decap is no lever.
+     - ``runs/power.rst`` (``scripts/power_breakdown.py`` on r07's sign-off
+       table)
+     - The RAMs draw 7.36 mW (20.6%), so the aim is 12.6% of the 28.29 mW
+       outside them; the predictions sum to 4.8 mW, and lp6 reaches the
+       aim (``runs/power.rst``).
    * - S1
      - The loop's jitter shortens the strobe spacing to 0.999 input samples
        at full rate, so five strobes fall in one cycle (at 0.002, 1.001,

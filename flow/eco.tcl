@@ -83,6 +83,48 @@ if {$design eq "weever_demod"} {
 }
 # The design's settings can widen the hold margin, because a hold buffer that legalization moves and the
 # router joins can lose part of its delay.
+# CLOCK FLOOR
+# The tree builder leaves a few registers on shallow leaves, which the routed wires put up to 0.19 ns
+# ahead of the mean at the slow corner (lp6) and which set the earliest arrival. Where the design's
+# settings give a floor, every register further ahead of the mean than that goes behind one more buffer
+# on its leaf.
+set floor [setting eco_clock_floor 0]
+if {$floor > 0} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[::tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set groups {}
+  dict for {pin_name arrival} $arrivals {
+    if {$arrival >= $mean - $floor} continue
+    set pin [get_pins $pin_name]
+    set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm [get_property $pin lib_pin_name]]
+    dict lappend groups [[$iterm getNet] getName] $iterm
+  }
+  set floor_buffers 0
+  foreach {net_name clock_pins} $groups {
+    lassign [[lindex $clock_pins 0] getAvgXY] ok x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_floor_$floor_buffers]
+    set output [odb::dbNet_create $block clock_floor_${floor_buffers}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    foreach iterm $clock_pins {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr floor_buffers
+  }
+  puts "eco: [llength [concat {*}[dict values $groups]]] registers more than $floor ns ahead of the mean\
+    arrival [format %.3f $mean] ns behind $floor_buffers buffers"
+  global_connect
+}
+
 # MACRO OUTPUTS
 # A RAM output whose routed net is over the pin's capacitance limit drives a buffer beside the pin that
 # takes all of the net's loads (the low-power partition: B_DOUT[30] at 70.4 fF against 64, to a register

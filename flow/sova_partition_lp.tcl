@@ -28,3 +28,6 @@ dict set flow_settings boundary_clock_step 0.09
 # Hold is repaired to 0.12 ns on the routed database, because legalization and routing of the new
 # buffers took 0.07 ns off a 0.05 ns margin in a trial.
 dict set flow_settings eco_hold_margin 0.12
+# Registers more than 0.14 ns ahead of the mean on the routed wires go behind one more buffer, which keeps
+# the earliest arrival within 0.1 ns of release 1.3's.
+dict set flow_settings eco_clock_floor 0.14

@@ -158,4 +158,110 @@ lp4    lp3 without power recovery; scan chains start   Sign-off timing: hold -0.
 lp5    lp4 with ``repair_design`` and a 0.12 ns hold   Flow's final setup +0.156 ns: ``repair_design`` on
        margin in the ECO                               the routed reset tree added weak fanout buffers. Not
                                                        signed off.
+lp6    lp4 with release 1.3's whole pin chains         SIGNOFF PASS (30 checks), 31.77 mW, setup +0.777 ns,
+       recreated and held, boundary registers'         hold +0.121 ns, after an ECO buffer for a RAM output
+       clock arrival kept against the mean, ECO hold   at 70.4 fF. Earliest arrival at slow 0.147 ns ahead of
+       margin 0.12 ns                                  release 1.3's (window 0.1 ns); pins lost up to 0.55 ns.
+lp7    lp6 with a clock floor in the ECO (registers    SIGNOFF PASS (30 checks, ``--record``), 31.82 mW,
+       more than 0.14 ns ahead of the mean behind one  setup +0.777 ns, hold +0.120 ns; latency within
+       more buffer: 4 registers)                       0.1 ns of release 1.3's; pins lost up to 0.55 ns.
 =====  ==============================================  =====================================================
+
+lp6 and lp7 were routed from the same database (lp6's route); lp7 reran the
+ECO and the stages after it.
+
+Result (lp7)
+------------
+
+======================  =========  =========  =========
+Sign-off figure (mW)    r07        lp7        Change
+======================  =========  =========  =========
+Clock network           10.090      6.326     -3.764
+Registers               11.821     11.483     -0.338
+Combinational            6.380      6.653     +0.273
+RAM macros               7.361      7.362     +0.001
+Total                   35.652     31.824     -3.828
+======================  =========  =========  =========
+
+The partition draws 31.82 mW, 10.7% below release 1.3's and under the aim of
+32.1 mW; four of them put the block at about 185.3 mW. By class (mW): clock
+tree buffers 10.068 to 6.121, clock gates 0.021 to 0.205 (55 gates),
+matched filters 11.617 to 11.623, branch metrics and ACS 2.658 to 2.516.
+
+=======================  ===========  ==========  ==================================================
+Lever                    Predicted    Measured    Cost
+=======================  ===========  ==========  ==================================================
+Clock tree buffers       -4.0 mW      -3.95 mW    0.27 ns more skew at slow (0.258 against 0.153 ns
+                                                  in sign-off's figure); clock-pin slew 104 ps (56)
+Clock gates              -0.7 mW      about       43 gates and their enable fan-out; the buffers the
+                                      -0.15 mW    tree builder hangs under each gate; the enables'
+                                                  paths near ``window_start`` and ``smp_bus_valid``
+Cells sized down         < 0.1 mW     left out    lp3: up to 0.77 ns lost on paths through the pins
+Buffering beyond limits  not applied  -           -
+=======================  ===========  ==========  ==================================================
+
+The gates save less than predicted: the registers' power fell by only
+0.34 mW against the 0.63 mW predicted for their clock pins, and the gates
+and the 2 to 3 buffers under each add about 0.2 mW. Combinational power rose
+by 0.27 mW with the gates' enable logic and hold buffering. The cost in area
+is 0.4% (327,505 against 326,264 um2 of cells), and 1,176 more placed cells
+(23,487).
+
+Setup slack at the slow corner is +0.777 ns (floor +0.30, release 1.3
++0.686), hold +0.120 ns at the fast corner. IR drop is 0.121%. Mutants,
+coverage, equivalence and gate simulation pass as in release 1.3.
+
+Clock latency
+-------------
+
+Arrivals at the registers' clock pins, from the flow's final parasitics
+(``scripts/report_physical.tcl``), in ns:
+
+=============  =========================  =========================  ========
+Corner         r07 (min, mean, max)       lp7 (min, mean, max)       Window
+=============  =========================  =========================  ========
+slow           1.459, 1.583, 1.622        1.366, 1.507, 1.641        0.1 ns
+fast           0.625, 0.703, 0.728        0.545, 0.608, 0.659        0.1 ns
+=============  =========================  =========================  ========
+
+Every figure lies within 0.1 ns of release 1.3's, the fast mean by 5 ps.
+The skew over the registers is 0.274 ns at slow (0.163 in r07).
+
+Pins and abstract
+-----------------
+
+``make lp-pins`` (``scripts/compare_pins.py``) compares lp7's views with
+release 1.3's. The abstract differs only in the ``clk`` pin's antenna
+figures (gate area 2.9016 to 0.7254 um2, diffusion area 4.0308 to
+2.0154 um2 on Metal2), because the clock pin now meets two ``sg13g2_buf_8``
+where it met ``sg13g2_buf_16``::
+
+    -clk: ANTENNADIFFAREA 4.0308 LAYER Metal2 ;
+    +clk: ANTENNADIFFAREA 2.0154 LAYER Metal2 ;
+    -clk: ANTENNAGATEAREA 2.9016 LAYER Metal2 ;
+    +clk: ANTENNAGATEAREA 0.7254 LAYER Metal2 ;
+
+All 118 pins and 208 arcs a corner are present in both. The pin cells keep
+release 1.3's masters and places, but 103 pins' capacitance differs by up to
++20.5 fF (``smp_bus_data[25]`` at slow), from the routed wire between the pin
+and its first cell. Every arc's values change, by up to +522 ps
+(``window_start`` setup at slow).
+
+Boundary (open)
+---------------
+
+Flat timing of the block (both netlists, sign-off's parasitics) against
+release 1.3's gives the top's worst setup and hold unchanged, +0.043 and
++0.063 ns, and the worst boundary paths at +0.749 ns of setup (slow) and
++0.116 ns of hold (fast), against +0.817 and +0.204 ns. But paths through 22
+of the 116 partition pins lose more than 0.1 ns at some corner, up to
+0.552 ns (``window_start``, setup at slow). The pins are ``rst_n``,
+``smp_bus_valid``, ``window_start``, ``scan_in[0]``, ``scan_out[0:2]``,
+``soft_bit[1]``, ``soft_bit[4]`` and 13 ``smp_bus_data`` bits. The causes
+found: the gated line banks' enables come from logic beside
+``window_start`` and ``smp_bus_valid`` and fan out to 20 gate copies; the
+reset tree behind ``rst_n`` is buffered anew; hold repair on the
+partition's own budgets added delay cells on input paths (lp4, 0.94 ns),
+which holding release 1.3's pin chains (lp6) cut to 0.55 ns. Two attempts at
+the boundary are recorded (lp4 and lp6); the miss stands in
+``signoff/pending``.

@@ -422,3 +422,73 @@ means the stage did not produce the figure.
      - 0
      - partition 326,264 (56.5%); tops 800,003 (60.8% of the own area)
      - *rel9* in ``runs/release.rst``; SIGNOFF PASS at all three, every own check passes, 6,975 s
+   * - lp1
+     - ``sova_partition_lp``: clock gates, release 1.3's pin cells, leaves of 6 flops on ``sg13g2_buf_4``, power recovery
+     - clock tree, judged there
+     - +0.443 (flow)
+     - 0
+     - +0.118 (flow)
+     - -
+     - -
+     - -
+     - ``runs/power.rst``; arrivals 0.16 to 0.23 ns later than release 1.3's, not routed
+   * - lp2
+     - ``sova_partition_lp``: tree of ``sg13g2_buf_8`` on a ``sg13g2_buf_16`` root, gates driving their flops alone
+     - clock tree, judged there
+     - +0.443 (flow)
+     - 0
+     - +0.118 (flow)
+     - -
+     - -
+     - -
+     - ``runs/power.rst``; gated flops at 0.49 ns of slew, not routed
+   * - lp3
+     - ``sova_partition_lp``: all-``sg13g2_buf_8`` tree with two buffers behind the pin (trial T3), power recovery
+     - sign-off
+     - +0.646
+     - 0
+     - +0.080
+     - none
+     - 0
+     - 325,304 (56.5%)
+     - ``runs/power.rst``; 31.70 mW; passes but for the record; pins lose up to 0.77 ns
+   * - lp4
+     - ``sova_partition_lp``: lp3 without power recovery, scan chain ends and output buffers as release 1.3's
+     - sign-off timing only
+     - +0.754
+     - 0
+     - -0.022
+     - none
+     - -
+     - -
+     - ``runs/power.rst``; RAM output at 67.7 fF; pins lose up to 0.94 ns
+   * - lp5
+     - ``sova_partition_lp``: lp4 with ``repair_design`` and a 0.12 ns hold margin in the ECO
+     - final (flow)
+     - +0.156 (flow)
+     - 0
+     - +0.121 (flow)
+     - none
+     - -
+     - -
+     - ``runs/power.rst``; weak fanout buffers in the reset tree, not signed off
+   * - lp6
+     - ``sova_partition_lp``: whole pin chains held, boundary clock arrival, ECO hold margin 0.12 ns and RAM output buffer
+     - sign-off
+     - +0.777
+     - 0
+     - +0.121
+     - none
+     - 0
+     - 327,394 (56.6%)
+     - ``runs/power.rst``; SIGNOFF PASS, 31.77 mW; earliest arrival 0.147 ns ahead of release 1.3's
+   * - lp7
+     - ``sova_partition_lp``: lp6 with the ECO's clock floor
+     - sign-off, ``--record``
+     - +0.777
+     - 0
+     - +0.120
+     - none
+     - 0
+     - 327,505 (56.6%)
+     - ``runs/power.rst``; SIGNOFF PASS, 30 checks, 31.82 mW; latency within 0.1 ns

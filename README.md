@@ -57,6 +57,15 @@ Release 1.2 hung the top's front-end cone from its own clock branch, which
 took the top's setup slack on 0.1.4 from +0.005 to +0.043 ns, short of the
 +0.15 ns aimed at (see below).
 
+**Release 1.4 is in preparation and not released.** It lowers the
+partition's power in its implementation alone and delivers it as a drop-in
+partition, `sova_partition_lp`, under release 1.3's changed top; the block
+that uses it is `weever_demod_lp`. Both sign off in their own runs (lp7 and
+b1, see below): the partition draws 31.82 mW on its workload against
+35.65 mW, 10.7% less and under the aim of 32.1 mW. Its release run has not
+been made, and paths through 22 partition pins lose more than the 0.1 ns
+allowed against release 1.3 (`signoff/pending`).
+
 ## Targets and results
 
 Figures in this table are the partition's and release 1.2's top, from the
@@ -121,6 +130,32 @@ where this table differs.
 | Four-state reset | no unknown control output | 908,463 checks over 1,409 cycles on the patched RTL, none unknown | `tb/reset_x` in the patched copy |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20, 85% at a release | 99.55% of lines and 99.15% of branches of the patched RTL; mutants 27 of 30 (90%) and 18 of 20, none of the draw in the new logic | e2 |
 
+### Release 1.4: the low-power partition and the block (in preparation)
+
+`sova_partition_lp` is the partition built from the same RTL, bench and
+cases with the settings of `flow/sova_partition_lp.tcl` (clock gates at
+synthesis, a clock tree of `sg13g2_buf_8`, release 1.3's pin cells held; see
+*Weever-DEMOD specification*, low-power partition of release 1.4, and
+`runs/power.rst`). `weever_demod_lp` is release 1.3's changed top read again
+over its abstract. Figures are from the sign-off runs lp7 (`signoff run
+signoff/sova_partition_lp.toml --record`) and b1 (`signoff run
+signoff/weever_demod_lp.toml --record`) on the layouts that `make lp-final
+lp-views block` builds, at commit `COMMIT`. No release run of 1.4 has been
+made.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS at both | partition SIGNOFF PASS, 30 checks; block BLOCKCHECKS | lp7, b1 |
+| Partition power | at most 32.1 mW on the workload (10% below 35.7) | 31.82 mW (35.65 in release 1.3): clock network 6.33 (10.09), registers 11.48 (11.82), logic 6.65 (6.38), RAMs 7.36 | lp7 |
+| Block power | at most 186.3 mW | BLOCKPOWER mW, the partitions counted from lp7 | b1 |
+| Partition setup | at least +0.30 ns at slow, func | +0.777 ns (release 1.3 +0.686); hold +0.120 ns at fast | lp7 |
+| Drop-in | outline, pins, pin order, ports as release 1.3's; LEF differs at most in antenna figures | frozen 4 of 4 against release 1.3's partition; the abstract differs only in the `clk` pin's antenna figures | lp7, `make lp-pins` |
+| Clock latency | earliest, latest and mean within 0.1 ns of release 1.3's, slow and fast | slow 1.366, 1.507, 1.641 ns (1.459, 1.583, 1.622); fast 0.545, 0.608, 0.659 ns (0.625, 0.703, 0.728) | lp7, `scripts/report_physical.tcl` |
+| RAM clocks | every RAM clock pin reaches `clk` through buffers alone | 6 of 6; the check fails on a RAM moved under a gate | `make ram-clocks` |
+| Block frozen | every layer, placement and clock tree as release 1.3's; no cell added, removed, moved or resized, no net rerouted | frozen 20 of 20, BLOCKFROZEN | b1 |
+| Boundary | no path through a partition pin loses more than 0.1 ns; the top's worst setup and hold do not fall | top +0.043 and +0.063 ns, unchanged; **not met**: paths through 22 of 116 pins lose up to 0.552 ns (`window_start`, setup, slow), while every boundary path keeps +0.749 ns of setup and +0.116 ns of hold | `scripts/flat_timing.sh`, `scripts/boundary_compare.py` |
+| Scan shift | every chain | partition 8 of 8 (1,833 flops); block 9 of 9 (10,988 flops) | `scripts/scan_shift.py` |
+
 `MF_TAPS` is 6: the trial synthesis gave 18,732, 23,547 and 27,599 cells a
 partition at 6, 8 and 10 taps. The top's own logic is nearly three times its
 estimate, mostly in the forty interpolator and sixteen derotator multipliers
@@ -128,7 +163,24 @@ that four (and at times five) samples a cycle need.
 
 ## What is open
 
-Nothing stands in `signoff/pending`. Open after release 1.3:
+Open for release 1.4:
+
+- Its release run (`make signoff` from a clean clone) has not been made.
+  The partition and the block sign off in their own runs, lp7 and b1.
+- Paths through 22 of the partition's 116 pins lose more than the 0.1 ns
+  allowed against release 1.3, up to 0.552 ns (`signoff/pending`). The top's
+  worst setup and hold do not move, and the boundary paths keep at least
+  +0.749 ns of setup and +0.116 ns of hold. The causes found are the gated
+  banks' enables beside `window_start` and `smp_bus_valid`, the reset tree
+  behind `rst_n`, and hold delay on input paths; two attempts (lp4, lp6) are
+  recorded in `runs/power.rst`.
+- The clock gates save about 0.15 mW, against 0.7 mW predicted, because the
+  buffers that the tree builder hangs under each gate run whenever it is
+  open.
+- The partition's clock skew rises from 0.153 to 0.258 ns (sign-off's
+  figure) and its clock-pin slew from 56 to 104 ps, within the 150 ps limit.
+
+Open after release 1.3:
 
 - The changed top's worst hold path is the carrier flag's new scan link
   into `u_carrier_loop_filter.phase_step[5]`, +0.063 ns at the fast corner
@@ -136,9 +188,11 @@ Nothing stands in `signoff/pending`. Open after release 1.3:
 - Its clock-pin slew reads 142.28 ps against 142.22 ps in release 1.2: the
   tree's cells and wires are unchanged, and the new wires beside it add
   coupling.
-- The bench checks the new bits' edge timing at the pins within the bounds
-  that an APB transfer allows, so a design that loaded a `STATUS` write one
-  edge before a read and let the clear win would pass it.
+- The patched bench now checks a `STATUS` write of 1 against a set at the
+  exact edge that the specification gives (`limit_edges`): a write loaded
+  one edge early, or a clear that wins, each fails it, as each already
+  failed the earlier check. A design with both faults behaves as the
+  specified one at the pins, and no test at the pins can tell them apart.
 
 Open since release 1.2:
 
@@ -189,19 +243,26 @@ Python 3 with NumPy runs the reference model.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage at both levels, lock, design and bench of the changed top on the patched copy, the model's self-test, the unit benches, the four-state reset simulation, the latency check at 6, 8 and 10 taps, the partition through placement, the top through placement on the placed partition's views, the floorplan checks and `signoff run --early` at both levels |
-| `make signoff` | the release run: every level rebuilt to GDS and hand-off views, the changed top made from the frozen one, `signoff run --release` at the partition, the frozen top and the changed top, and the project's own checks on each, with each step's log and time in `build/release`; over two hours |
+| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage at both levels, lock, design and bench of the changed top on the patched copy, the locks of release 1.4's partition and block, the model's self-test, the unit benches, the four-state reset simulation, the latency check at 6, 8 and 10 taps, the partition through placement, the top through placement on the placed partition's views, the floorplan checks and `signoff run --early` at both levels |
+| `make signoff` | the release run: release 1.3's partition, top and changed top and release 1.4's partition and block rebuilt to GDS and views, `signoff run --release` at the partition, the changed top, the low-power partition and the block, the project's own checks on each, the hand-offs, flat timing and the boundary comparison, with each step's log and time in `build/release`; over two hours |
 | `make partition-final views` | the partition to GDS, and its abstract and timing views, one corner a session |
 | `make top-final` | the top to GDS on the routed partition's views |
 | `make eco1-src` | the patched copy of the RTL, bench, model and cases in `build/weever_demod_eco1/src` (`eco/apply.sh`, `eco/release13.patch`) |
 | `make eco1-final`, `make eco1-views` | the changed top: the patch synthesized, mapped onto spare cells (`eco/spare_map.py`), wired and routed in metal on release 1.2's final database (`eco/metal_eco.py`), finished to GDS, and its views |
 | `make eco1-picture` | the changed region with the spare cells used and the nets routed (`doc/images/weever_demod_eco1_region.png`) |
 | `eco/new_paths.sh SIGNOFF_DIR OUT [PLAN]` | the new paths and the worst paths of each mode at every corner, on a sign-off run's netlist and parasitics |
-| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlists with and without supplies, stand-alone SDC for each mode and corner, and a manifest, for the partition and the changed top in `build/handoff`, then every view read back; `make handoff-1.2` does the same for release 1.2's top in `build/handoff_1.2` |
+| `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlists with and without supplies, stand-alone SDC for each mode and corner, and a manifest, for the low-power partition and the block in `build/handoff`, then every view read back; `make handoff-1.3` and `make handoff-1.2` do the same for release 1.3 (partition and changed top) and release 1.2 in folders of their own |
+| `make lp-final lp-views` | release 1.4's low-power partition to GDS and views, with the settings that `designs/sova_partition_lp.json` names; its pin cells come from the partition's final database |
+| `make block block-views` | release 1.4's block: the changed top read over the low-power abstract (`flow/block_lp.tcl`), streamed, and its views |
+| `make lp-pins`, `make ram-clocks`, `make lp-picture` | the low-power partition's pins against release 1.3's views (`scripts/compare_pins.py`), its RAM clock check, and its picture with the clock gates (`doc/images/sova_partition_lp_gates.png`) |
+| `make gate-duty` | the clock-gating candidates and their enables' duty on the workload (`scripts/gate_duty.sh`) |
+| `python3 scripts/power_breakdown.py` | a sign-off run's power by unit and cell class, from its per-instance table |
+| `scripts/tree_report.tcl` | clock arrivals by group and worst slack at the tree stage or global route (`DB`, `CORNER`, `ESTIMATE`) |
+| `python3 scripts/boundary_compare.py` | the slack through each partition pin in two flat timing runs, against a loss limit |
 | `make clock-picture` | the top's clock tree over its floorplan (`doc/images/weever_demod_clock_tree.png`) |
 | `scripts/tree_probe.tcl`, `python3 scripts/tree_paths.py DIR` | clock paths of the top's worst paths, of the paths across the front-end branch's edge and of the gated registers into the loop filters, with clock arrivals by group |
 | `make withdrawn` | the withdrawn-macro check on the synthesized, placed, final and hand-off netlists of both levels and of the changed top |
-| `python3 scripts/scan_shift.py LEVEL` | shift simulation of every scan chain of a final netlist (`sova_partition`, `weever_demod` or `weever_demod_eco1`) |
+| `python3 scripts/scan_shift.py LEVEL` | shift simulation of every scan chain of a final netlist (`sova_partition`, `weever_demod`, `weever_demod_eco1`, `sova_partition_lp` or `weever_demod_lp`) |
 | `scripts/flat_timing.sh` | both levels' netlists and parasitics from their sign-off runs timed together at each corner and mode, with the clock spread over both levels; `TOP_BUILD` and `TOP_SIGNOFF` select the changed top |
 | `python3 scripts/rc_correlation.py` | the flow's wire figures against an extraction of the same routed layout, by layer and net length |
 | `python3 scripts/rebank_map.py` | regenerates the rebank map's tables from the databases and sign-off reports |
