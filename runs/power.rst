@@ -247,6 +247,26 @@ release 1.3's masters and places, but 103 pins' capacitance differs by up to
 and its first cell. Every arc's values change, by up to +522 ps
 (``window_start`` setup at slow).
 
+The block (b1)
+--------------
+
+``weever_demod_lp`` is release 1.3's changed top read from its DEF over
+lp7's abstract into a database of its own (``flow/block_lp.tcl``), which
+writes its netlist, chain lengths and parasitics, and streamed with lp7's
+GDS. Its sign-off run b1 (``--record``) gives SIGNOFF PASS with 31 checks:
+
+- frozen 20 of 20 against release 1.3's changed top: ports, pins, pin
+  order, outline, placement, base layers, clock tree and every layer from
+  Metal1 to TopMetal2 unchanged; cells added, removed, resized and moved 0,
+  nets rerouted 0;
+- power 185.27 mW, each partition counted at lp7's 31.82 mW (release 1.3:
+  200.6 mW), under the aim of 186.3 mW; IR drop 0.285%;
+- setup +0.043 ns and hold +0.063 ns, clock-pin slew 142.28 ps and skew
+  0.636 ns, all as release 1.3's.
+
+The scan shift simulation passes 9 of 9 chains (10,988 flops; the
+partitions' chains are 228 to 231 flops long, release 1.3's 229 and 230).
+
 Boundary (open)
 ---------------
 
@@ -265,3 +285,31 @@ partition's own budgets added delay cells on input paths (lp4, 0.94 ns),
 which holding release 1.3's pin chains (lp6) cut to 0.55 ns. Two attempts at
 the boundary are recorded (lp4 and lp6); the miss stands in
 ``signoff/pending``.
+
+From ``scripts/boundary_compare.py`` on ``build/flat_timing_eco1`` (release
+1.3) and ``build/flat_timing_lp`` (b1 with lp7), worst pins first::
+
+    FAIL func slow setup: 456 pins, worst slack 0.686 -> 0.749 ns, largest loss 0.552 ns, 57 over 0.100
+         u_partition_0/window_start: 5.189 -> 4.637 ns (-0.552)
+    FAIL func slow hold: 456 pins, worst slack 0.208 -> 0.372 ns, largest loss 0.142 ns, 12 over 0.100
+         u_partition_2/smp_bus_data[6]: 2.588 -> 2.446 ns (-0.142)
+    FAIL func fast setup: 456 pins, worst slack 2.646 -> 2.567 ns, largest loss 0.236 ns, 30 over 0.100
+         u_partition_0/window_start: 7.012 -> 6.776 ns (-0.236)
+    FAIL func fast hold: 456 pins, worst slack 0.060 -> 0.116 ns, largest loss 0.106 ns, 4 over 0.100
+         u_partition_0/scan_out[0]: 0.556 -> 0.450 ns (-0.106)
+
+Flat timing itself passes in all four sessions::
+
+    mode   corner     setup  setup TNS      hold  failing ends boundary setup/hold
+    func   slow      0.043      0.000     0.185       0     0     0.749     0.519  PASS
+    func   fast      2.567      0.000     0.063       0     0     2.567     0.116  PASS
+    shift  slow      1.940      0.000     0.185       0     0     4.419     0.519  PASS
+    shift  fast      6.730      0.000     0.063       0     0     7.720     0.116  PASS
+
+Not run
+-------
+
+The release run of 1.4 (``make signoff`` from a clean clone) has not been
+made. The hand-off and its read-back were run on lp7 and b1 (``make
+handoff``). Release 1.3's partition was rebuilt from scratch with these
+scripts in a clone, and its final DEF and netlist equal r07's.

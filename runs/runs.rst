@@ -492,3 +492,13 @@ means the stage did not produce the figure.
      - 0
      - 327,505 (56.6%)
      - ``runs/power.rst``; SIGNOFF PASS, 30 checks, 31.82 mW; latency within 0.1 ns
+   * - b1
+     - ``weever_demod_lp``: release 1.3's changed top read over lp7's abstract (``flow/block_lp.tcl``)
+     - sign-off, ``--record``
+     - +0.043
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 800,003 (60.8% of the own area)
+     - ``runs/power.rst``; SIGNOFF PASS, 31 checks, 185.27 mW; frozen 20 of 20, no cell or net changed

@@ -59,3 +59,19 @@ weever_demod_eco1,setup_slack_ns,0.043302
 weever_demod_eco1,synth_cells,98242
 weever_demod_eco1,timed_endpoints,25888
 weever_demod_eco1,wire_length_um,3.27713e+06
+weever_demod_lp,bench_cycles,4271
+weever_demod_lp,bench_latency_cycles,867
+weever_demod_lp,bench_soft_bits_per_cycle,2
+weever_demod_lp,cell_area_um2,800003
+weever_demod_lp,core_area_um2,7.25896e+06
+weever_demod_lp,die_area_um2,7.38425e+06
+weever_demod_lp,excepted_endpoints,13962
+weever_demod_lp,exceptions,15
+weever_demod_lp,hold_slack_ns,0.063427
+weever_demod_lp,max_delays_ns,28
+weever_demod_lp,period_ns,8.51
+weever_demod_lp,power_mw,185.274
+weever_demod_lp,setup_slack_ns,0.043302
+weever_demod_lp,synth_cells,98242
+weever_demod_lp,timed_endpoints,25888
+weever_demod_lp,wire_length_um,3.27713e+06

@@ -32,9 +32,10 @@ step signoff_top signoff_only weever_demod
 step eco1_source make eco1-src
 step signoff_eco1 signoff run signoff/weever_demod_eco1.toml --only lock,design,bench -j "$THREADS" \
   --out build/weever_demod_eco1/signoff_ci
-# Release 1.4's partition and block are built from layouts that CI does not make, so only their locks run.
-step lock_partition_lp signoff run signoff/sova_partition_lp.toml --only lock --out build/sova_partition_lp/signoff_ci
-step lock_block_lp signoff run signoff/weever_demod_lp.toml --only lock --out build/weever_demod_lp/signoff_ci
+# Release 1.4's partition and block are built from layouts that CI does not make, so only their locks and
+# design files are checked.
+step lock_design_partition_lp signoff run signoff/sova_partition_lp.toml --only lock,design --out build/sova_partition_lp/signoff_ci
+step lock_design_block_lp signoff run signoff/weever_demod_lp.toml --only lock,design --out build/weever_demod_lp/signoff_ci
 step model_self_test python3 model/test_model.py
 step unit_front_end make -C tb/unit/front_end
 step unit_partition make -C tb/unit/partition

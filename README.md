@@ -140,19 +140,19 @@ synthesis, a clock tree of `sg13g2_buf_8`, release 1.3's pin cells held; see
 over its abstract. Figures are from the sign-off runs lp7 (`signoff run
 signoff/sova_partition_lp.toml --record`) and b1 (`signoff run
 signoff/weever_demod_lp.toml --record`) on the layouts that `make lp-final
-lp-views block` builds, at commit `COMMIT`. No release run of 1.4 has been
+lp-views block` builds from commit `dfcc7e6`. No release run of 1.4 has been
 made.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both | partition SIGNOFF PASS, 30 checks; block BLOCKCHECKS | lp7, b1 |
+| Sign-off | SIGNOFF PASS at both | partition SIGNOFF PASS, 30 checks; block SIGNOFF PASS, 31 checks (levels, frozen and goals included) | lp7, b1 |
 | Partition power | at most 32.1 mW on the workload (10% below 35.7) | 31.82 mW (35.65 in release 1.3): clock network 6.33 (10.09), registers 11.48 (11.82), logic 6.65 (6.38), RAMs 7.36 | lp7 |
-| Block power | at most 186.3 mW | BLOCKPOWER mW, the partitions counted from lp7 | b1 |
+| Block power | at most 186.3 mW | 185.27 mW (release 1.3: 200.6), the partitions counted at lp7's 31.82 mW; IR drop 0.285% | b1 |
 | Partition setup | at least +0.30 ns at slow, func | +0.777 ns (release 1.3 +0.686); hold +0.120 ns at fast | lp7 |
 | Drop-in | outline, pins, pin order, ports as release 1.3's; LEF differs at most in antenna figures | frozen 4 of 4 against release 1.3's partition; the abstract differs only in the `clk` pin's antenna figures | lp7, `make lp-pins` |
 | Clock latency | earliest, latest and mean within 0.1 ns of release 1.3's, slow and fast | slow 1.366, 1.507, 1.641 ns (1.459, 1.583, 1.622); fast 0.545, 0.608, 0.659 ns (0.625, 0.703, 0.728) | lp7, `scripts/report_physical.tcl` |
 | RAM clocks | every RAM clock pin reaches `clk` through buffers alone | 6 of 6; the check fails on a RAM moved under a gate | `make ram-clocks` |
-| Block frozen | every layer, placement and clock tree as release 1.3's; no cell added, removed, moved or resized, no net rerouted | frozen 20 of 20, BLOCKFROZEN | b1 |
+| Block frozen | every layer, placement and clock tree as release 1.3's; no cell added, removed, moved or resized, no net rerouted | frozen 20 of 20 against release 1.3's changed top: cells added, removed, resized and moved 0, nets rerouted 0; setup +0.043 ns, hold +0.063 ns, clock-pin slew 142.28 ps, as release 1.3 | b1 |
 | Boundary | no path through a partition pin loses more than 0.1 ns; the top's worst setup and hold do not fall | top +0.043 and +0.063 ns, unchanged; **not met**: paths through 22 of 116 pins lose up to 0.552 ns (`window_start`, setup, slow), while every boundary path keeps +0.749 ns of setup and +0.116 ns of hold | `scripts/flat_timing.sh`, `scripts/boundary_compare.py` |
 | Scan shift | every chain | partition 8 of 8 (1,833 flops); block 9 of 9 (10,988 flops) | `scripts/scan_shift.py` |
 
@@ -243,7 +243,7 @@ Python 3 with NumPy runs the reference model.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage at both levels, lock, design and bench of the changed top on the patched copy, the locks of release 1.4's partition and block, the model's self-test, the unit benches, the four-state reset simulation, the latency check at 6, 8 and 10 taps, the partition through placement, the top through placement on the placed partition's views, the floorplan checks and `signoff run --early` at both levels |
+| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage at both levels, lock, design and bench of the changed top on the patched copy, lock and design of release 1.4's partition and block, the model's self-test, the unit benches, the four-state reset simulation, the latency check at 6, 8 and 10 taps, the partition through placement, the top through placement on the placed partition's views, the floorplan checks and `signoff run --early` at both levels |
 | `make signoff` | the release run: release 1.3's partition, top and changed top and release 1.4's partition and block rebuilt to GDS and views, `signoff run --release` at the partition, the changed top, the low-power partition and the block, the project's own checks on each, the hand-offs, flat timing and the boundary comparison, with each step's log and time in `build/release`; over two hours |
 | `make partition-final views` | the partition to GDS, and its abstract and timing views, one corner a session |
 | `make top-final` | the top to GDS on the routed partition's views |
