@@ -124,6 +124,23 @@ if {$pin_cell_table ne ""} {
     incr ports
   }
   close $table
+
+  # Where the settings ask for it, the other registers within three cells of a port keep their places too,
+  # so that the logic between them and the pins lies where it did.
+  if {[setting boundary_register_places 0]} {
+    set table [open $pin_cell_table]
+    set placed 0
+    foreach line [split [read $table] \n] {
+      if {[lindex $line 0] ne "register"} continue
+      lassign $line - name relative master x y orient
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst getPlacementStatus] eq "FIRM"} continue
+      pin_cell $inst $master $x $y $orient 1
+      incr placed
+    }
+    close $table
+    puts "pin cells: $placed more registers near the ports kept in place"
+  }
   # Repair leaves them alone once they are all in place. A dont_touch cell is passed over by global_connect,
   # so the supplies are joined first.
   global_connect

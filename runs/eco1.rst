@@ -251,3 +251,33 @@ Not done: the new bits' edge timing is checked at the pins only within the
 bounds that the APB transfer allows (the bench's ``limit_edges`` test), and
 a design that loaded a ``STATUS`` write one edge before a read and let the
 clear win would look the same there.
+
+STATUS exact-edge check
+-----------------------
+
+Release 1.3's bench judged the loop-limit bits' edge timing by comparing the
+distance at which reads start to miss a set with the distance at which
+writes of 1 start to clear it (``limit_edges``). A later check of that test
+found that it already failed each of the two faults that it was thought to
+pass, made as edits of the patched ``register_file.sv``:
+
+- a write that loads one ``clk`` edge early: ``BENCH FAIL at 83245.217 ns:
+  a write of 1 clears a set made up to 4 clk edges after its pclk edge, a
+  read sees 5``;
+- a clear that wins over a set at the same edge: ``... made up to 6 clk
+  edges after its pclk edge, a read sees 5``.
+
+The check now finds the edge at which a read captures ``STATUS`` (6 ``clk``
+edges after the ``pclk`` edge that takes the transfer) and judges the writes
+of 1 next to it: with the set at the write's edge the bit must stay set, and
+with the set one edge before it the bit must be clear. Each fault fails it
+with one error (``a write of 1 loading one clk edge after the set left
+STATUS[1] set`` and ``a write of 1 loading at the edge of the set, which
+must win, cleared STATUS[1]``), and the other 11 runs pass. A design with
+both faults behaves as the specified one at the pins, and passes both the
+old and the new check. The change is in the bench part of
+``eco/release13.patch`` alone, with no new run or case. On the corrected
+patch the bench passes 16 of 16 and gate simulation 24 of 24 on the
+changed top, coverage stays at 99.55% and 99.15% and mutants at 27 of 30 and
+18 of 20; the block's sign-off run b1, on the same patched copy, passes
+bench 16 of 16 and gate simulation 24 of 24.

@@ -310,6 +310,7 @@ Not run
 -------
 
 The release run of 1.4 (``make signoff`` from a clean clone) has not been
-made. The hand-off and its read-back were run on lp7 and b1 (``make
-handoff``). Release 1.3's partition was rebuilt from scratch with these
+made. The hand-off of lp7 and b1 (``make handoff``) read back in 20
+sessions with every slack within 2 ps of sign-off's; its manifest is
+``runs/lp7_handoff_manifest.txt``. Release 1.3's partition was rebuilt from scratch with these
 scripts in a clone, and its final DEF and netlist equal r07's.

@@ -140,9 +140,11 @@ if {[info exists ::env(SPEF)]} {
     }
   }
   set table [open $table_file a]
-  puts $table "# register name arrival_less_mean"
+  puts $table "# register name arrival_less_mean master x y orient"
   dict for {name relative} $boundary {
-    puts $table [list register $name [format %.4f $relative]]
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    puts $table [list register $name [format %.4f $relative] [[$inst getMaster] getName] $x $y [$inst getOrient]]
   }
   close $table
   puts "boundary registers: [dict size $boundary], mean arrival [format %.3f $mean] ns"

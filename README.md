@@ -155,6 +155,8 @@ made.
 | Block frozen | every layer, placement and clock tree as release 1.3's; no cell added, removed, moved or resized, no net rerouted | frozen 20 of 20 against release 1.3's changed top: cells added, removed, resized and moved 0, nets rerouted 0; setup +0.043 ns, hold +0.063 ns, clock-pin slew 142.28 ps, as release 1.3 | b1 |
 | Boundary | no path through a partition pin loses more than 0.1 ns; the top's worst setup and hold do not fall | top +0.043 and +0.063 ns, unchanged; **not met**: paths through 22 of 116 pins lose up to 0.552 ns (`window_start`, setup, slow), while every boundary path keeps +0.749 ns of setup and +0.116 ns of hold | `scripts/flat_timing.sh`, `scripts/boundary_compare.py` |
 | Scan shift | every chain | partition 8 of 8 (1,833 flops); block 9 of 9 (10,988 flops) | `scripts/scan_shift.py` |
+| Hand-off | views of the partition and the block, read back | 33 files (`runs/lp7_handoff_manifest.txt`), 20 sessions within 2 ps of sign-off | `make handoff` |
+| Own checks | four-state reset, DLY pins, withdrawn macro | 908,463 checks, none unknown; DLY pins tied on both netlists; no withdrawn macro | `tb/reset_x` in the patched copy, `scripts/check_dly.py`, `scripts/check_withdrawn.sh` |
 
 `MF_TAPS` is 6: the trial synthesis gave 18,732, 23,547 and 27,599 cells a
 partition at 6, 8 and 10 taps. The top's own logic is nearly three times its
