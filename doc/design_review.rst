@@ -322,8 +322,8 @@ passed 16 of 16 items again. The runs are listed in *Runs*.
        timing and antenna check
      - lp7: the abstract differs from release 1.3's only in the ``clk`` pin's
        antenna figures. Power recovery (lp3) lost up to 0.77 ns on paths
-       through the pins and was left out. Paths through the pins still lose
-       more than 0.1 ns (open, ``runs/power.rst``).
+       through the pins and was left out. Paths through 22 pins still lose
+       more than 0.1 ns in b1, up to 0.552 ns (open, ``runs/power.rst``).
    * - R22
      - A 25 ps latency window cannot hold inserted clock gates, and the
        boundary paths have far more slack than that window protects.

@@ -165,6 +165,9 @@ lp6    lp4 with release 1.3's whole pin chains         SIGNOFF PASS (30 checks),
 lp7    lp6 with a clock floor in the ECO (registers    SIGNOFF PASS (30 checks, ``--record``), 31.82 mW,
        more than 0.14 ns ahead of the mean behind one  setup +0.777 ns, hold +0.120 ns; latency within
        more buffer: 4 registers)                       0.1 ns of release 1.3's; pins lost up to 0.55 ns.
+lp8    lp7 with the 41 other registers within three    Sign-off timing and power only: 31.79 mW, setup
+       cells of a port held at release 1.3's places    +0.613 ns, hold +0.126 ns; latency within 0.1 ns.
+       (setting ``boundary_register_places``)          12 pins lose more than 0.1 ns, ``rst_n`` 0.744 ns.
 =====  ==============================================  =====================================================
 
 lp6 and lp7 were routed from the same database (lp6's route); lp7 reran the
@@ -282,9 +285,20 @@ found: the gated line banks' enables come from logic beside
 ``window_start`` and ``smp_bus_valid`` and fan out to 20 gate copies; the
 reset tree behind ``rst_n`` is buffered anew; hold repair on the
 partition's own budgets added delay cells on input paths (lp4, 0.94 ns),
-which holding release 1.3's pin chains (lp6) cut to 0.55 ns. Two attempts at
-the boundary are recorded (lp4 and lp6); the miss stands in
-``signoff/pending``.
+which holding release 1.3's pin chains (lp6) cut to 0.55 ns. Three attempts at
+the boundary are recorded (lp4, lp6 and lp8); the miss stands in
+``signoff/pending`` with lp7's figure, since lp7 is the attempt that is
+signed off in full.
+
+lp8 held the other registers near the ports at release 1.3's places as
+well, which keeps the logic between them and the pins where it was. In
+lp7 the NAND behind ``window_start`` had moved away from the pin, and the
+input buffer's delay on the wire to it had grown from 0.13 to 0.48 ns at the
+slow corner. That cut the pins over the limit from 22 to 12,
+with ``window_start`` and ``smp_bus_valid`` now within it, but the reset
+tree behind ``rst_n`` lost 0.744 ns (0.26 in lp7), and ``smp_bus_data[16]``
+0.300 ns. lp8 was judged by sign-off's timing and power checks and flat
+timing only, and its setting is not in ``flow/sova_partition_lp.tcl``.
 
 From ``scripts/boundary_compare.py`` on ``build/flat_timing_eco1`` (release
 1.3) and ``build/flat_timing_lp`` (b1 with lp7), worst pins first::

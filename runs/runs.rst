@@ -502,3 +502,13 @@ means the stage did not produce the figure.
      - 0
      - 800,003 (60.8% of the own area)
      - ``runs/power.rst``; SIGNOFF PASS, 31 checks, 185.27 mW; frozen 20 of 20, no cell or net changed
+   * - lp8
+     - ``sova_partition_lp``: lp7 with the other registers near the ports held at release 1.3's places
+     - sign-off timing and power
+     - +0.613
+     - 0
+     - +0.126
+     - none
+     - -
+     - -
+     - ``runs/power.rst``; 31.79 mW; 12 pins lose more than 0.1 ns, ``rst_n`` 0.744 ns

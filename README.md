@@ -174,8 +174,10 @@ Open for release 1.4:
   worst setup and hold do not move, and the boundary paths keep at least
   +0.749 ns of setup and +0.116 ns of hold. The causes found are the gated
   banks' enables beside `window_start` and `smp_bus_valid`, the reset tree
-  behind `rst_n`, and hold delay on input paths; two attempts (lp4, lp6) are
-  recorded in `runs/power.rst`.
+  behind `rst_n`, and hold delay on input paths. Three attempts (lp4, lp6,
+  lp8) are recorded in `runs/power.rst`; the third, which also holds the
+  other registers near the ports in place, cut the count to 12 pins but
+  lost 0.744 ns behind `rst_n`, and is not signed off in full.
 - The clock gates save about 0.15 mW, against 0.7 mW predicted, because the
   buffers that the tree builder hangs under each gate run whenever it is
   open.
