@@ -64,7 +64,8 @@ $(1)/eco.odb: $(1)/eco.sha
 	$$(call OPENROAD,$(2),eco,flow/eco.tcl)
 
 $(1)/final.sha: $(1)/eco.odb $(5) FORCE
-	@$$(STAMP) $$@ $(1)/eco.odb flow/setup.tcl flow/finish.tcl flow/scan_walk.tcl flow/sdc/$(2)_func.sdc $(5) $(6)
+	@$$(STAMP) $$@ $(1)/eco.odb flow/setup.tcl flow/finish.tcl flow/scan_walk.tcl flow/final_parasitics.tcl \
+	  flow/sdc/$(2)_func.sdc $(5) $(6)
 $(1)/final.odb: $(1)/final.sha
 	$$(call OPENROAD,$(2),finish,flow/finish.tcl)
 $(1)/final.v $(1)/final.def $(1)/$(2)_scan_chains.txt $(1)/final_slow.spef $(1)/final_typ.spef $(1)/final_fast.spef: $(1)/final.odb
@@ -314,7 +315,8 @@ $(ECO1)/eco.odb: $(ECO1)/eco.sha
 	[ $$status -eq 0 ] || { tail -30 $(@D)/metal_eco_$$attempt.out; exit 1; }
 
 $(ECO1)/final.sha: $(ECO1)/eco.odb $(PARTITION)/sova_partition_scan_chains.txt FORCE
-	@$(STAMP) $@ $(ECO1)/eco.odb flow/setup.tcl flow/finish.tcl flow/scan_walk.tcl flow/sdc/weever_demod_func.sdc \
+	@$(STAMP) $@ $(ECO1)/eco.odb flow/setup.tcl flow/finish.tcl flow/scan_walk.tcl flow/final_parasitics.tcl \
+	  flow/sdc/weever_demod_func.sdc \
 	  $(PARTITION)/sova_partition_scan_chains.txt
 $(ECO1)/final.odb: $(ECO1)/final.sha
 	DESIGN=weever_demod OUT=$(@D) THREADS=$(TOP_THREADS) openroad -no_init -no_splash -exit flow/finish.tcl \
@@ -376,7 +378,8 @@ BLOCK := $(BUILD)/weever_demod_lp
 .PHONY: block block-views
 block: $(BLOCK)/final.gds
 $(BLOCK)/final.sha: $(ECO1)/final.odb $(LP_VIEWS)/sova_partition.lef $(LP)/final.odb FORCE
-	@$(STAMP) $@ $(ECO1)/final.def flow/block_lp.tcl flow/scan_walk.tcl $(LP_VIEWS)/sova_partition.lef \
+	@$(STAMP) $@ $(ECO1)/final.def flow/block_lp.tcl flow/scan_walk.tcl flow/final_parasitics.tcl \
+	  $(LP_VIEWS)/sova_partition.lef \
 	  $(LP)/sova_partition_scan_chains.txt
 $(BLOCK)/final.odb: $(BLOCK)/final.sha
 	OUT=$(@D) START=$(ECO1) PARTITION_LEF=$(LP_VIEWS)/sova_partition.lef \

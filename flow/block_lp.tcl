@@ -45,12 +45,4 @@ source flow/scan_walk.tcl
 write_scan_chains weever_demod $out/weever_demod_scan_chains.txt $::env(PARTITION_CHAINS)
 
 # PARASITICS
-# As at the flow's finish: the kit's nominal rules give the typical corner, and the slow and fast files
-# take its capacitance times 1.12 and 0.88.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $out/final_typ.spef
-adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
-write_spef $out/final_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor 0.7857 -gndc_factor 0.7857
-write_spef $out/final_fast.spef
+source flow/final_parasitics.tcl
