@@ -13,43 +13,137 @@ to sign-off's figure.
 Breakdown of release 1.3 (r07)
 ------------------------------
 
-=====================  ========  ======
-Sign-off figure        mW        Share
-=====================  ========  ======
-Clock network          10.090    28.3%
-Registers              11.821    33.2%
-Combinational           6.380    17.9%
-RAM macros              7.361    20.6%
-Leakage (in the above)  0.023     0.1%
-Internal                27.025    75.8%
-Switching               8.603    24.1%
-Total                  35.652    100%
-=====================  ========  ======
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - mW
+     - Share
+   * - Clock network
+     - 10.090
+     - 28.3%
+   * - Registers
+     - 11.821
+     - 33.2%
+   * - Combinational
+     - 6.380
+     - 17.9%
+   * - RAM macros
+     - 7.361
+     - 20.6%
+   * - Leakage (in the above)
+     - 0.023
+     - 0.1%
+   * - Internal
+     - 27.025
+     - 75.8%
+   * - Switching
+     - 8.603
+     - 24.1%
+   * - Total
+     - 35.652
+     - 100%
 
 By unit and cell class (mW):
 
-================================================  ======  =======  =========  =======
-Row                                               Cells   Internal Switching  Total
-================================================  ======  =======  =========  =======
-Window buffer (``u_window``)                         269    0.937     0.136    1.073
-Matched filters (``u_filter``)                    14,149    8.272     3.343   11.617
-Branch metrics and ACS (``u_branch``, ``u_acs``)   2,726    1.829     0.828    2.658
-Traceback (``u_trace_control``, ``u_trace_memory``)  510   0.418     0.019    0.437
-Reliability unit (``u_reliability``)                 782    0.829     0.063    0.892
-Configuration (``u_config``, ``cfg_*`` registers)    277    0.142     0.001    0.143
-Clock tree buffers                                   466    6.684     3.384   10.068
-Clock gates                                           12    0.021     0.000    0.021
-Repair buffers (``place``, ``input``, ``output``)  1,554    0.143     0.706    0.849
-Hold buffers                                         443    0.256     0.115    0.371
-Decap                                             24,271    0         0        0.018
-Spares                                               261    0.144     0         0.144
-RAM ``u_trace_memory.g_half[0]``                       1    2.341     0.001    2.342
-RAM ``u_trace_memory.g_half[1]``                       1    1.668     0.001    1.668
-RAM ``u_window.u_ram_a``                               1    1.672     0.003    1.676
-RAM ``u_window.u_ram_b``                               1    1.671     0.004    1.675
-Fill, tap, diodes, ties, shared logic             81,889    0         0        0.000
-Total                                            127,613   27.025     8.603   35.652
-================================================  ======  =======  =========  =======
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Cells
+     - Internal
+     - Switching
+     - Total
+   * - Window buffer (``u_window``)
+     - 269
+     - 0.937
+     - 0.136
+     - 1.073
+   * - Matched filters (``u_filter``)
+     - 14,149
+     - 8.272
+     - 3.343
+     - 11.617
+   * - Branch metrics and ACS (``u_branch``, ``u_acs``)
+     - 2,726
+     - 1.829
+     - 0.828
+     - 2.658
+   * - Traceback (``u_trace_control``, ``u_trace_memory``)
+     - 510
+     - 0.418
+     - 0.019
+     - 0.437
+   * - Reliability unit (``u_reliability``)
+     - 782
+     - 0.829
+     - 0.063
+     - 0.892
+   * - Configuration (``u_config``, ``cfg_*`` registers)
+     - 277
+     - 0.142
+     - 0.001
+     - 0.143
+   * - Clock tree buffers
+     - 466
+     - 6.684
+     - 3.384
+     - 10.068
+   * - Clock gates
+     - 12
+     - 0.021
+     - 0.000
+     - 0.021
+   * - Repair buffers (``place``, ``input``, ``output``)
+     - 1,554
+     - 0.143
+     - 0.706
+     - 0.849
+   * - Hold buffers
+     - 443
+     - 0.256
+     - 0.115
+     - 0.371
+   * - Decap
+     - 24,271
+     - 0
+     - 0
+     - 0.018
+   * - Spares
+     - 261
+     - 0.144
+     - 0
+     - 0.144
+   * - RAM ``u_trace_memory.g_half[0]``
+     - 1
+     - 2.341
+     - 0.001
+     - 2.342
+   * - RAM ``u_trace_memory.g_half[1]``
+     - 1
+     - 1.668
+     - 0.001
+     - 1.668
+   * - RAM ``u_window.u_ram_a``
+     - 1
+     - 1.672
+     - 0.003
+     - 1.676
+   * - RAM ``u_window.u_ram_b``
+     - 1
+     - 1.671
+     - 0.004
+     - 1.675
+   * - Fill, tap, diodes, ties, shared logic
+     - 81,889
+     - 0
+     - 0
+     - 0.000
+   * - Total
+     - 127,613
+     - 27.025
+     - 8.603
+     - 35.652
 
 Logic cells take the unit that holds most of the registers, RAMs and ports
 that their outputs reach. Only one cell (0.3 uW) had no majority. The units'
@@ -79,18 +173,45 @@ workload, and counts the cycles in which each gate is open; each count equals
 that of the bank's RTL condition in the RTL bench. The duty is over the run's
 11,477 ``clk`` edges.
 
-==================================  ===============  =====  ======
-Bank (enable)                       Unit             Flops  Duty
-==================================  ===============  =====  ======
-``final_metric[55:0]`` (window end) ``u_acs``           56   0.15%
-``line[159:32]``                    ``u_filter``       128  80.92%
-``line[191:160]`` (pin load)        ``u_filter``        32  40.45%
-``metric[55:0]``, ``step[8:0]``     ``u_acs``           65  80.78%
-``write_count[8:0]``                ``u_window``         9  40.59%
-``read_word[7:0]``                  ``u_window``         8  40.46%
-``read_addr[8:0]``                  ``u_trace_control``  9  57.03%
-``step_count``, ``step_half``       ``u_filter``        10  80.85%
-==================================  ===============  =====  ======
+.. list-table::
+   :header-rows: 1
+
+   * - Bank (enable)
+     - Unit
+     - Flops
+     - Duty
+   * - ``final_metric[55:0]`` (window end)
+     - ``u_acs``
+     - 56
+     - 0.15%
+   * - ``line[159:32]``
+     - ``u_filter``
+     - 128
+     - 80.92%
+   * - ``line[191:160]`` (pin load)
+     - ``u_filter``
+     - 32
+     - 40.45%
+   * - ``metric[55:0]``, ``step[8:0]``
+     - ``u_acs``
+     - 65
+     - 80.78%
+   * - ``write_count[8:0]``
+     - ``u_window``
+     - 9
+     - 40.59%
+   * - ``read_word[7:0]``
+     - ``u_window``
+     - 8
+     - 40.46%
+   * - ``read_addr[8:0]``
+     - ``u_trace_control``
+     - 9
+     - 57.03%
+   * - ``step_count``, ``step_half``
+     - ``u_filter``
+     - 10
+     - 80.85%
 
 A gate at 4 flops would add ``u_reliability.soft_bit[5:0]`` (37.92%). The
 8 gates cover 317 flops at a width-weighted duty of 59.7%, and remove 127.8
@@ -136,39 +257,39 @@ clock wires estimated on Metal4 as the tree builder sees them; on release
 1.3's tree this gave arrivals within 65 ps of sign-off's), and at global
 route, and routed only if it held the floors and the latency window.
 
-=====  ==============================================  =====================================================
-Run    Change                                          Result
-=====  ==============================================  =====================================================
-lp1    Clock gates, pin cells, leaves of 6 flops on    Tree stage: arrivals 0.16 to 0.23 ns later than
-       ``sg13g2_buf_4`` and a trunk of                 release 1.3's at slow (platform estimate). Not
-       ``sg13g2_buf_8``, power recovery                routed.
-lp2    Tree of ``sg13g2_buf_8`` with a                 Tree stage: gates alone drove their 8 flops with
-       ``sg13g2_buf_16`` root; the buffers under each  0.49 ns of slew at typical, and the gated flops
-       gate taken out                                  spread from 0.39 ns early to 0.02 ns late. Not routed.
-T1-T4  Tree trials on lp2's placement, buffers under   All-``sg13g2_buf_8`` tree with two buffers behind the
-       the gates kept                                  pin (T3): earliest, latest and mean arrival within
-                                                       70 ps of release 1.3's at slow and fast.
-lp3    T3's tree, power recovery                       Routed and signed off but for the record: 31.70 mW,
-                                                       setup +0.646 ns, hold +0.080 ns. Paths through the
-                                                       pins lost up to 0.77 ns in flat timing.
-lp4    lp3 without power recovery; scan chains start   Sign-off timing: hold -0.022 ns at a RAM input and a
-       and end on release 1.3's flops; synthesis       RAM output at 67.7 fF (limit 64). Paths through the
-       buffers at output registers taken out           pins lost up to 0.94 ns: hold repair put delay cells
-                                                       on input paths where release 1.3 had none.
-lp5    lp4 with ``repair_design`` and a 0.12 ns hold   Flow's final setup +0.156 ns: ``repair_design`` on
-       margin in the ECO                               the routed reset tree added weak fanout buffers. Not
-                                                       signed off.
-lp6    lp4 with release 1.3's whole pin chains         SIGNOFF PASS (30 checks), 31.77 mW, setup +0.777 ns,
-       recreated and held, boundary registers'         hold +0.121 ns, after an ECO buffer for a RAM output
-       clock arrival kept against the mean, ECO hold   at 70.4 fF. Earliest arrival at slow 0.147 ns ahead of
-       margin 0.12 ns                                  release 1.3's (window 0.1 ns); pins lost up to 0.55 ns.
-lp7    lp6 with a clock floor in the ECO (registers    SIGNOFF PASS (30 checks, ``--record``), 31.82 mW,
-       more than 0.14 ns ahead of the mean behind one  setup +0.777 ns, hold +0.120 ns; latency within
-       more buffer: 4 registers)                       0.1 ns of release 1.3's; pins lost up to 0.55 ns.
-lp8    lp7 with the 41 other registers within three    Sign-off timing and power only: 31.79 mW, setup
-       cells of a port held at release 1.3's places    +0.613 ns, hold +0.126 ns; latency within 0.1 ns.
-       (setting ``boundary_register_places``)          12 pins lose more than 0.1 ns, ``rst_n`` 0.744 ns.
-=====  ==============================================  =====================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - lp1
+     - Clock gates, pin cells, leaves of 6 flops on ``sg13g2_buf_4`` and a trunk of ``sg13g2_buf_8``, power recovery
+     - Tree stage: arrivals 0.16 to 0.23 ns later than release 1.3's at slow (platform estimate). Not routed.
+   * - lp2
+     - Tree of ``sg13g2_buf_8`` with a ``sg13g2_buf_16`` root; the buffers under each gate taken out
+     - Tree stage: gates alone drove their 8 flops with 0.49 ns of slew at typical, and the gated flops spread from 0.39 ns early to 0.02 ns late. Not routed.
+   * - T1-T4
+     - Tree trials on lp2's placement, buffers under the gates kept
+     - All-``sg13g2_buf_8`` tree with two buffers behind the pin (T3): earliest, latest and mean arrival within 70 ps of release 1.3's at slow and fast.
+   * - lp3
+     - T3's tree, power recovery
+     - Routed and signed off but for the record: 31.70 mW, setup +0.646 ns, hold +0.080 ns. Paths through the pins lost up to 0.77 ns in flat timing.
+   * - lp4
+     - lp3 without power recovery; scan chains start and end on release 1.3's flops; synthesis buffers at output registers taken out
+     - Sign-off timing: hold -0.022 ns at a RAM input and a RAM output at 67.7 fF (limit 64). Paths through the pins lost up to 0.94 ns: hold repair put delay cells on input paths where release 1.3 had none.
+   * - lp5
+     - lp4 with ``repair_design`` and a 0.12 ns hold margin in the ECO
+     - Flow's final setup +0.156 ns: ``repair_design`` on the routed reset tree added weak fanout buffers. Not signed off.
+   * - lp6
+     - lp4 with release 1.3's whole pin chains recreated and held, boundary registers' clock arrival kept against the mean, ECO hold margin 0.12 ns
+     - SIGNOFF PASS (30 checks), 31.77 mW, setup +0.777 ns, hold +0.121 ns, after an ECO buffer for a RAM output at 70.4 fF. Earliest arrival at slow 0.147 ns ahead of release 1.3's (window 0.1 ns); pins lost up to 0.55 ns.
+   * - lp7
+     - lp6 with a clock floor in the ECO (registers more than 0.14 ns ahead of the mean behind one more buffer: 4 registers)
+     - SIGNOFF PASS (30 checks, ``--record``), 31.82 mW, setup +0.777 ns, hold +0.120 ns; latency within 0.1 ns of release 1.3's; pins lost up to 0.55 ns.
+   * - lp8
+     - lp7 with the 41 other registers within three cells of a port held at release 1.3's places (setting ``boundary_register_places``)
+     - Sign-off timing and power only: 31.79 mW, setup +0.613 ns, hold +0.126 ns; latency within 0.1 ns. 12 pins lose more than 0.1 ns, ``rst_n`` 0.744 ns.
 
 lp6 and lp7 were routed from the same database (lp6's route); lp7 reran the
 ECO and the stages after it.
@@ -176,32 +297,62 @@ ECO and the stages after it.
 Result (lp7)
 ------------
 
-======================  =========  =========  =========
-Sign-off figure (mW)    r07        lp7        Change
-======================  =========  =========  =========
-Clock network           10.090      6.326     -3.764
-Registers               11.821     11.483     -0.338
-Combinational            6.380      6.653     +0.273
-RAM macros               7.361      7.362     +0.001
-Total                   35.652     31.824     -3.828
-======================  =========  =========  =========
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure (mW)
+     - r07
+     - lp7
+     - Change
+   * - Clock network
+     - 10.090
+     - 6.326
+     - -3.764
+   * - Registers
+     - 11.821
+     - 11.483
+     - -0.338
+   * - Combinational
+     - 6.380
+     - 6.653
+     - +0.273
+   * - RAM macros
+     - 7.361
+     - 7.362
+     - +0.001
+   * - Total
+     - 35.652
+     - 31.824
+     - -3.828
 
 The partition draws 31.82 mW, 10.7% below release 1.3's and under the aim of
 32.1 mW; four of them put the block at about 185.3 mW. By class (mW): clock
 tree buffers 10.068 to 6.121, clock gates 0.021 to 0.205 (55 gates),
 matched filters 11.617 to 11.623, branch metrics and ACS 2.658 to 2.516.
 
-=======================  ===========  ==========  ==================================================
-Lever                    Predicted    Measured    Cost
-=======================  ===========  ==========  ==================================================
-Clock tree buffers       -4.0 mW      -3.95 mW    0.27 ns more skew at slow (0.258 against 0.153 ns
-                                                  in sign-off's figure); clock-pin slew 104 ps (56)
-Clock gates              -0.7 mW      about       43 gates and their enable fan-out; the buffers the
-                                      -0.15 mW    tree builder hangs under each gate; the enables'
-                                                  paths near ``window_start`` and ``smp_bus_valid``
-Cells sized down         < 0.1 mW     left out    lp3: up to 0.77 ns lost on paths through the pins
-Buffering beyond limits  not applied  -           -
-=======================  ===========  ==========  ==================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Predicted
+     - Measured
+     - Cost
+   * - Clock tree buffers
+     - -4.0 mW
+     - -3.95 mW
+     - 0.105 ns more skew at slow (0.258 against 0.153 ns, sign-off's figure); clock-pin slew 104 ps (56)
+   * - Clock gates
+     - -0.7 mW
+     - about -0.15 mW
+     - 43 gates and their enable fan-out; the buffers the tree builder hangs under each gate; the enables' paths near ``window_start`` and ``smp_bus_valid``
+   * - Cells sized down
+     - < 0.1 mW
+     - left out
+     - lp3: up to 0.77 ns lost on paths through the pins
+   * - Buffering beyond limits
+     - not applied
+     - -
+     - -
 
 The gates save less than predicted: the registers' power fell by only
 0.34 mW against the 0.63 mW predicted for their clock pins, and the gates
@@ -220,12 +371,21 @@ Clock latency
 Arrivals at the registers' clock pins, from the flow's final parasitics
 (``scripts/report_physical.tcl``), in ns:
 
-=============  =========================  =========================  ========
-Corner         r07 (min, mean, max)       lp7 (min, mean, max)       Window
-=============  =========================  =========================  ========
-slow           1.459, 1.583, 1.622        1.366, 1.507, 1.641        0.1 ns
-fast           0.625, 0.703, 0.728        0.545, 0.608, 0.659        0.1 ns
-=============  =========================  =========================  ========
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - r07 (min, mean, max)
+     - lp7 (min, mean, max)
+     - Window
+   * - slow
+     - 1.459, 1.583, 1.622
+     - 1.366, 1.507, 1.641
+     - 0.1 ns
+   * - fast
+     - 0.625, 0.703, 0.728
+     - 0.545, 0.608, 0.659
+     - 0.1 ns
 
 Every figure lies within 0.1 ns of release 1.3's, the fast mean by 5 ps.
 The skew over the registers is 0.274 ns at slow (0.163 in r07).
