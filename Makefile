@@ -179,6 +179,7 @@ $(LP)/pin_cells.sha: $(PARTITION)/final.odb FORCE
 	@$(STAMP) $@ $(PARTITION)/final.def $(PARTITION)/final_slow.spef scripts/pin_cells.tcl flow/sdc/sova_partition_func.sdc
 $(LP)/pin_cells.txt: $(LP)/pin_cells.sha
 	START_DB=$(PARTITION)/final.odb SPEF=$(PARTITION)/final_slow.spef TABLE=$@ \
+	  GUIDES=$(@D)/pin_guides.txt SLACKS=$(@D)/port_slacks.txt \
 	  openroad -no_init -no_splash -exit scripts/pin_cells.tcl \
 	  >$(@D)/pin_cells.log 2>&1 || { tail -30 $(@D)/pin_cells.log; exit 1; }
 
@@ -208,7 +209,9 @@ $(LP)/placed.sha: $(LP)/pdn.odb $(LP)/pin_cells.txt FORCE
 $(LP)/placed.odb: $(LP)/placed.sha
 	$(call OPENROAD,sova_partition,place,flow/place.tcl)
 
-$(eval $(call back_end,$(LP),sova_partition,,0.47,,$(LP_SETTINGS)))
+$(LP)/pin_guides.txt $(LP)/port_slacks.txt: $(LP)/pin_cells.txt
+	@test -f $@
+$(eval $(call back_end,$(LP),sova_partition,,0.47,,$(LP_SETTINGS) $(LP)/pin_guides.txt $(LP)/port_slacks.txt))
 
 $(LP_VIEWS)/views.sha: $(LP)/final.odb FORCE
 	@$(STAMP) $@ $(LP)/final.odb flow/views_sova_partition.tcl flow/sdc/sova_partition_views.sdc \

@@ -199,6 +199,7 @@ repair_clock_nets
 move_off_macros
 detailed_placement -max_displacement {1000 1000}
 estimate_parasitics -placement
+apply_port_budgets
 
 # BOUNDARY REGISTER CLOCKS
 # Where the design's settings name a table of another layout's pin cells, each register near a port whose

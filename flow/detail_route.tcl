@@ -49,6 +49,118 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 global_connect
 
+# PIN GUIDES
+# Where the design's settings name a table of another layout's pin guides, each net of a port's pin chain,
+# from the port inward through the single-load delay cells and buffers, routes within that layout's
+# global route guides, so that the pins' wires keep their length and layers. A net whose pins the copied
+# guides do not all cover keeps its own.
+proc chain_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc chain_nets {bterm} {
+  set net [$bterm getNet]
+  set nets {}
+  while {$net ne "NULL"} {
+    lappend nets $net
+    if {[$bterm getIoType] eq "INPUT"} {
+      set next [chain_loads $net]
+      if {[llength $next] != 1} break
+      set inst [[lindex $next 0] getInst]
+      if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]
+          && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+      set net [[$inst findITerm X] getNet]
+    } else {
+      set from ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set from $iterm
+        }
+      }
+      if {$from eq ""} break
+      set inst [$from getInst]
+      if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]
+          && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  return $nets
+}
+proc covered {box guides} {
+  foreach guide $guides {
+    lassign $guide layer via x_min y_min x_max y_max
+    if {[$box xMin] < $x_max && [$box xMax] > $x_min && [$box yMin] < $y_max && [$box yMax] > $y_min} {
+      return 1
+    }
+  }
+  return 0
+}
+set guide_file [setting pin_guides ""]
+if {$guide_file ne ""} {
+  set tech [[ord::get_db] getTech]
+  set table [open $guide_file]
+  set copied {}
+  foreach line [split [read $table] \n] {
+    if {[lindex $line 0] eq "guides"} {
+      dict set copied [lindex $line 1] [lindex $line 2] [lindex $line 3]
+    }
+  }
+  close $table
+  set replaced 0
+  set kept {}
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $port eq "clk" || [$bterm getNet] eq "NULL"} continue
+    set index 0
+    foreach net [chain_nets $bterm] {
+      if {![dict exists $copied $port $index] || ![llength [dict get $copied $port $index]]} {
+        lappend kept "$port/$index"
+        incr index
+        continue
+      }
+      set guides [dict get $copied $port $index]
+      set boxes {}
+      foreach iterm [$net getITerms] {
+        lappend boxes [$iterm getBBox]
+      }
+      foreach other [$net getBTerms] {
+        lappend boxes [$other getBBox]
+      }
+      set whole 1
+      foreach box $boxes {
+        if {![covered $box $guides]} {
+          set whole 0
+        }
+      }
+      if {!$whole} {
+        lappend kept "$port/$index"
+        incr index
+        continue
+      }
+      foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+      }
+      foreach guide $guides {
+        lassign $guide layer via x_min y_min x_max y_max congested jumper term
+        set via_layer [expr {$via eq "-" ? "NULL" : [$tech findLayer $via]}]
+        set new [odb::dbGuide_create $net [$tech findLayer $layer] $via_layer \
+          [odb::new_Rect $x_min $y_min $x_max $y_max] $congested]
+        $new setIsJumper $jumper
+        $new setIsConnectedToTerm $term
+      }
+      incr replaced
+      incr index
+    }
+  }
+  puts "pin guides: $replaced nets route within $guide_file, [llength $kept] keep their own\
+    ([join [lrange $kept 0 9] {, }])"
+}
+
 # DETAILED ROUTE
 detailed_route \
   -output_drc $out/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
@@ -58,7 +170,7 @@ detailed_route \
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas -report_file $out/route_antennas_$round.rpt] == 0} break
   remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  repair_routed_antennas
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   detailed_route \

@@ -17,6 +17,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
+apply_port_budgets
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -350,7 +351,7 @@ if {[llength $touched] > 0} {
   for {set round 1} {$round <= $rounds} {incr round} {
     if {[check_antennas -report_file $out/eco_antennas_$round.rpt] == 0} break
     remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    repair_routed_antennas
     filler_placement {sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1

@@ -104,6 +104,7 @@ if {$design eq "weever_demod"} {
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+apply_port_budgets
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 

@@ -64,11 +64,85 @@ proc read_constraints {} {
     }
   }
   set ::flow_test_controls_free 1
+  # The port budgets' reference pin in force is the one that this reading picks.
+  array unset ::clock_arrival::chosen
   utl::teeStringBegin
   read_sdc flow/sdc/${::design}_func.sdc
   set messages [utl::teeStringEnd]
   if {[regexp {not found} $messages]} {
     error "flow/sdc/${::design}_func.sdc names an object that does not exist"
+  }
+}
+
+# PORT BUDGETS
+# Where the design's settings name ports and a table of another layout's slacks through them, each of those
+# input ports gets a later input arrival, by that layout's slack less a margin, so that repair takes any
+# loss beyond the margin as a miss. The port budgets follow each layout's own mean clock arrival; the new
+# tree's mean stays within the latency window of the old one's, and lp8's, once extracted, was 0.055 ns
+# earlier, which makes the top see a little more loss on an input than the partition does. The estimate
+# before extraction runs about 0.2 ns high (lp9), so no shift is counted, and the margin allows for it.
+# Called once the tree is built and the constraints are read.
+proc apply_port_budgets {} {
+  set ports [setting port_budgets {}]
+  if {![llength $ports]} {
+    return
+  }
+  set table_file [setting port_budget_table ""]
+  set margin [setting port_budget_margin 0.05]
+  set table [open $table_file]
+  set slacks {}
+  foreach line [split [read $table] \n] {
+    if {[lindex $line 0] eq "slack"} {
+      dict set slacks [lindex $line 1] [lindex $line 2]
+    }
+  }
+  close $table
+  # The reference pin stays the one that the constraints named, since OpenSTA can't swap it.
+  set chosen [array names ::clock_arrival::chosen clk,*]
+  if {[llength $chosen] != 1 || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    error "port budgets: the constraints name [llength $chosen] reference pins of a built tree, not 1"
+  }
+  set reference $::clock_arrival::chosen([lindex $chosen 0])
+  set outside [list -clock clk -reference_pin $reference]
+  # Arrivals are read only once timing is up to date.
+  sta::worst_slack_cmd max
+  foreach port $ports {
+    if {![dict exists $slacks $port]} {
+      error "port budgets: $table_file gives no slack for $port"
+    }
+    set object [get_ports $port]
+    if {[get_property $object direction] ne "input"} {
+      error "port budgets: $port is not an input"
+    }
+    # The delay in force is the port's arrival less its reference pin's, both at the slow corner.
+    set delay [expr {[get_property [sta::get_port_pin_error port $object] arrival_max_rise]
+                     - [get_property $reference arrival_max_rise]}]
+    if {![string is double -strict $delay] || abs($delay) > 1e3} {
+      error "port budgets: no arrival at $port or its reference pin"
+    }
+    set extra [expr {[dict get $slacks $port] - $margin}]
+    if {$extra > 0} {
+      set_input_delay {*}$outside -max [expr {$delay + $extra}] $object
+    }
+    puts [format "port budget: %s input delay %.3f + %.3f ns (slack %.3f, margin %.3f)" \
+      $port $delay [expr {max($extra, 0)}] [dict get $slacks $port] $margin]
+  }
+}
+
+# ANTENNAS ON ROUTED NETS
+# One round of diode repair. A net that the flow keeps as it is, such as a pin chain's, takes its diode all
+# the same (lp9: ODB-0373 on a pin net routed within release 1.3's guides).
+proc repair_routed_antennas {} {
+  set kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend kept $net
+    }
+  }
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  foreach net $kept {
+    $net setDoNotTouch 1
   }
 }
 

@@ -8,6 +8,17 @@ dict set flow_settings clock_gate_min_flops 8
 # Release 1.3's pin cells, and each gate's flops in clusters of 8 behind copies of the gate.
 dict set flow_settings pin_cells build/sova_partition_lp/pin_cells.txt
 dict set flow_settings clock_gate_cluster 8
+# The other registers within three cells of a port keep release 1.3's places too, so that the logic
+# between them and the pins lies where it did (lp8: the pins that lose more than 0.1 ns fell from 22 to 12).
+dict set flow_settings boundary_register_places 1
+
+# PORT BUDGETS
+# Ports whose paths reach logic that repair may change keep release 1.3's setup slack at the slow corner,
+# less 0.05 ns: the reset, whose buffer tree is built anew (lp8: 0.744 ns lost), and the two inputs that
+# meet a gate before their registers.
+dict set flow_settings port_budgets {rst_n window_start smp_bus_valid}
+dict set flow_settings port_budget_table build/sova_partition_lp/port_slacks.txt
+dict set flow_settings port_budget_margin 0.05
 
 # CLOCK TREE
 # Every clock buffer is sg13g2_buf_8, with repeaters 300 um apart, where release 1.3's tree used sg13g2_buf_16.
@@ -23,6 +34,11 @@ dict set flow_settings clock_fanout_buffer sg13g2_buf_8
 # Registers near the ports keep release 1.3's clock arrival against the mean, in steps of one buffer,
 # about 90 ps at the slow corner.
 dict set flow_settings boundary_clock_step 0.09
+
+# DETAILED ROUTE
+# The nets of the pin chains route within release 1.3's global route guides, since their wires, not their
+# cells, made most of lp8's remaining losses (smp_bus_data[16]'s pin net at 0.126 pF against 0.080).
+dict set flow_settings pin_guides build/sova_partition_lp/pin_guides.txt
 
 # ECO
 # Hold is repaired to 0.12 ns on the routed database, because legalization and routing of the new

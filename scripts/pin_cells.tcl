@@ -35,13 +35,33 @@ proc driver {net} {
 set table [open $table_file w]
 puts $table "# port direction {{role master x y orient} ...} {register master x y orient}"
 set ports 0
+# GUIDES names a second table: for each net met on the way, from the port's own net (0) inward, its global
+# route guides, so that another layout with the same pin cells can route those nets as this one did.
+set guide_table ""
+if {[info exists ::env(GUIDES)]} {
+  set guide_table [open $::env(GUIDES) w]
+  puts $guide_table "# guides port index {{layer via_layer x_min y_min x_max y_max congested jumper connected_to_term} ...}"
+}
+proc guide_entries {net} {
+  set entries {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set via [$guide getViaLayer]
+    lappend entries [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "-" : [$via getName]}] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] \
+      [$guide isConnectedToTerm]]
+  }
+  return $entries
+}
 foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
   if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk" || [$bterm getNet] eq "NULL"} continue
   set net [$bterm getNet]
   set chain {}
   set register {}
+  set nets {}
   if {[$bterm getIoType] eq "INPUT"} {
     while {1} {
+      lappend nets $net
       set next [loads $net]
       if {[llength $next] != 1} break
       set inst [[lindex $next 0] getInst]
@@ -62,6 +82,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     }
   } else {
     while {1} {
+      lappend nets $net
       set from [driver $net]
       if {$from eq ""} break
       set inst [$from getInst]
@@ -83,9 +104,19 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     error "[$bterm getName] has no port buffer"
   }
   puts $table [list [$bterm getName] [$bterm getIoType] $chain $register]
+  if {$guide_table ne ""} {
+    set index 0
+    foreach net $nets {
+      puts $guide_table [list guides [$bterm getName] $index [guide_entries $net]]
+      incr index
+    }
+  }
   incr ports
 }
 close $table
+if {$guide_table ne ""} {
+  close $guide_table
+}
 puts "pin cells: $ports ports in $table_file"
 
 # BOUNDARY REGISTERS
@@ -139,6 +170,23 @@ if {[info exists ::env(SPEF)]} {
       }
     }
   }
+  # SLACKS names a table of each signal port's worst setup slack at the slow corner, which another
+  # layout's flow can hold a port to.
+  if {[info exists ::env(SLACKS)]} {
+    set slacks [open $::env(SLACKS) w]
+    puts $slacks "# slack port ns"
+    foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+      if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} continue
+      set ends [find_timing_paths -through [get_ports [$bterm getName]] -path_delay max]
+      if {[llength $ends] != 1} continue
+      set slack [get_property [lindex $ends 0] slack]
+      if {[string is double -strict $slack] && abs($slack) < 1e3} {
+        puts $slacks [list slack [$bterm getName] [format %.4f $slack]]
+      }
+    }
+    close $slacks
+  }
+
   set table [open $table_file a]
   puts $table "# register name arrival_less_mean master x y orient"
   dict for {name relative} $boundary {
