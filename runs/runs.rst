@@ -512,3 +512,23 @@ means the stage did not produce the figure.
      - -
      - -
      - ``runs/power.rst``; 31.79 mW; 12 pins lose more than 0.1 ns, ``rst_n`` 0.744 ns
+   * - lp9
+     - ``sova_partition_lp``: lp8 with port budgets on ``rst_n``, ``window_start`` and ``smp_bus_valid`` and the pin chains' nets in release 1.3's global route guides
+     - sign-off, ``--record``
+     - +0.826
+     - 0
+     - +0.126
+     - none
+     - 0
+     - 327,260 (56.6%)
+     - ``runs/power.rst``; SIGNOFF PASS, 30 checks, 31.79 mW; latency within 0.1 ns; 10 pins lose more than 0.1 ns, up to 0.281 ns
+   * - b2
+     - ``weever_demod_lp``: release 1.3's changed top read over lp9's abstract (``flow/block_lp.tcl``)
+     - sign-off, ``--record``
+     - +0.043
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 800,003 (60.8% of the own area)
+     - ``runs/power.rst``; SIGNOFF PASS, 31 checks, 185.15 mW; frozen 20 of 20, no cell or net changed
