@@ -668,7 +668,16 @@ from the same scripts. The new partition is signed off as
   release 1.3's final database (``scripts/pin_cells.tcl``): the delay cells
   and port buffer of each signal port, and the register behind them. They are
   fixed and kept out of repair, and each scan chain starts and ends on
-  release 1.3's flops.
+  release 1.3's flops. The other registers within three cells of a port
+  keep release 1.3's places too.
+- Three inputs whose paths reach logic that repair may change (``rst_n``,
+  ``window_start`` and ``smp_bus_valid``) get a port budget once the tree is
+  built: their input arrival moves later by release 1.3's setup slack
+  through the port less 0.05 ns, so that repair takes any greater loss as a
+  miss.
+- The nets of each pin chain, from the pin through its delay cells and port
+  buffer, are routed within release 1.3's global route guides where those
+  guides reach every pin of the net.
 - The clock tree is built of ``sg13g2_buf_8`` with repeaters 300 um apart,
   and two more ``sg13g2_buf_8`` behind the clock pin bring the flops' clock
   back to release 1.3's latency. The tree builder keeps its buffers under

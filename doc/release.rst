@@ -27,15 +27,16 @@ change, and make still builds release 1.3's partition, top and changed top.
   ``flow/sova_partition_lp.tcl``: 8 clock gates from synthesis (43 with
   their copies, one for each cluster of 8 flops), a clock tree of
   ``sg13g2_buf_8`` behind two more buffers at the pin, release 1.3's pin
-  cells held in place. It keeps the cell name ``sova_partition``, its
+  cells and the registers near the ports held in place, port budgets on
+  three inputs and the pin chains' nets in release 1.3's route guides. It keeps the cell name ``sova_partition``, its
   outline, pins and pin order, and its abstract differs from release 1.3's
   only in the ``clk`` pin's antenna figures.
 - ``weever_demod_lp`` is release 1.3's changed top read again over the new
   abstract; its layout, cells and wires are release 1.3's.
-- The partition draws 31.82 mW on its workload, 10.7% below release 1.3's
-  35.65 mW (sign-off run lp7, ``runs/power.rst``).
+- The partition draws 31.79 mW on its workload, 10.8% below release 1.3's
+  35.65 mW (sign-off run lp9, ``runs/power.rst``).
 
-The release run has not been made, and paths through 22 partition pins lose
+The release run has not been made, and paths through 10 partition pins lose
 more than the 0.1 ns allowed against release 1.3 (``signoff/pending``), so
 release 1.3 stands as the signed-off release.
 

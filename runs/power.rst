@@ -3,8 +3,9 @@ Partition power: release 1.3's breakdown and the levers of release 1.4
 
 Release 1.3's partition draws 35.65 mW on the workload in its sign-off run
 r07 (typical corner, ``+test=workload``, 8.51 ns, the bench's own activity).
-We took the breakdown below from that run before changing anything, restated
-the aim from it, and predicted each lever before the first run that used it.
+The breakdown below was taken from that run before anything changed, the aim
+was restated from it, and each lever was predicted before the first run that
+used it.
 The tables come from ``scripts/power_breakdown.py`` on sign-off's
 per-instance table (``power/instances.tsv``), r07's final netlist and DEF, and
 its ``report.json``. Every instance lands in exactly one row, and the rows sum
@@ -290,11 +291,14 @@ route, and routed only if it held the floors and the latency window.
    * - lp8
      - lp7 with the 41 other registers within three cells of a port held at release 1.3's places (setting ``boundary_register_places``)
      - Sign-off timing and power only: 31.79 mW, setup +0.613 ns, hold +0.126 ns; latency within 0.1 ns. 12 pins lose more than 0.1 ns, ``rst_n`` 0.744 ns.
+   * - lp9
+     - lp8 with port budgets on ``rst_n``, ``window_start`` and ``smp_bus_valid`` (release 1.3's setup slack through the port less 0.05 ns), and the pin chains' nets routed within release 1.3's global route guides (257 of 319 nets; the 62 whose other pins those guides do not reach keep their own)
+     - SIGNOFF PASS (30 checks, ``--record``), 31.79 mW, setup +0.826 ns, hold +0.126 ns; latency within 0.1 ns. 10 pins lose more than 0.1 ns, up to 0.281 ns (``smp_bus_data[16]``). Taken as the design.
 
 lp6 and lp7 were routed from the same database (lp6's route); lp7 reran the
-ECO and the stages after it.
+ECO and the stages after it. lp9 was built from synthesis on.
 
-Result (lp7)
+Result (lp9)
 ------------
 
 .. list-table::
@@ -302,33 +306,32 @@ Result (lp7)
 
    * - Sign-off figure (mW)
      - r07
-     - lp7
+     - lp9
      - Change
    * - Clock network
      - 10.090
-     - 6.326
-     - -3.764
+     - 6.256
+     - -3.834
    * - Registers
      - 11.821
-     - 11.483
-     - -0.338
+     - 11.546
+     - -0.275
    * - Combinational
      - 6.380
-     - 6.653
-     - +0.273
+     - 6.628
+     - +0.248
    * - RAM macros
      - 7.361
      - 7.362
      - +0.001
    * - Total
      - 35.652
-     - 31.824
-     - -3.828
+     - 31.792
+     - -3.860
 
-The partition draws 31.82 mW, 10.7% below release 1.3's and under the aim of
-32.1 mW; four of them put the block at about 185.3 mW. By class (mW): clock
-tree buffers 10.068 to 6.121, clock gates 0.021 to 0.205 (55 gates),
-matched filters 11.617 to 11.623, branch metrics and ACS 2.658 to 2.516.
+The partition draws 31.79 mW, 10.8% below release 1.3's and under the aim of
+32.1 mW (lp7, signed off before it, drew 31.82 mW). By class (mW): clock tree
+buffers 10.068 to 6.050, clock gates 0.021 to 0.205 (55 gates).
 
 .. list-table::
    :header-rows: 1
@@ -339,8 +342,8 @@ matched filters 11.617 to 11.623, branch metrics and ACS 2.658 to 2.516.
      - Cost
    * - Clock tree buffers
      - -4.0 mW
-     - -3.95 mW
-     - 0.105 ns more skew at slow (0.258 against 0.153 ns, sign-off's figure); clock-pin slew 104 ps (56)
+     - -4.02 mW
+     - 0.073 ns more skew at slow (0.226 against 0.153 ns, sign-off's figure); clock-pin slew 66 ps (56)
    * - Clock gates
      - -0.7 mW
      - about -0.15 mW
@@ -355,14 +358,14 @@ matched filters 11.617 to 11.623, branch metrics and ACS 2.658 to 2.516.
      - -
 
 The gates save less than predicted: the registers' power fell by only
-0.34 mW against the 0.63 mW predicted for their clock pins, and the gates
+0.28 mW against the 0.63 mW predicted for their clock pins, and the gates
 and the 2 to 3 buffers under each add about 0.2 mW. Combinational power rose
-by 0.27 mW with the gates' enable logic and hold buffering. The cost in area
-is 0.4% (327,505 against 326,264 um2 of cells), and 1,176 more placed cells
-(23,487).
+by 0.25 mW with the gates' enable logic and hold buffering. The cost in area
+is 0.3% (327,260 against 326,264 um2 of cells), and 1,136 more placed cells
+(23,447).
 
-Setup slack at the slow corner is +0.777 ns (floor +0.30, release 1.3
-+0.686), hold +0.120 ns at the fast corner. IR drop is 0.121%. Mutants,
+Setup slack at the slow corner is +0.826 ns (floor +0.30, release 1.3
++0.686), hold +0.126 ns at the fast corner. IR drop is 0.110%. Mutants,
 coverage, equivalence and gate simulation pass as in release 1.3.
 
 Clock latency
@@ -376,24 +379,24 @@ Arrivals at the registers' clock pins, from the flow's final parasitics
 
    * - Corner
      - r07 (min, mean, max)
-     - lp7 (min, mean, max)
+     - lp9 (min, mean, max)
      - Window
    * - slow
      - 1.459, 1.583, 1.622
-     - 1.366, 1.507, 1.641
+     - 1.389, 1.521, 1.628
      - 0.1 ns
    * - fast
      - 0.625, 0.703, 0.728
-     - 0.545, 0.608, 0.659
+     - 0.558, 0.612, 0.655
      - 0.1 ns
 
-Every figure lies within 0.1 ns of release 1.3's, the fast mean by 5 ps.
-The skew over the registers is 0.274 ns at slow (0.163 in r07).
+Every figure lies within 0.1 ns of release 1.3's, the fast mean by 9 ps.
+The skew over the registers is 0.240 ns at slow (0.163 in r07).
 
 Pins and abstract
 -----------------
 
-``make lp-pins`` (``scripts/compare_pins.py``) compares lp7's views with
+``make lp-pins`` (``scripts/compare_pins.py``) compares lp9's views with
 release 1.3's. The abstract differs only in the ``clk`` pin's antenna
 figures (gate area 2.9016 to 0.7254 um2, diffusion area 4.0308 to
 2.0154 um2 on Metal2), because the clock pin now meets two ``sg13g2_buf_8``
@@ -405,24 +408,25 @@ where it met ``sg13g2_buf_16``::
     +clk: ANTENNAGATEAREA 0.7254 LAYER Metal2 ;
 
 All 118 pins and 208 arcs a corner are present in both. The pin cells keep
-release 1.3's masters and places, but 103 pins' capacitance differs by up to
-+20.5 fF (``smp_bus_data[25]`` at slow), from the routed wire between the pin
-and its first cell. Every arc's values change, by up to +522 ps
-(``window_start`` setup at slow).
+release 1.3's masters and places, but 96 pins' capacitance differs, by up to
++42.8 fF (``smp_bus_data[16]`` at slow, 127.3 against 84.5 fF), from the routed
+wire between the pin and its first cell. Every arc's values change, by up to
++526 ps (``test_mode`` setup at slow).
 
-The block (b1)
+The block (b2)
 --------------
 
 ``weever_demod_lp`` is release 1.3's changed top read from its DEF over
-lp7's abstract into a database of its own (``flow/block_lp.tcl``), which
-writes its netlist, chain lengths and parasitics, and streamed with lp7's
-GDS. Its sign-off run b1 (``--record``) gives SIGNOFF PASS with 31 checks:
+lp9's abstract into a database of its own (``flow/block_lp.tcl``), which
+writes its netlist, chain lengths and parasitics, and streamed with lp9's
+GDS. Its sign-off run b2 (``--record``) gives SIGNOFF PASS with 31 checks
+(b1, over lp7's abstract, gave the same with 185.27 mW):
 
 - frozen 20 of 20 against release 1.3's changed top: ports, pins, pin
   order, outline, placement, base layers, clock tree and every layer from
   Metal1 to TopMetal2 unchanged; cells added, removed, resized and moved 0,
   nets rerouted 0;
-- power 185.27 mW, each partition counted at lp7's 31.82 mW (release 1.3:
+- power 185.15 mW, each partition counted at lp9's 31.79 mW (release 1.3:
   200.6 mW), under the aim of 186.3 mW; IR drop 0.285%;
 - setup +0.043 ns and hold +0.063 ns, clock-pin slew 142.28 ps and skew
   0.636 ns, all as release 1.3's.
@@ -435,56 +439,95 @@ Boundary (open)
 
 Flat timing of the block (both netlists, sign-off's parasitics) against
 release 1.3's gives the top's worst setup and hold unchanged, +0.043 and
-+0.063 ns, and the worst boundary paths at +0.749 ns of setup (slow) and
-+0.116 ns of hold (fast), against +0.817 and +0.204 ns. But paths through 22
-of the 116 partition pins lose more than 0.1 ns at some corner, up to
-0.552 ns (``window_start``, setup at slow). The pins are ``rst_n``,
-``smp_bus_valid``, ``window_start``, ``scan_in[0]``, ``scan_out[0:2]``,
-``soft_bit[1]``, ``soft_bit[4]`` and 13 ``smp_bus_data`` bits. The causes
-found: the gated line banks' enables come from logic beside
-``window_start`` and ``smp_bus_valid`` and fan out to 20 gate copies; the
-reset tree behind ``rst_n`` is buffered anew; hold repair on the
-partition's own budgets added delay cells on input paths (lp4, 0.94 ns),
-which holding release 1.3's pin chains (lp6) cut to 0.55 ns. Three attempts at
-the boundary are recorded (lp4, lp6 and lp8); the miss stands in
-``signoff/pending`` with lp7's figure, since lp7 is the attempt that is
-signed off in full.
++0.063 ns, and the worst boundary paths at +0.816 ns of setup (slow) and
++0.133 ns of hold (fast), against +0.686 and +0.060 ns. But paths through
+10 of the 116 partition pins still lose more than 0.1 ns at some corner, up to
+0.281 ns, so the requirement is not met. Worst loss of each such pin, with the
+check, corner and mode where it falls (``scripts/boundary_compare.py``):
 
-lp8 held the other registers near the ports at release 1.3's places as
-well, which keeps the logic between them and the pins where it was. In
-lp7 the NAND behind ``window_start`` had moved away from the pin, and the
-input buffer's delay on the wire to it had grown from 0.13 to 0.48 ns at the
-slow corner. That cut the pins over the limit from 22 to 12,
-with ``window_start`` and ``smp_bus_valid`` now within it, but the reset
-tree behind ``rst_n`` lost 0.744 ns (0.26 in lp7), and ``smp_bus_data[16]``
-0.300 ns. lp8 was judged by sign-off's timing and power checks and flat
-timing only, and its setting is not in ``flow/sova_partition_lp.tcl``.
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Loss (ns)
+     - Where
+     - Cause found
+   * - ``smp_bus_data[16]``
+     - 0.281
+     - setup, slow, func
+     - its pin net follows release 1.3's route, 525 um on Metal5, but on
+       another track, at 127.3 fF against 84.5 fF; the top's ``sg13g2_buf_4``
+       that drives the bit to all four partitions pays it four times
+   * - ``rst_n``
+     - 0.239
+     - hold (removal), slow, func
+     - the port budget made the reset tree faster: recovery gained 0.25 ns,
+       and the earliest reset arrival moved 0.24 ns ahead at slow (0.04 ns
+       later at fast)
+   * - ``soft_bit[1]``
+     - 0.188
+     - setup, slow, func
+     - the output register's clock-to-output 0.43 to 0.58 ns and its port
+       buffer 0.36 to 0.42 ns (both nets' wires)
+   * - ``cfg_wdata[2]``
+     - 0.168
+     - setup, slow, func
+     - the port buffer 0.33 to 0.41 ns (its output net's wire)
+   * - ``smp_bus_data[19]``, ``[25]``, ``[18]``
+     - 0.146, 0.144, 0.131
+     - setup, slow
+     - the port buffer 0.64 to 0.70 and 0.90 to 0.99 ns on ``[19]`` and
+       ``[18]`` (its output net's wire); ``[25]`` not traced
+   * - ``smp_bus_data[6]``
+     - 0.132
+     - hold, slow, func
+     - not traced in lp9; in lp8 its delay cell's output net was shorter and
+       the cell 0.13 ns faster
+   * - ``soft_last``, ``cfg_rdata[7]``
+     - 0.122, 0.114
+     - setup, slow
+     - the output registers' clock-to-output, 0.33 to 0.39 and 0.34 to
+       0.43 ns (their output nets' wires)
+
+Paths traced with ``report_checks -through`` in flat sessions of release
+1.3's changed top over each partition's sign-off netlist and parasitics.
+
+Five attempts worked on the boundary: lp4 (0.94 ns), lp6 and lp7 (22 pins,
+0.552 ns), lp8 (12 pins, 0.744 ns on ``rst_n``) and lp9 (10 pins,
+0.281 ns). Holding the pin cells and the registers near the ports at release
+1.3's masters and places, the pin chains' nets in release 1.3's global route
+guides and three ports at release 1.3's slack took the worst loss from 0.94
+to 0.28 ns. What is left lies in the routed wires' capacitance, which the
+guides do not fix (a route on the next track or between other neighbours
+differs by tens of fF), and in the reset tree, which is built anew for other
+flops and now misses the other way. The miss stands in ``signoff/pending``.
 
 From ``scripts/boundary_compare.py`` on ``build/flat_timing_eco1`` (release
-1.3) and ``build/flat_timing_lp`` (b1 with lp7), worst pins first::
+1.3) and ``build/flat_timing_lp`` (lp9 and the block), worst pin first::
 
-    FAIL func slow setup: 456 pins, worst slack 0.686 -> 0.749 ns, largest loss 0.552 ns, 57 over 0.100
-         u_partition_0/window_start: 5.189 -> 4.637 ns (-0.552)
-    FAIL func slow hold: 456 pins, worst slack 0.208 -> 0.372 ns, largest loss 0.142 ns, 12 over 0.100
-         u_partition_2/smp_bus_data[6]: 2.588 -> 2.446 ns (-0.142)
-    FAIL func fast setup: 456 pins, worst slack 2.646 -> 2.567 ns, largest loss 0.236 ns, 30 over 0.100
-         u_partition_0/window_start: 7.012 -> 6.776 ns (-0.236)
-    FAIL func fast hold: 456 pins, worst slack 0.060 -> 0.116 ns, largest loss 0.106 ns, 4 over 0.100
-         u_partition_0/scan_out[0]: 0.556 -> 0.450 ns (-0.106)
+    FAIL func slow setup: 456 pins, worst slack 0.686 -> 0.817 ns, largest loss 0.281 ns, 31 over 0.100
+         u_partition_0/smp_bus_data[16]: 5.204 -> 4.923 ns (-0.281)
+    FAIL func slow hold: 456 pins, worst slack 0.208 -> 0.383 ns, largest loss 0.239 ns, 8 over 0.100
+         u_partition_3/rst_n: 2.771 -> 2.532 ns (-0.239)
+    FAIL func fast setup: 456 pins, worst slack 2.646 -> 2.590 ns, largest loss 0.154 ns, 9 over 0.100
+         u_partition_2/smp_bus_data[16]: 7.044 -> 6.890 ns (-0.154)
+    PASS func fast hold: 456 pins, worst slack 0.060 -> 0.126 ns, largest loss 0.081 ns, 0 over 0.100
+         u_partition_0/soft_bit[2]: 0.484 -> 0.403 ns (-0.081)
 
 Flat timing itself passes in all four sessions::
 
     mode   corner     setup  setup TNS      hold  failing ends boundary setup/hold
-    func   slow      0.043      0.000     0.185       0     0     0.749     0.519  PASS
-    func   fast      2.567      0.000     0.063       0     0     2.567     0.116  PASS
-    shift  slow      1.940      0.000     0.185       0     0     4.419     0.519  PASS
-    shift  fast      6.730      0.000     0.063       0     0     7.720     0.116  PASS
+    func   slow      0.043      0.000     0.185       0     0     0.816     0.580  PASS
+    func   fast      2.590      0.000     0.063       0     0     2.590     0.133  PASS
+    shift  slow      1.940      0.000     0.185       0     0     4.434     0.580  PASS
+    shift  fast      6.730      0.000     0.063       0     0     7.718     0.133  PASS
 
 Not run
 -------
 
 The release run of 1.4 (``make signoff`` from a clean clone) has not been
-made. The hand-off of lp7 and b1 (``make handoff``) read back in 20
+made. The hand-off of lp9 and b2 (``make handoff``) read back in 20
 sessions with every slack within 2 ps of sign-off's; its manifest is
-``runs/lp7_handoff_manifest.txt``. Release 1.3's partition was rebuilt from scratch with these
-scripts in a clone, and its final DEF and netlist equal r07's.
+``runs/lp9_handoff_manifest.txt``, and its abstract is byte-equal to lp7's.
+The scan shift simulation passes 8 of 8 chains of lp9 and 9 of 9 of the
+block (10,988 flops).

@@ -60,10 +60,10 @@ took the top's setup slack on 0.1.4 from +0.005 to +0.043 ns, short of the
 **Release 1.4 is in preparation and not released.** It lowers the
 partition's power in its implementation alone and delivers it as a drop-in
 partition, `sova_partition_lp`, under release 1.3's changed top; the block
-that uses it is `weever_demod_lp`. Both sign off in their own runs (lp7 and
-b1, see below): the partition draws 31.82 mW on its workload against
-35.65 mW, 10.7% less and under the aim of 32.1 mW. Its release run has not
-been made, and paths through 22 partition pins lose more than the 0.1 ns
+that uses it is `weever_demod_lp`. Both sign off in their own runs (lp9 and
+b2, see below): the partition draws 31.79 mW on its workload against
+35.65 mW, 10.8% less and under the aim of 32.1 mW. Its release run has not
+been made, and paths through 10 partition pins lose more than the 0.1 ns
 allowed against release 1.3 (`signoff/pending`).
 
 ## Targets and results
@@ -134,28 +134,29 @@ where this table differs.
 
 `sova_partition_lp` is the partition built from the same RTL, bench and
 cases with the settings of `flow/sova_partition_lp.tcl` (clock gates at
-synthesis, a clock tree of `sg13g2_buf_8`, release 1.3's pin cells held; see
-*Weever-DEMOD specification*, low-power partition of release 1.4, and
-`runs/power.rst`). `weever_demod_lp` is release 1.3's changed top read again
-over its abstract. Figures are from the sign-off runs lp7 (`signoff run
-signoff/sova_partition_lp.toml --record`) and b1 (`signoff run
-signoff/weever_demod_lp.toml --record`) on the layouts that `make lp-final
-lp-views block` builds from commit `dfcc7e6`. No release run of 1.4 has been
-made.
+synthesis, a clock tree of `sg13g2_buf_8`, release 1.3's pin cells and the
+registers near the ports held, port budgets on three ports, the pin chains'
+nets in release 1.3's route guides; see *Weever-DEMOD specification*,
+low-power partition of release 1.4, and `runs/power.rst`). `weever_demod_lp`
+is release 1.3's changed top read again over its abstract. Figures are from
+the sign-off runs lp9 (`signoff run signoff/sova_partition_lp.toml --record`)
+and b2 (`signoff run signoff/weever_demod_lp.toml --record`) on the layouts
+that `make lp-final lp-views block` builds from commit `1b31365`. No release
+run of 1.4 has been made.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both | partition SIGNOFF PASS, 30 checks; block SIGNOFF PASS, 31 checks (levels, frozen and goals included) | lp7, b1 |
-| Partition power | at most 32.1 mW on the workload (10% below 35.7) | 31.82 mW (35.65 in release 1.3): clock network 6.33 (10.09), registers 11.48 (11.82), logic 6.65 (6.38), RAMs 7.36 | lp7 |
-| Block power | at most 186.3 mW | 185.27 mW (release 1.3: 200.6), the partitions counted at lp7's 31.82 mW; IR drop 0.285% | b1 |
-| Partition setup | at least +0.30 ns at slow, func | +0.777 ns (release 1.3 +0.686); hold +0.120 ns at fast | lp7 |
-| Drop-in | outline, pins, pin order, ports as release 1.3's; LEF differs at most in antenna figures | frozen 4 of 4 against release 1.3's partition; the abstract differs only in the `clk` pin's antenna figures | lp7, `make lp-pins` |
-| Clock latency | earliest, latest and mean within 0.1 ns of release 1.3's, slow and fast | slow 1.366, 1.507, 1.641 ns (1.459, 1.583, 1.622); fast 0.545, 0.608, 0.659 ns (0.625, 0.703, 0.728) | lp7, `scripts/report_physical.tcl` |
+| Sign-off | SIGNOFF PASS at both | partition SIGNOFF PASS, 30 checks; block SIGNOFF PASS, 31 checks (levels, frozen and goals included) | lp9, b2 |
+| Partition power | at most 32.1 mW on the workload (10% below 35.7) | 31.79 mW (35.65 in release 1.3): clock network 6.26 (10.09), registers 11.55 (11.82), logic 6.63 (6.38), RAMs 7.36 | lp9 |
+| Block power | at most 186.3 mW | 185.15 mW (release 1.3: 200.6), the partitions counted at lp9's 31.79 mW; IR drop 0.285% | b2 |
+| Partition setup | at least +0.30 ns at slow, func | +0.826 ns (release 1.3 +0.686); hold +0.126 ns at fast | lp9 |
+| Drop-in | outline, pins, pin order, ports as release 1.3's; LEF differs at most in antenna figures | frozen 4 of 4 against release 1.3's partition; the abstract differs only in the `clk` pin's antenna figures | lp9, `make lp-pins` |
+| Clock latency | earliest, latest and mean within 0.1 ns of release 1.3's, slow and fast | slow 1.389, 1.521, 1.628 ns (1.459, 1.583, 1.622); fast 0.558, 0.612, 0.655 ns (0.625, 0.703, 0.728) | lp9, `scripts/report_physical.tcl` |
 | RAM clocks | every RAM clock pin reaches `clk` through buffers alone | 6 of 6; the check fails on a RAM moved under a gate | `make ram-clocks` |
-| Block frozen | every layer, placement and clock tree as release 1.3's; no cell added, removed, moved or resized, no net rerouted | frozen 20 of 20 against release 1.3's changed top: cells added, removed, resized and moved 0, nets rerouted 0; setup +0.043 ns, hold +0.063 ns, clock-pin slew 142.28 ps, as release 1.3 | b1 |
-| Boundary | no path through a partition pin loses more than 0.1 ns; the top's worst setup and hold do not fall | top +0.043 and +0.063 ns, unchanged; **not met**: paths through 22 of 116 pins lose up to 0.552 ns (`window_start`, setup, slow), while every boundary path keeps +0.749 ns of setup and +0.116 ns of hold | `scripts/flat_timing.sh`, `scripts/boundary_compare.py` |
+| Block frozen | every layer, placement and clock tree as release 1.3's; no cell added, removed, moved or resized, no net rerouted | frozen 20 of 20 against release 1.3's changed top: cells added, removed, resized and moved 0, nets rerouted 0; setup +0.043 ns, hold +0.063 ns, clock-pin slew 142.28 ps, as release 1.3 | b2 |
+| Boundary | no path through a partition pin loses more than 0.1 ns; the top's worst setup and hold do not fall | top +0.043 and +0.063 ns, unchanged; **not met**: paths through 10 of 116 pins lose up to 0.281 ns (`smp_bus_data[16]`, setup, slow; `rst_n` removal 0.239 ns), while every boundary path keeps +0.816 ns of setup and +0.133 ns of hold | `scripts/flat_timing.sh`, `scripts/boundary_compare.py` |
 | Scan shift | every chain | partition 8 of 8 (1,833 flops); block 9 of 9 (10,988 flops) | `scripts/scan_shift.py` |
-| Hand-off | views of the partition and the block, read back | 33 files (`runs/lp7_handoff_manifest.txt`), 20 sessions within 2 ps of sign-off | `make handoff` |
+| Hand-off | views of the partition and the block, read back | 33 files (`runs/lp9_handoff_manifest.txt`), 20 sessions within 2 ps of sign-off | `make handoff` |
 | Own checks | four-state reset, DLY pins, withdrawn macro | 908,463 checks, none unknown; DLY pins tied on both netlists; no withdrawn macro | `tb/reset_x` in the patched copy, `scripts/check_dly.py`, `scripts/check_withdrawn.sh` |
 
 `MF_TAPS` is 6: the trial synthesis gave 18,732, 23,547 and 27,599 cells a
@@ -168,21 +169,21 @@ that four (and at times five) samples a cycle need.
 Open for release 1.4:
 
 - Its release run (`make signoff` from a clean clone) has not been made.
-  The partition and the block sign off in their own runs, lp7 and b1.
-- Paths through 22 of the partition's 116 pins lose more than the 0.1 ns
-  allowed against release 1.3, up to 0.552 ns (`signoff/pending`). The top's
+  The partition and the block sign off in their own runs, lp9 and b2.
+- Paths through 10 of the partition's 116 pins lose more than the 0.1 ns
+  allowed against release 1.3, up to 0.281 ns (`signoff/pending`). The top's
   worst setup and hold do not move, and the boundary paths keep at least
-  +0.749 ns of setup and +0.116 ns of hold. The causes found are the gated
-  banks' enables beside `window_start` and `smp_bus_valid`, the reset tree
-  behind `rst_n`, and hold delay on input paths. Three attempts (lp4, lp6,
-  lp8) are recorded in `runs/power.rst`; the third, which also holds the
-  other registers near the ports in place, cut the count to 12 pins but
-  lost 0.744 ns behind `rst_n`, and is not signed off in full.
+  +0.816 ns of setup and +0.133 ns of hold. Five attempts are recorded in
+  `runs/power.rst` (lp4, lp6 and lp7, lp8, lp9); they took the worst loss
+  from 0.94 to 0.28 ns. What is left lies in the routed wires' capacitance
+  on the pin chains (`smp_bus_data[16]`'s pin net follows release 1.3's
+  route on another track at 127 fF against 85 fF) and in the reset tree,
+  whose earliest arrival is now 0.24 ns ahead at the slow corner.
 - The clock gates save about 0.15 mW, against 0.7 mW predicted, because the
   buffers that the tree builder hangs under each gate run whenever it is
   open.
-- The partition's clock skew rises from 0.153 to 0.258 ns (sign-off's
-  figure) and its clock-pin slew from 56 to 104 ps, within the 150 ps limit.
+- The partition's clock skew rises from 0.153 to 0.226 ns (sign-off's
+  figure) and its clock-pin slew from 56 to 66 ps.
 
 Open after release 1.3:
 
