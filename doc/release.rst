@@ -7,7 +7,8 @@ registers and the soft-bit reorder, and places the hardened partition
 ``sova_partition`` four times. The block uses 18 SRAM macros and none of the
 withdrawn two-port 1024x32.
 
-Release 1.3 records the release run rel9, which rebuilt the partition, the
+Release 1.4 records the release run rel10 (below), with one requirement
+open. Release 1.3 records the release run rel9, which rebuilt the partition, the
 frozen top of release 1.2 and the changed top of release 1.3 from a clean
 clone of commit ``5ce7df5`` and gave SIGNOFF PASS at all three with the
 release bars and nothing pending. Release 1.2 is commit ``77c18bd``
@@ -15,8 +16,8 @@ release bars and nothing pending. Release 1.2 is commit ``77c18bd``
 1.0 is commit ``2483156`` (rel5). No tag marks any of them.
 
 
-Release 1.4, in preparation
----------------------------
+Release 1.4
+-----------
 
 Release 1.4 lowers the partition's power in its implementation alone and
 delivers it as a drop-in partition under release 1.3's changed top. The
@@ -36,9 +37,42 @@ change, and make still builds release 1.3's partition, top and changed top.
 - The partition draws 31.79 mW on its workload, 10.8% below release 1.3's
   35.65 mW (sign-off run lp9, ``runs/power.rst``).
 
-The release run has not been made, and paths through 10 partition pins lose
-more than the 0.1 ns allowed against release 1.3 (``signoff/pending``), so
-release 1.3 stands as the signed-off release.
+- The block draws 185.15 mW, against 200.6 mW in release 1.3, with the
+  same setup (+0.043 ns) and hold (+0.063 ns).
+
+Run rel10 is ``make signoff`` in a clean clone of ``1b31365`` with an empty
+build folder, left unchanged while it ran. It took 8,494 s and passed 35 of
+its 36 steps. Its layouts equal those of r07, e2, lp9 and b2 (GDS by
+``strmcmp``), and ``runs/rel10_handoff_manifest.txt`` lists the hand-off
+views of the low-power partition and the block. ``make handoff-1.3``
+builds release 1.3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict with the release bars (rel10)
+     - Without them
+   * - ``sova_partition``
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks (r07)
+   * - ``weever_demod_eco1``, release 1.3's top
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 31 checks (e2)
+   * - ``sova_partition_lp``
+     - SIGNOFF PASS, 31 checks, frozen and record compared
+     - SIGNOFF PASS, 30 checks (lp9)
+   * - ``weever_demod_lp``, the block
+     - SIGNOFF PASS, 32 checks, frozen, goals and record compared
+     - SIGNOFF PASS, 31 checks (b2)
+
+One requirement is open. Paths through 10 of the 116 partition pins lose
+more than the 0.1 ns allowed against release 1.3, up to 0.281 ns
+(``smp_bus_data[16]``, setup at the slow corner), so the run's boundary
+step fails and the item stands in ``signoff/pending``. The top's worst setup
+and hold do not move, and every boundary path keeps at least +0.816 ns of
+setup and +0.133 ns of hold. Release 1.3 stays the release with nothing
+open.
 
 Release 1.3
 -----------

@@ -522,12 +522,14 @@ Flat timing itself passes in all four sessions::
     shift  slow      1.940      0.000     0.185       0     0     4.434     0.580  PASS
     shift  fast      6.730      0.000     0.063       0     0     7.718     0.133  PASS
 
-Not run
--------
+Release run
+-----------
 
-The release run of 1.4 (``make signoff`` from a clean clone) has not been
-made. The hand-off of lp9 and b2 (``make handoff``) read back in 20
-sessions with every slack within 2 ps of sign-off's; its manifest is
-``runs/lp9_handoff_manifest.txt``, and its abstract is byte-equal to lp7's.
-The scan shift simulation passes 8 of 8 chains of lp9 and 9 of 9 of the
-block (10,988 flops).
+The release run rel10 (``runs/release.rst``) rebuilt lp9 and b2 from a clean
+clone of ``1b31365``, with final DEF, netlist, abstract and GDS equal to
+theirs, and gave SIGNOFF PASS with the release bars at both (31 and 32
+checks). The hand-off of lp9 and b2 read back in 20 sessions with every
+slack within 2 ps of sign-off's (``runs/rel10_handoff_manifest.txt``), and
+its abstract is byte-equal to lp7's. The scan shift simulation passes 8 of 8
+chains of lp9 and 9 of 9 of the block (10,988 flops). Its boundary step
+failed, as above.

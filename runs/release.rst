@@ -1,5 +1,5 @@
-rel1 to rel9: release runs
-==========================
+rel1 to rel10: release runs
+===========================
 
 A release run is ``make signoff`` in a clean clone with an empty build
 folder. It rebuilds both levels to GDS and hand-off views, runs ``signoff run
@@ -638,3 +638,137 @@ and 7.690 ns against 4.362 and 7.691)::
 ``runs/rel9_handoff_manifest.txt`` lists the hand-off views (the partition
 and the changed top) with each file's sha256 and size. Release 1.3 is the
 commit that records this run. It carries no tag.
+
+rel10: release 1.4
+------------------
+
+``make signoff`` in a clean clone of ``1b31365`` under ``/work``, with an
+empty build folder and HOME, left unchanged while it ran. It built release
+1.3's partition, release 1.2's top as the changed top's start, the changed
+top, then the low-power partition and the block, and signed off the
+partition, the changed top, the low-power partition and the block with the
+release bars. 35 of 36 steps passed in 8,494 s of wall time. The one that
+failed is the project's boundary comparison, which is open (see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - partition to GDS and views
+     - passed
+     - 1,072
+   * - release 1.2's top to GDS and views
+     - passed
+     - 3,499
+   * - low-power partition to GDS and views, beside the top
+     - passed
+     - 2,384
+   * - partition sign-off, release bars
+     - SIGNOFF PASS, 30 checks
+     - 535
+   * - low-power partition sign-off, release bars
+     - SIGNOFF PASS, 31 checks (lock, frozen and record compared)
+     - 571
+   * - scan shift, partition and low-power partition; DLY pins; RAM clocks;
+       pin views; four-state reset; latency at 6, 8 and 10 taps
+     - 8 of 8 chains each; passed
+     - 8, 8, 1, 3, 1, 4 and 132
+   * - physical report, both partitions, slow and fast
+     - passed
+     - 10 to 11
+   * - changed top: patch, synthesis, spare mapping, metal-only stage,
+       finish, GDS and views
+     - passed
+     - 804
+   * - changed top sign-off, release bars
+     - SIGNOFF PASS, 32 checks (frozen and record compared)
+     - 1,007
+   * - changed top: scan shift, DLY pins, four-state reset on the patched
+       copy, physical report at slow and fast
+     - 9 of 9 chains (10,988 flops); passed
+     - 430, 1, 3, 34 and 37
+   * - block: read over the low-power abstract, chains, parasitics, GDS and
+       views
+     - passed
+     - 86
+   * - block sign-off, release bars
+     - SIGNOFF PASS, 32 checks (frozen, goals and record compared)
+     - 1,065
+   * - block: scan shift, DLY pins, physical report at slow and fast
+     - 9 of 9 chains (10,988 flops); passed
+     - 545, 1, 34 and 34
+   * - hand-off of release 1.4 and read-back; release 1.3's hand-off
+     - passed, 20 sessions each
+     - 220 and 236
+   * - withdrawn macro, DLY pins of every final and hand-off netlist
+     - passed
+     - 1 and 2
+   * - flat timing, changed top and block
+     - passed
+     - 185 and 204
+   * - boundary comparison (``scripts/boundary_compare.py``)
+     - failed: 10 pins lose more than 0.1 ns
+     - 0
+
+The layouts equal the signed-off runs. The final DEF and netlist of each
+level are byte-equal to those of r07, t11, e2, lp9 and b2, the parasitics
+differ only in their date line, and ``strmcmp`` finds the GDS of the
+partition, the changed top, the low-power partition and the block equal to
+theirs. The sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sova_partition``
+     - ``weever_demod_eco1``
+     - ``sova_partition_lp``
+     - ``weever_demod_lp``
+   * - Setup, func, slow (ns)
+     - +0.686
+     - +0.043
+     - +0.826
+     - +0.043
+   * - Hold, fast (ns)
+     - +0.060
+     - +0.063
+     - +0.126
+     - +0.063
+   * - Power (mW)
+     - 35.65
+     - 200.6
+     - 31.79
+     - 185.15
+   * - Frozen
+     - -
+     - no cell added, removed, resized or moved; 68 nets rerouted
+     - ports, pins, pin order and outline as release 1.3's
+     - 20 of 20; no cell added, removed, resized or moved, no net rerouted
+
+Flat timing of the block gave the changed top's worst setup and hold,
++0.043 and +0.063 ns::
+
+    mode   corner     setup  setup TNS      hold  failing ends boundary setup/hold
+    func   slow      0.043      0.000     0.185       0     0     0.816     0.580  PASS
+    func   fast      2.590      0.000     0.063       0     0     2.590     0.133  PASS
+    shift  slow      1.940      0.000     0.185       0     0     4.434     0.580  PASS
+    shift  fast      6.730      0.000     0.063       0     0     7.718     0.133  PASS
+
+The boundary comparison failed as in b2, with paths through 10 pins losing
+more than 0.1 ns against release 1.3::
+
+    FAIL func slow setup: 456 pins, worst slack 0.686 -> 0.817 ns, largest loss 0.281 ns, 31 over 0.100
+         u_partition_0/smp_bus_data[16]: 5.204 -> 4.923 ns (-0.281)
+    FAIL func slow hold: 456 pins, worst slack 0.208 -> 0.383 ns, largest loss 0.239 ns, 8 over 0.100
+         u_partition_0/rst_n: 2.570 -> 2.340 ns (-0.229)
+    FAIL func fast setup: 456 pins, worst slack 2.646 -> 2.590 ns, largest loss 0.154 ns, 9 over 0.100
+    PASS func fast hold: 456 pins, worst slack 0.060 -> 0.126 ns, largest loss 0.081 ns, 0 over 0.100
+
+The miss is the project's own row in ``signoff/pending``, which the sign-off
+command does not read, so the four release verdicts do not include it.
+``runs/power.rst`` gives each pin's cause and the five attempts.
+``runs/rel10_handoff_manifest.txt`` lists the hand-off views (the low-power
+partition and the block) with each file's sha256 and size. The commit that
+records this run carries no tag.

@@ -532,3 +532,13 @@ means the stage did not produce the figure.
      - 0
      - 800,003 (60.8% of the own area)
      - ``runs/power.rst``; SIGNOFF PASS, 31 checks, 185.15 mW; frozen 20 of 20, no cell or net changed
+   * - rel10
+     - release run of 1.4, ``make signoff`` from a clean clone of ``1b31365``; layouts equal to r07, t11, e2, lp9 and b2
+     - sign-off with the release bars, partition, changed top, low-power partition and block
+     - partition +0.686, low-power partition +0.826, tops +0.043
+     - 0
+     - partition +0.060, low-power partition +0.126, tops +0.063
+     - none
+     - 0
+     - low-power partition 327,260 (56.6%); block 800,003 (60.8% of the own area)
+     - *rel10* in ``runs/release.rst``; SIGNOFF PASS at all four; 35 of 36 steps, the boundary comparison fails; 8,494 s

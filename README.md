@@ -57,14 +57,19 @@ Release 1.2 hung the top's front-end cone from its own clock branch, which
 took the top's setup slack on 0.1.4 from +0.005 to +0.043 ns, short of the
 +0.15 ns aimed at (see below).
 
-**Release 1.4 is in preparation and not released.** It lowers the
-partition's power in its implementation alone and delivers it as a drop-in
-partition, `sova_partition_lp`, under release 1.3's changed top; the block
-that uses it is `weever_demod_lp`. Both sign off in their own runs (lp9 and
-b2, see below): the partition draws 31.79 mW on its workload against
-35.65 mW, 10.8% less and under the aim of 32.1 mW. Its release run has not
-been made, and paths through 10 partition pins lose more than the 0.1 ns
-allowed against release 1.3 (`signoff/pending`).
+**Release 1.4 is built and signed off, with one requirement open.** It
+lowers the partition's power in its implementation alone and delivers it as
+a drop-in partition, `sova_partition_lp`, under release 1.3's changed top;
+the block that uses it is `weever_demod_lp`. Its release run rel10 (`make
+signoff` in a clean clone of commit `1b31365`, 8,494 s) rebuilt release
+1.3's partition and changed top, the low-power partition and the block, with
+layouts equal to r07, e2, lp9 and b2, and gave SIGNOFF PASS with the release
+bars at all four. The partition draws 31.79 mW on its workload against
+35.65 mW, 10.8% less and under the aim of 32.1 mW, and the block 185.15 mW.
+Paths through 10 partition pins still lose more than the 0.1 ns allowed
+against release 1.3, up to 0.281 ns, so the run's boundary step fails and
+the item stands in `signoff/pending`. Release 1.3 stays the release with
+nothing open.
 
 ## Targets and results
 
@@ -130,7 +135,7 @@ where this table differs.
 | Four-state reset | no unknown control output | 908,463 checks over 1,409 cycles on the patched RTL, none unknown | `tb/reset_x` in the patched copy |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20, 85% at a release | 99.55% of lines and 99.15% of branches of the patched RTL; mutants 27 of 30 (90%) and 18 of 20, none of the draw in the new logic | e2 |
 
-### Release 1.4: the low-power partition and the block (in preparation)
+### Release 1.4: the low-power partition and the block
 
 `sova_partition_lp` is the partition built from the same RTL, bench and
 cases with the settings of `flow/sova_partition_lp.tcl` (clock gates at
@@ -141,12 +146,13 @@ low-power partition of release 1.4, and `runs/power.rst`). `weever_demod_lp`
 is release 1.3's changed top read again over its abstract. Figures are from
 the sign-off runs lp9 (`signoff run signoff/sova_partition_lp.toml --record`)
 and b2 (`signoff run signoff/weever_demod_lp.toml --record`) on the layouts
-that `make lp-final lp-views block` builds from commit `1b31365`. No release
-run of 1.4 has been made.
+that `make lp-final lp-views block` builds from commit `1b31365`. The release
+run rel10 rebuilt both layouts equal to them and gave the same figures with
+the release bars (`runs/release.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both | partition SIGNOFF PASS, 30 checks; block SIGNOFF PASS, 31 checks (levels, frozen and goals included) | lp9, b2 |
+| Sign-off | SIGNOFF PASS at both, release bars in the release run | partition SIGNOFF PASS, 31 checks with the release bars (30 in lp9); block SIGNOFF PASS, 32 checks with the release bars (31 in b2; levels, frozen and goals included) | rel10, lp9, b2 |
 | Partition power | at most 32.1 mW on the workload (10% below 35.7) | 31.79 mW (35.65 in release 1.3): clock network 6.26 (10.09), registers 11.55 (11.82), logic 6.63 (6.38), RAMs 7.36 | lp9 |
 | Block power | at most 186.3 mW | 185.15 mW (release 1.3: 200.6), the partitions counted at lp9's 31.79 mW; IR drop 0.285% | b2 |
 | Partition setup | at least +0.30 ns at slow, func | +0.826 ns (release 1.3 +0.686); hold +0.126 ns at fast | lp9 |
@@ -156,7 +162,7 @@ run of 1.4 has been made.
 | Block frozen | every layer, placement and clock tree as release 1.3's; no cell added, removed, moved or resized, no net rerouted | frozen 20 of 20 against release 1.3's changed top: cells added, removed, resized and moved 0, nets rerouted 0; setup +0.043 ns, hold +0.063 ns, clock-pin slew 142.28 ps, as release 1.3 | b2 |
 | Boundary | no path through a partition pin loses more than 0.1 ns; the top's worst setup and hold do not fall | top +0.043 and +0.063 ns, unchanged; **not met**: paths through 10 of 116 pins lose up to 0.281 ns (`smp_bus_data[16]`, setup, slow; `rst_n` removal 0.239 ns), while every boundary path keeps +0.816 ns of setup and +0.133 ns of hold | `scripts/flat_timing.sh`, `scripts/boundary_compare.py` |
 | Scan shift | every chain | partition 8 of 8 (1,833 flops); block 9 of 9 (10,988 flops) | `scripts/scan_shift.py` |
-| Hand-off | views of the partition and the block, read back | 33 files (`runs/lp9_handoff_manifest.txt`), 20 sessions within 2 ps of sign-off | `make handoff` |
+| Hand-off | views of the partition and the block, read back | 33 files (`runs/rel10_handoff_manifest.txt`), 20 sessions within 2 ps of sign-off | `make handoff` in rel10 |
 | Own checks | four-state reset, DLY pins, withdrawn macro | 908,463 checks, none unknown; DLY pins tied on both netlists; no withdrawn macro | `tb/reset_x` in the patched copy, `scripts/check_dly.py`, `scripts/check_withdrawn.sh` |
 
 `MF_TAPS` is 6: the trial synthesis gave 18,732, 23,547 and 27,599 cells a
@@ -168,8 +174,6 @@ that four (and at times five) samples a cycle need.
 
 Open for release 1.4:
 
-- Its release run (`make signoff` from a clean clone) has not been made.
-  The partition and the block sign off in their own runs, lp9 and b2.
 - Paths through 10 of the partition's 116 pins lose more than the 0.1 ns
   allowed against release 1.3, up to 0.281 ns (`signoff/pending`). The top's
   worst setup and hold do not move, and the boundary paths keep at least
