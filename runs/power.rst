@@ -492,8 +492,8 @@ check, corner and mode where it falls (``scripts/boundary_compare.py``):
 Paths traced with ``report_checks -through`` in flat sessions of release
 1.3's changed top over each partition's sign-off netlist and parasitics.
 
-Five attempts worked on the boundary: lp4 (0.94 ns), lp6 and lp7 (22 pins,
-0.552 ns), lp8 (12 pins, 0.744 ns on ``rst_n``) and lp9 (10 pins,
+Four attempts worked on the boundary: lp4 (0.94 ns), lp6 (22 pins,
+0.552 ns, as in lp7), lp8 (12 pins, 0.744 ns on ``rst_n``) and lp9 (10 pins,
 0.281 ns). Holding the pin cells and the registers near the ports at release
 1.3's masters and places, the pin chains' nets in release 1.3's global route
 guides and three ports at release 1.3's slack took the worst loss from 0.94

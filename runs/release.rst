@@ -768,7 +768,7 @@ more than 0.1 ns against release 1.3::
 
 The miss is the project's own row in ``signoff/pending``, which the sign-off
 command does not read, so the four release verdicts do not include it.
-``runs/power.rst`` gives each pin's cause and the five attempts.
+``runs/power.rst`` gives each pin's cause and the four attempts at the boundary.
 ``runs/rel10_handoff_manifest.txt`` lists the hand-off views (the low-power
 partition and the block) with each file's sha256 and size. The commit that
 records this run carries no tag.

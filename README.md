@@ -177,8 +177,8 @@ Open for release 1.4:
 - Paths through 10 of the partition's 116 pins lose more than the 0.1 ns
   allowed against release 1.3, up to 0.281 ns (`signoff/pending`). The top's
   worst setup and hold do not move, and the boundary paths keep at least
-  +0.816 ns of setup and +0.133 ns of hold. Five attempts are recorded in
-  `runs/power.rst` (lp4, lp6 and lp7, lp8, lp9); they took the worst loss
+  +0.816 ns of setup and +0.133 ns of hold. Four attempts at the boundary are
+  recorded in `runs/power.rst` (lp4, lp6, lp8 and lp9); they took the worst loss
   from 0.94 to 0.28 ns. What is left lies in the routed wires' capacitance
   on the pin chains (`smp_bus_data[16]`'s pin net follows release 1.3's
   route on another track at 127 fF against 85 fF) and in the reset tree,
