@@ -37,7 +37,8 @@ $(KIT)/kit.tcl: $(KIT)/kit.sha
 # BACK END
 # Clock tree, global route, detailed route, the ECO and the final database, netlist, parasitics and GDS of one
 # level: $(1) is its build folder, $(2) its name, $(3) what its GDS merges beyond the kit, $(4) the aspect
-# of its picture, $(5) what its scan chains run through and $(6) its flow settings.
+# of its picture, $(5) what its scan chains run through, $(6) its flow settings and $(7) what its detailed
+# route reads beyond them.
 define back_end
 $(1)/cts.sha: $(1)/placed.odb FORCE
 	@$$(STAMP) $$@ $(1)/placed.odb flow/setup.tcl flow/repair_setup.tcl flow/cts.tcl flow/sdc/$(2)_func.sdc \
@@ -52,7 +53,7 @@ $(1)/grt.odb: $(1)/grt.sha
 	$$(call OPENROAD,$(2),grt,flow/global_route.tcl)
 
 $(1)/routed.sha: $(1)/grt.odb FORCE
-	@$$(STAMP) $$@ $(1)/grt.odb flow/setup.tcl flow/detail_route.tcl $(6)
+	@$$(STAMP) $$@ $(1)/grt.odb flow/setup.tcl flow/detail_route.tcl $(6) $(7)
 $(1)/routed.odb: $(1)/routed.sha
 	$$(call OPENROAD,$(2),route,flow/detail_route.tcl)
 
@@ -178,8 +179,8 @@ $(LP)/gates.png: $(LP)/final.def scripts/gate_picture.py
 $(LP)/pin_cells.sha: $(PARTITION)/final.odb FORCE
 	@$(STAMP) $@ $(PARTITION)/final.def $(PARTITION)/final_slow.spef scripts/pin_cells.tcl flow/sdc/sova_partition_func.sdc
 $(LP)/pin_cells.txt: $(LP)/pin_cells.sha
-	START_DB=$(PARTITION)/final.odb SPEF=$(PARTITION)/final_slow.spef TABLE=$@ \
-	  GUIDES=$(@D)/pin_guides.txt SLACKS=$(@D)/port_slacks.txt \
+	START_DB=$(PARTITION)/final.odb START_DEF=$(PARTITION)/final.def SPEF=$(PARTITION)/final_slow.spef TABLE=$@ \
+	  GUIDES=$(@D)/pin_guides.txt SLACKS=$(@D)/port_slacks.txt WIRES=$(@D)/pin_wires.txt \
 	  openroad -no_init -no_splash -exit scripts/pin_cells.tcl \
 	  >$(@D)/pin_cells.log 2>&1 || { tail -30 $(@D)/pin_cells.log; exit 1; }
 
@@ -209,9 +210,9 @@ $(LP)/placed.sha: $(LP)/pdn.odb $(LP)/pin_cells.txt FORCE
 $(LP)/placed.odb: $(LP)/placed.sha
 	$(call OPENROAD,sova_partition,place,flow/place.tcl)
 
-$(LP)/pin_guides.txt $(LP)/port_slacks.txt: $(LP)/pin_cells.txt
+$(LP)/pin_guides.txt $(LP)/port_slacks.txt $(LP)/pin_wires.txt: $(LP)/pin_cells.txt
 	@test -f $@
-$(eval $(call back_end,$(LP),sova_partition,,0.47,,$(LP_SETTINGS) $(LP)/pin_guides.txt $(LP)/port_slacks.txt))
+$(eval $(call back_end,$(LP),sova_partition,,0.47,,$(LP_SETTINGS) $(LP)/pin_guides.txt $(LP)/port_slacks.txt,$(LP)/pin_wires.txt flow/pin_wires.tcl))
 
 $(LP_VIEWS)/views.sha: $(LP)/final.odb FORCE
 	@$(STAMP) $@ $(LP)/final.odb flow/views_sova_partition.tcl flow/sdc/sova_partition_views.sdc \

@@ -165,6 +165,24 @@ if {$guide_file ne ""} {
 detailed_route \
   -output_drc $out/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 
+# PIN WIRES
+# Where the design's settings name a table of another layout's pin wires, each net of a port's pin chain
+# whose pins are that layout's takes its wire, the nets within spacing of it lose theirs, and the router
+# routes them again around it (flow/pin_wires.tcl). The guides bound the route but not its track or its
+# neighbours, which left smp_bus_data[16]'s pin net at 127 fF against 85 fF (lp9).
+set wire_file [setting pin_wires ""]
+if {$wire_file ne ""} {
+  source flow/pin_wires.tcl
+  remove_fillers
+  set copied_wires [copy_pin_wires $wire_file chain_nets]
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+  detailed_route \
+    -output_drc $out/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  pin_wires_kept $copied_wires
+}
+
 # ANTENNAS
 # Each repair reroutes the nets that it touched.
 for {set round 1} {$round <= 3} {incr round} {

@@ -150,6 +150,87 @@ if {$design eq "sova_partition"} {
     move_off_macros
   }
 }
+# PORT DELAYS
+# A port budget bounds the loss of setup slack through its port, not the gain, and repair builds a tree
+# that then reaches its loads early: lp9's reset tree gained 0.25 ns of recovery at the slow corner and
+# lost as much of removal, against release 1.3. For each port that the design's settings name, a cell
+# behind the port's buffer takes back the gain at the slow corner above eco_port_delay_keep: of the
+# candidates, the one that leaves the gain nearest that figure, so that recovery and removal both stay
+# within the boundary's 0.1 ns of release 1.3's.
+proc port_setup_slack {port} {
+  set ends [find_timing_paths -through [get_ports $port] -path_delay max]
+  if {[llength $ends] != 1} {
+    error "port delays: no path through $port"
+  }
+  return [get_property [lindex $ends 0] slack]
+}
+set delay_ports [setting eco_port_delays {}]
+if {[llength $delay_ports]} {
+  set keep [setting eco_port_delay_keep 0.06]
+  set margin [setting port_budget_margin 0.05]
+  set port_delay_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  foreach port $delay_ports {
+    if {[lsearch -exact [setting port_budgets {}] $port] < 0} {
+      error "port delays: $port has no port budget"
+    }
+    # With the budget in force, the slack less the margin is the gain against release 1.3.
+    set gain [expr {[port_setup_slack $port] - $margin}]
+    set net [[$block findBTerm $port] getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq ""} {
+      error "port delays: $port has no port buffer"
+    }
+    set driven [[$buffer findITerm X] getNet]
+    set loads [lmap iterm [$driven getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    puts [format "port delay: %s gains %.3f ns at the slow corner, keep %.3f" $port $gain $keep]
+    if {$gain <= $keep} continue
+    lassign [$buffer getLocation] x y
+    set best ""
+    foreach master_name $port_delay_cells {
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] port_delay_$port]
+      set output [odb::dbNet_create $block port_delay_${port}_net]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$cell findITerm A] connect $driven
+      [$cell findITerm X] connect $output
+      set left [expr {[port_setup_slack $port] - $margin}]
+      puts [format "port delay: %s behind %s leaves %.3f ns" $port $master_name $left]
+      if {$best eq "" || abs($left - $keep) < abs([lindex $best 1] - $keep)} {
+        set best [list $master_name $left]
+      }
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driven
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+    }
+    lassign $best master_name left
+    if {abs($left - $keep) >= abs($gain - $keep)} continue
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] port_delay_$port]
+    set output [odb::dbNet_create $block port_delay_${port}_net]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$cell findITerm A] connect $driven
+    [$cell findITerm X] connect $output
+    puts [format "eco: %s behind port_delay_%s (%s), gain %.3f ns left" $port $port $master_name $left]
+  }
+  global_connect
+}
+
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup
 repair_timing -hold -hold_margin [setting eco_hold_margin 0.05]
 

@@ -39,6 +39,9 @@ dict set flow_settings boundary_clock_step 0.09
 # The nets of the pin chains route within release 1.3's global route guides, since their wires, not their
 # cells, made most of lp8's remaining losses (smp_bus_data[16]'s pin net at 0.126 pF against 0.080).
 dict set flow_settings pin_guides build/sova_partition_lp/pin_guides.txt
+# Where a chain net's pins are release 1.3's, it takes release 1.3's routed wire, since within the same
+# guides lp9's wires still ran on other tracks (smp_bus_data[16]'s pin net at 127 fF against 85 fF).
+dict set flow_settings pin_wires build/sova_partition_lp/pin_wires.txt
 
 # ECO
 # Hold is repaired to 0.12 ns on the routed database, because legalization and routing of the new
@@ -47,3 +50,10 @@ dict set flow_settings eco_hold_margin 0.12
 # Registers more than 0.14 ns ahead of the mean on the routed wires go behind one more buffer, which keeps
 # the earliest arrival within 0.1 ns of release 1.3's.
 dict set flow_settings eco_clock_floor 0.14
+# The reset's budget bounds its loss but not its gain, and lp9's reset tree gained 0.25 ns of recovery at
+# the slow corner and lost 0.24 ns of removal against release 1.3 in flat timing of the block, but gained
+# only 0.03 ns of recovery at the fast corner. lp9's ECO read that gain at slow as 0.332 ns. A cell behind
+# the reset's port buffer that takes all but 0.14 ns of the ECO's figure is about 0.19 ns at slow and
+# 0.09 ns at fast, which puts recovery and removal at both corners within about 0.06 ns of release 1.3's.
+dict set flow_settings eco_port_delays {rst_n}
+dict set flow_settings eco_port_delay_keep 0.14

@@ -42,6 +42,93 @@ if {[info exists ::env(GUIDES)]} {
   set guide_table [open $::env(GUIDES) w]
   puts $guide_table "# guides port index {{layer via_layer x_min y_min x_max y_max congested jumper connected_to_term} ...}"
 }
+# WIRES names a third table: for each of those nets, its pins and its routed wire, op by op, so that a
+# layout whose net has the same pins can take the same wire. The router's patches (RECT) are read from the
+# start database's DEF, which the flow writes from the same database, since the decoder can't return them
+# here; the k-th patch of a net in the DEF is its wire's k-th RECT op.
+set wire_table ""
+if {[info exists ::env(WIRES)]} {
+  set wire_table [open $::env(WIRES) w]
+  puts $wire_table "# wire port index {{pin} ...} {{op ...} ...}"
+  set def_rects {}
+  set def [open $::env(START_DEF)]
+  set in_nets 0
+  set def_net ""
+  while {[gets $def line] >= 0} {
+    if {[string match "NETS *" $line]} {
+      set in_nets 1
+      continue
+    }
+    if {!$in_nets} continue
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set def_net $name
+    }
+    if {[regexp {RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> x0 y0 x1 y1]} {
+      dict lappend def_rects $def_net [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $def
+}
+proc pin_entries {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend pins [list [[$inst getMaster] getName] [[$iterm getMTerm] getName] $x $y [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list port [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+proc wire_entries {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set rects {}
+  set def_name [$net getName]
+  if {[dict exists $::def_rects $def_name]} {
+    set rects [dict get $::def_rects $def_name]
+  }
+  set ops {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    set id [$decoder getJunctionId]
+    switch -- $op {
+      0 {
+        lappend ops [list path [[$decoder getLayer] getName] [$decoder getWireType]]
+      }
+      1 { lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+      2 { lappend ops [list short [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+      3 { lappend ops [list virtual [$decoder getJunctionValue] [[$decoder getLayer] getName] [$decoder getWireType]] }
+      4 { lappend ops [list point $id {*}[$decoder getPoint]] }
+      5 { lappend ops [list point_ext $id {*}[$decoder getPoint_ext]] }
+      6 { lappend ops [list via $id [[$decoder getVia] getName]] }
+      7 { lappend ops [list tech_via $id [[$decoder getTechVia] getName]] }
+      8 {
+        if {![llength $rects]} { error "[$net getName]: more RECT ops than the DEF holds" }
+        lappend ops [list rect {*}[lindex $rects 0]]
+        set rects [lrange $rects 1 end]
+      }
+      9 {
+        set iterm [$decoder getITerm]
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        lappend ops [list iterm [[$inst getMaster] getName] [[$iterm getMTerm] getName] $x $y [$inst getOrient]]
+      }
+      10 { lappend ops [list bterm [[$decoder getBTerm] getName]] }
+      11 { error "[$net getName]: a wire with a routing rule" }
+      12 break
+      default { error "[$net getName]: wire op $op" }
+    }
+  }
+  if {[llength $rects]} { error "[$net getName]: [llength $rects] DEF patches left over" }
+  return $ops
+}
 proc guide_entries {net} {
   set entries {}
   foreach guide [$net getGuides] {
@@ -111,11 +198,21 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
       incr index
     }
   }
+  if {$wire_table ne ""} {
+    set index 0
+    foreach net $nets {
+      puts $wire_table [list wire [$bterm getName] $index [pin_entries $net] [wire_entries $net]]
+      incr index
+    }
+  }
   incr ports
 }
 close $table
 if {$guide_table ne ""} {
   close $guide_table
+}
+if {$wire_table ne ""} {
+  close $wire_table
 }
 puts "pin cells: $ports ports in $table_file"
 

@@ -1,0 +1,302 @@
+# PIN WIRES
+# Copies another layout's routed wires onto the nets of this layout's pin chains where their pins are the
+# same, so that the wires from the pins to the first registers keep that layout's length, layers, tracks
+# and neighbours' distance as well as its cells. The table comes from scripts/pin_cells.tcl (WIRES): for
+# each port and each net of its chain, from the port's own net (0) inward, the net's pins (master, pin,
+# location and orientation of each cell, and the port) and its wire, op by op.
+#
+# copy_pin_wires copies each wire whose net has exactly the table's pins, then takes the wires off every
+# other net that comes within spacing of a copied shape, so that the router routes those nets anew around
+# the copied wires. It returns the copied nets, each with a digest of its shapes for pin_wires_kept.
+
+# The router's patches (RECT) are not among the path iterator's shapes, so they count neither here nor in
+# pin_wires_kept.
+proc pin_wire_shapes {net} {
+  set shapes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $shapes
+  }
+  set itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list [[$via getBottomLayer] getName] {*}$box] [list [[$via getTopLayer] getName] {*}$box]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] {*}$box]
+      }
+    }
+  }
+  return $shapes
+}
+
+proc pin_wire_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    lappend pins [list [[$inst getMaster] getName] [[$iterm getMTerm] getName] $x $y [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [list port [$bterm getName]]
+  }
+  return [lsort $pins]
+}
+
+# Writes ops onto net's new wire. Returns "" or the reason that it could not.
+proc pin_wire_encode {net ops} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  # Every op's objects are looked up first, so that a wire is written whole or not at all.
+  foreach op $ops {
+    switch -- [lindex $op 0] {
+      path - short - virtual {
+        if {[$tech findLayer [lindex $op [expr {[lindex $op 0] eq "path" ? 1 : 2}]]] eq "NULL"} {
+          return "no layer in $op"
+        }
+      }
+      via {
+        if {[$block findVia [lindex $op 2]] eq "NULL"} {
+          return "no block via [lindex $op 2]"
+        }
+      }
+      tech_via {
+        if {[$tech findVia [lindex $op 2]] eq "NULL"} {
+          return "no via [lindex $op 2]"
+        }
+      }
+      iterm - bterm {
+        return "a wire that names its pins"
+      }
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set ids {}
+  foreach op $ops {
+    set args [lrange $op 1 end]
+    switch -- [lindex $op 0] {
+      path {
+        lassign $args layer type
+        $encoder newPath [$tech findLayer $layer] $type
+      }
+      junction {
+        lassign $args value type
+        $encoder newPath [dict get $ids $value] $type
+      }
+      short {
+        lassign $args value layer type
+        $encoder newPathShort [dict get $ids $value] [$tech findLayer $layer] $type
+      }
+      virtual {
+        lassign $args value layer type
+        $encoder newPathVirtualWire [dict get $ids $value] [$tech findLayer $layer] $type
+      }
+      point {
+        lassign $args id x y
+        dict set ids $id [$encoder addPoint $x $y]
+      }
+      point_ext {
+        lassign $args id x y ext
+        dict set ids $id [$encoder addPoint $x $y $ext]
+      }
+      via {
+        lassign $args id name
+        dict set ids $id [$encoder addVia [$block findVia $name]]
+      }
+      tech_via {
+        lassign $args id name
+        dict set ids $id [$encoder addTechVia [$tech findVia $name]]
+      }
+      rect {
+        $encoder addRect {*}$args
+      }
+    }
+  }
+  $encoder end
+  return ""
+}
+
+# A diode on net at pin's master, place and orientation, or "" where a cell other than decap or fill
+# stands there.
+proc pin_wire_diode {net pin} {
+  set block [ord::get_db_block]
+  lassign $pin master_name mterm x y orient
+  set master [[ord::get_db] findMaster $master_name]
+  set x1 [expr {$x + [$master getWidth]}]
+  set y1 [expr {$y + [$master getHeight]}]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMin] >= $x1 || [$box xMax] <= $x || [$box yMin] >= $y1 || [$box yMax] <= $y} continue
+    if {![string match sg13g2_decap_* [[$inst getMaster] getName]] && ![string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+      return ""
+    }
+  }
+  set inst [odb::dbInst_create $block $master "pin_wire_diode_[incr ::pin_wire_diodes]"]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm $mterm] connect $net
+  return $inst
+}
+set ::pin_wire_diodes 0
+
+# Takes out the decap and fill cells under inst; returns how many decap cells went.
+proc pin_wire_clear {inst} {
+  set box [$inst getBBox]
+  set decaps 0
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst} continue
+    set name [[$other getMaster] getName]
+    if {![string match sg13g2_decap_* $name] && ![string match sg13g2_fill_* $name]} continue
+    set b [$other getBBox]
+    if {[$b xMin] >= [$box xMax] || [$b xMax] <= [$box xMin] || [$b yMin] >= [$box yMax] || [$b yMax] <= [$box yMin]} continue
+    if {[string match sg13g2_decap_* $name]} {
+      incr decaps
+    }
+    odb::dbInst_destroy $other
+  }
+  return $decaps
+}
+
+proc copy_pin_wires {table_file chain_proc} {
+  set block [ord::get_db_block]
+  set table [open $table_file]
+  set copied_table {}
+  foreach line [split [read $table] \n] {
+    if {[lindex $line 0] eq "wire"} {
+      dict set copied_table [lindex $line 1] [lindex $line 2] [lrange $line 3 4]
+    }
+  }
+  close $table
+
+  set copied {}
+  set other_pins 0
+  set refused {}
+  set diodes 0
+  set decaps 0
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $port eq "clk" || [$bterm getNet] eq "NULL"} continue
+    set index 0
+    foreach net [$chain_proc $bterm] {
+      if {[dict exists $copied_table $port $index]} {
+        lassign [dict get $copied_table $port $index] pins ops
+        # The other layout's antenna repair may have added diodes to the net that this one, routed
+        # afresh, has not (yet): each is placed as it was there, where no cell but decap stands.
+        set mine [pin_wire_pins $net]
+        set missing [lmap pin $pins {expr {$pin in $mine ? [continue] : $pin}}]
+        set extra [lmap pin $mine {expr {$pin in $pins ? [continue] : $pin}}]
+        if {[llength $ops] && ![llength $extra] && [llength $missing] &&
+            [llength [lsearch -all -inline -not -index 0 $missing sg13g2_antennanp]] == 0} {
+          set placed {}
+          foreach pin $missing {
+            set diode [pin_wire_diode $net $pin]
+            if {$diode eq ""} {
+              foreach inst $placed {
+                odb::dbInst_destroy $inst
+              }
+              set placed {}
+              break
+            }
+            lappend placed $diode
+          }
+          if {[llength $placed]} {
+            incr diodes [llength $placed]
+            foreach inst $placed {
+              incr decaps [pin_wire_clear $inst]
+            }
+            set mine [pin_wire_pins $net]
+          }
+        }
+        if {[llength $ops] && $mine eq $pins} {
+          set reason [pin_wire_encode $net $ops]
+          if {$reason eq ""} {
+            dict set copied [$net getName] [pin_wire_shapes $net]
+          } else {
+            lappend refused "$port/$index: $reason"
+          }
+        } else {
+          incr other_pins
+        }
+      }
+      incr index
+    }
+  }
+
+  # Copied shapes by layer in bins of 10 um, each grown by 0.3 um, over Metal2 to Metal5's spacing.
+  set bin 10000
+  set grow 300
+  set bins {}
+  dict for {name shapes} $copied {
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      set box [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+      for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
+        for {set by [expr {[lindex $box 1] / $bin}]} {$by <= [lindex $box 3] / $bin} {incr by} {
+          dict lappend bins $layer,$bx,$by $box
+        }
+      }
+    }
+  }
+  set cleared {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $copied [$net getName]]} continue
+    set hit 0
+    foreach shape [pin_wire_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$hit} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$hit} {incr by} {
+          if {![dict exists $bins $layer,$bx,$by]} continue
+          foreach box [dict get $bins $layer,$bx,$by] {
+            lassign $box a0 b0 a1 b1
+            if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} break
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared [$net getName]
+    }
+  }
+  puts "pin wires: $diodes diodes placed as in the table's layout, $decaps decap cells taken out for them"
+  puts "pin wires: [dict size $copied] nets take the wires of $table_file, $other_pins have other pins,\
+    [llength $refused] refused ([join [lrange $refused 0 4] {, }]); [llength $cleared] other nets within\
+    spacing lose their wires ([join [lrange $cleared 0 9] {, }])"
+  return $copied
+}
+
+# The copied nets whose wire the router left as copied.
+proc pin_wires_kept {copied} {
+  set block [ord::get_db_block]
+  set kept 0
+  set changed {}
+  dict for {name shapes} $copied {
+    if {[lsort [pin_wire_shapes [$block findNet $name]]] eq [lsort $shapes]} {
+      incr kept
+    } else {
+      lappend changed $name
+    }
+  }
+  puts "pin wires: $kept of [dict size $copied] copied wires kept by the router, [llength $changed] changed\
+    ([join [lrange $changed 0 9] {, }])"
+  return $changed
+}
