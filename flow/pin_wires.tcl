@@ -154,6 +154,38 @@ proc pin_wire_diode {net pin} {
 }
 set ::pin_wire_diodes 0
 
+# The cell on net that pin (master, pin, x, y, orientation) names, or "".
+proc pin_wire_inst {net pin} {
+  lassign $pin master_name mterm x y orient
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq $master_name && [[$iterm getMTerm] getName] eq $mterm &&
+        [$inst getLocation] eq [list $x $y] && [$inst getOrient] eq $orient} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Whether inst could stand at pin's place and orientation with no cell under it but itself, decap, fill
+# or a cell that moving (a dict of cells) names.
+proc pin_wire_free {inst pin {moving {}}} {
+  lassign $pin master_name mterm x y orient
+  set master [$inst getMaster]
+  set x1 [expr {$x + [$master getWidth]}]
+  set y1 [expr {$y + [$master getHeight]}]
+  foreach other [[ord::get_db_block] getInsts] {
+    if {$other eq $inst || [dict exists $moving $other]} continue
+    set box [$other getBBox]
+    if {[$box xMin] >= $x1 || [$box xMax] <= $x || [$box yMin] >= $y1 || [$box yMax] <= $y} continue
+    set name [[$other getMaster] getName]
+    if {![string match sg13g2_decap_* $name] && ![string match sg13g2_fill_* $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Takes out the decap and fill cells under inst; returns how many decap cells went.
 proc pin_wire_clear {inst} {
   set box [$inst getBBox]
@@ -183,11 +215,83 @@ proc copy_pin_wires {table_file chain_proc} {
   }
   close $table
 
+  # DIODES
+  # This layout's own diodes on a chain net may stand elsewhere than the other layout's. Where a net's
+  # pins differ by its diodes alone, as many as the other layout had, each moves to that layout's place.
+  # The moves are made together, so that a diode may take a place that another one leaves; a move whose
+  # place holds any other cell but decap or fill is dropped, until the rest stand clear.
+  set moves {}
+  foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $port eq "clk" || [$bterm getNet] eq "NULL"} continue
+    set index 0
+    foreach net [$chain_proc $bterm] {
+      if {[dict exists $copied_table $port $index]} {
+        lassign [dict get $copied_table $port $index] pins ops
+        set mine [pin_wire_pins $net]
+        set missing [lmap pin $pins {expr {$pin in $mine ? [continue] : $pin}}]
+        set extra [lmap pin $mine {expr {$pin in $pins ? [continue] : $pin}}]
+        if {[llength $ops] && [llength $extra] && [llength $extra] == [llength $missing] &&
+            [llength [lsearch -all -inline -not -index 0 [concat $extra $missing] sg13g2_antennanp]] == 0} {
+          set net_moves {}
+          foreach pin $extra want $missing {
+            set inst [pin_wire_inst $net $pin]
+            if {$inst eq ""} {
+              set net_moves {}
+              break
+            }
+            lappend net_moves [list $inst $want]
+          }
+          if {[llength $net_moves]} {
+            dict set moves [$net getName] $net_moves
+          }
+        }
+      }
+      incr index
+    }
+  }
+  while {1} {
+    set moving {}
+    dict for {name net_moves} $moves {
+      foreach move $net_moves {
+        dict set moving [lindex $move 0] 1
+      }
+    }
+    set dropped {}
+    dict for {name net_moves} $moves {
+      foreach move $net_moves {
+        if {![pin_wire_free {*}$move $moving]} {
+          lappend dropped $name
+          break
+        }
+      }
+    }
+    if {![llength $dropped]} break
+    foreach name $dropped {
+      dict unset moves $name
+    }
+  }
+  set moved 0
+  set decaps 0
+  dict for {name net_moves} $moves {
+    foreach move $net_moves {
+      lassign $move inst want
+      lassign $want master_name mterm x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  dict for {name net_moves} $moves {
+    foreach move $net_moves {
+      incr decaps [pin_wire_clear [lindex $move 0]]
+    }
+  }
+
   set copied {}
   set other_pins 0
   set refused {}
   set diodes 0
-  set decaps 0
   foreach bterm [$block getBTerms] {
     set port [$bterm getName]
     if {[$bterm getSigType] ne "SIGNAL" || $port eq "clk" || [$bterm getNet] eq "NULL"} continue
@@ -196,7 +300,7 @@ proc copy_pin_wires {table_file chain_proc} {
       if {[dict exists $copied_table $port $index]} {
         lassign [dict get $copied_table $port $index] pins ops
         # The other layout's antenna repair may have added diodes to the net that this one, routed
-        # afresh, has not (yet): each is placed as it was there, where no cell but decap stands.
+        # afresh, has not (yet): each is placed as it was there, where no cell but decap or fill stands.
         set mine [pin_wire_pins $net]
         set missing [lmap pin $pins {expr {$pin in $mine ? [continue] : $pin}}]
         set extra [lmap pin $mine {expr {$pin in $pins ? [continue] : $pin}}]
@@ -277,7 +381,8 @@ proc copy_pin_wires {table_file chain_proc} {
       lappend cleared [$net getName]
     }
   }
-  puts "pin wires: $diodes diodes placed as in the table's layout, $decaps decap cells taken out for them"
+  puts "pin wires: $diodes diodes added and $moved moved to their places in the table's layout, $decaps decap\
+    cells taken out for them"
   puts "pin wires: [dict size $copied] nets take the wires of $table_file, $other_pins have other pins,\
     [llength $refused] refused ([join [lrange $refused 0 4] {, }]); [llength $cleared] other nets within\
     spacing lose their wires ([join [lrange $cleared 0 9] {, }])"
