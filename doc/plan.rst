@@ -677,7 +677,15 @@ from the same scripts. The new partition is signed off as
   miss.
 - The nets of each pin chain, from the pin through its delay cells and port
   buffer, are routed within release 1.3's global route guides where those
-  guides reach every pin of the net.
+  guides reach every pin of the net. After the first detailed route, each
+  such net whose pins are release 1.3's takes release 1.3's routed wire, a
+  port diode first moving to release 1.3's place where that is all that
+  differs; the nets within spacing of a copied wire are routed again around
+  it, in a session of its own (``flow/pin_wires.tcl``).
+- The reset's port budget bounds its loss but not its gain: in the ECO a
+  delay cell behind the reset's port buffer takes back the reset tree's gain
+  at the slow corner, so that recovery and removal through ``rst_n`` both
+  stay near release 1.3's.
 - The clock tree is built of ``sg13g2_buf_8`` with repeaters 300 um apart,
   and two more ``sg13g2_buf_8`` behind the clock pin bring the flops' clock
   back to release 1.3's latency. The tree builder keeps its buffers under

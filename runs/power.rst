@@ -293,45 +293,61 @@ route, and routed only if it held the floors and the latency window.
      - Sign-off timing and power only: 31.79 mW, setup +0.613 ns, hold +0.126 ns; latency within 0.1 ns. 12 pins lose more than 0.1 ns, ``rst_n`` 0.744 ns.
    * - lp9
      - lp8 with port budgets on ``rst_n``, ``window_start`` and ``smp_bus_valid`` (release 1.3's setup slack through the port less 0.05 ns), and the pin chains' nets routed within release 1.3's global route guides (257 of 319 nets; the 62 whose other pins those guides do not reach keep their own)
-     - SIGNOFF PASS (30 checks, ``--record``), 31.79 mW, setup +0.826 ns, hold +0.126 ns; latency within 0.1 ns. 10 pins lose more than 0.1 ns, up to 0.281 ns (``smp_bus_data[16]``). Taken as the design.
+     - SIGNOFF PASS (30 checks, ``--record``), 31.79 mW, setup +0.826 ns, hold +0.126 ns; latency within 0.1 ns. 10 pins lose more than 0.1 ns, up to 0.281 ns (``smp_bus_data[16]``). The design until lp10.
+   * - lp10
+     - lp9 with release 1.3's routed wires on the pin chains' nets whose pins are release 1.3's (setting ``pin_wires``: 250 of 317 nets, 20 of them after their own diode moved to release 1.3's place; the router kept 237 as copied), and a delay cell behind the reset's port buffer in the ECO (settings ``eco_port_delays``, ``eco_port_delay_keep``: ``sg13g2_dlygate4sd1_1``, which left 0.127 of the 0.315 ns that the ECO read as the reset's gain at slow)
+     - SIGNOFF PASS (30 checks, ``--record``), 31.79 mW, setup +0.826 ns, hold +0.125 ns; latency within 0.1 ns. 6 pins lose more than 0.1 ns, up to 0.179 ns (``soft_bit[1]``), none in hold. Taken as the design.
 
 lp6 and lp7 were routed from the same database (lp6's route); lp7 reran the
-ECO and the stages after it. lp9 was built from synthesis on.
+ECO and the stages after it. lp9 was built from synthesis on, and lp10 too.
+A first run of lp10 copied the wires and routed again in the session that
+had routed first: the router then changed 154 of the 250 copied wires, and
+the run was stopped after its route. The copy and its route now run in a
+session of their own, from the first route's database, where the router
+changed 13 (``flow/detail_route.tcl``); a trial on lp9's routed database had
+changed 16 of 230 in a fresh session.
 
-Result (lp9)
-------------
+Where the pins differ, the wire is not copied: 67 of the 317 chain nets. Most
+are port nets whose diode stands where release 1.3 had none and whose own
+place in release 1.3 now holds another cell (37), and output registers'
+nets, whose scan successor or a logic load stands elsewhere (for example
+``soft_bit[1]``'s: its scan successor stands about 160 um from the
+register, against 17 um in release 1.3).
+
+Result (lp10)
+-------------
 
 .. list-table::
    :header-rows: 1
 
    * - Sign-off figure (mW)
      - r07
-     - lp9
+     - lp10
      - Change
    * - Clock network
      - 10.090
-     - 6.256
-     - -3.834
+     - 6.255
+     - -3.835
    * - Registers
      - 11.821
-     - 11.546
-     - -0.275
+     - 11.547
+     - -0.274
    * - Combinational
      - 6.380
-     - 6.628
-     - +0.248
+     - 6.625
+     - +0.245
    * - RAM macros
      - 7.361
      - 7.362
      - +0.001
    * - Total
      - 35.652
-     - 31.792
-     - -3.860
+     - 31.790
+     - -3.862
 
 The partition draws 31.79 mW, 10.8% below release 1.3's and under the aim of
-32.1 mW (lp7, signed off before it, drew 31.82 mW). By class (mW): clock tree
-buffers 10.068 to 6.050, clock gates 0.021 to 0.205 (55 gates).
+32.1 mW (lp9 drew 31.79 mW and lp7 31.82 mW). By class (mW): clock tree
+buffers 10.068 to 6.050, clock gates 0.021 to 0.205 (55 gates), as in lp9.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +359,7 @@ buffers 10.068 to 6.050, clock gates 0.021 to 0.205 (55 gates).
    * - Clock tree buffers
      - -4.0 mW
      - -4.02 mW
-     - 0.073 ns more skew at slow (0.226 against 0.153 ns, sign-off's figure); clock-pin slew 66 ps (56)
+     - 0.075 ns more skew at slow (0.228 against 0.153 ns, sign-off's figure); clock-pin slew 68 ps (56)
    * - Clock gates
      - -0.7 mW
      - about -0.15 mW
@@ -361,12 +377,13 @@ The gates save less than predicted: the registers' power fell by only
 0.28 mW against the 0.63 mW predicted for their clock pins, and the gates
 and the 2 to 3 buffers under each add about 0.2 mW. Combinational power rose
 by 0.25 mW with the gates' enable logic and hold buffering. The cost in area
-is 0.3% (327,260 against 326,264 um2 of cells), and 1,136 more placed cells
-(23,447).
+is 0.3% (327,242 against 326,264 um2 of cells), and 1,135 more placed cells
+(23,446).
 
 Setup slack at the slow corner is +0.826 ns (floor +0.30, release 1.3
-+0.686), hold +0.126 ns at the fast corner. IR drop is 0.110%. Mutants,
-coverage, equivalence and gate simulation pass as in release 1.3.
++0.686), hold +0.125 ns at the fast corner. Skew is 0.228 ns and clock-pin
+slew 67.6 ps (sign-off's figures). IR drop is 0.110%. Mutants, coverage,
+equivalence and gate simulation pass as in release 1.3.
 
 Clock latency
 -------------
@@ -379,25 +396,64 @@ Arrivals at the registers' clock pins, from the flow's final parasitics
 
    * - Corner
      - r07 (min, mean, max)
-     - lp9 (min, mean, max)
+     - lp10 (min, mean, max)
      - Window
    * - slow
      - 1.459, 1.583, 1.622
-     - 1.389, 1.521, 1.628
+     - 1.388, 1.520, 1.628
      - 0.1 ns
    * - fast
      - 0.625, 0.703, 0.728
-     - 0.558, 0.612, 0.655
+     - 0.558, 0.611, 0.655
      - 0.1 ns
 
-Every figure lies within 0.1 ns of release 1.3's, the fast mean by 9 ps.
-The skew over the registers is 0.240 ns at slow (0.163 in r07).
+Every figure lies within 0.1 ns of release 1.3's, the fast mean by 8 ps.
+The skew over the registers is 0.240 ns at slow (0.163 in r07) and 0.097 ns
+at fast (0.103). The block's tree is release 1.3's changed top's, unchanged
+(frozen): skew 0.636 ns and clock-pin slew 142.28 ps in e2 and b3.
+
+Worst paths
+-----------
+
+The three worst paths of each mode, setup at slow and hold at fast, from the
+sign-off runs' timing reports (``timing/MODE/CORNER/setup.rpt`` and
+``hold.rpt``), before (r07, e2) and after (lp10, b3). Shift hold is func's at
+both levels. Names are shortened::
+
+    r07, func, setup, slow   +0.686  u_window.u_ram_b -> u_window.pin_data[60]
+                             +0.748  u_window.u_ram_b -> u_window.pin_data[63]
+                             +0.802  u_window.u_ram_a -> u_window.pin_data[0]
+    r07, func, hold, fast    +0.060  u_acs.word[0] -> u_trace_memory.g_half[1].u_ram
+                             +0.067  bus_data[51] -> u_window.u_ram_b
+                             +0.072  u_acs.word[13] -> u_trace_memory.g_half[1].u_ram
+    r07, shift, setup, slow  +16.778  rst_n -> u_config.g_pulse[1].g_tap[2].value[6]
+                             +16.780  rst_n -> u_config.g_pulse[0].g_tap[2].value[3]
+                             +16.780  rst_n -> u_config.g_pulse[0].g_tap[2].value[6]
+    lp10, func, setup, slow  +0.826  u_window.u_ram_b -> u_window.pin_data[62]
+                             +0.834  u_window.u_ram_b -> u_window.pin_data[61]
+                             +0.851  u_window.u_ram_b -> u_window.pin_data[63]
+    lp10, func, hold, fast   +0.125  u_branch.branch[75] -> u_acs.metric[47]
+                             +0.126  u_acs.word[3] -> u_acs.metric[26]
+                             +0.129  u_filter.u_pulse1_q...product_q[2] -> u_config.g_pulse[1].g_tap[1].value[6]
+    lp10, shift, setup, slow +16.876  rst_n -> bus_data[62] (and [63], [59])
+    e2 and b3, func, setup, slow  +0.043  u_timing_loop_filter.spacing[1] -> interpolator 1 tap_ahead[24]
+                                  +0.065  u_timing_loop_filter.spacing[1] -> interpolator 1 tap_ahead[13]
+                                  +0.104  u_front_end.ahead_data[33] -> interpolator 4 product_i[15]
+    e2 and b3, func, hold, fast   +0.063  spare_75_sdfrbpq_1 -> u_carrier_loop_filter.phase_step[5]
+                                  +0.066  u_registers.g_interp[11].phase_coef[15] -> g_interp[14].phase_coef[15]
+                                  +0.068  u_registers.g_interp[11].phase_coef[16] -> g_interp[4].phase_coef[23]
+    e2 and b3, shift, setup, slow +1.940  scan_en -> u_recorder.west_data[13] (and [15], [6] at +1.940 and +1.941)
+
+The partition's worst setup path stays the RAM read into the window's pin
+register, with 0.14 ns more slack; its worst hold paths move from the RAMs'
+inputs to the add-compare-select registers, at twice the slack. The block's
+paths are the changed top's, to the picosecond.
 
 Pins and abstract
 -----------------
 
-``make lp-pins`` (``scripts/compare_pins.py``) compares lp9's views with
-release 1.3's. The abstract differs only in the ``clk`` pin's antenna
+``make lp-pins`` (``scripts/compare_pins.py``) compares lp10's views with
+release 1.3's. lp10's abstract is byte-equal to lp9's and lp7's. The abstract differs only in the ``clk`` pin's antenna
 figures (gate area 2.9016 to 0.7254 um2, diffusion area 4.0308 to
 2.0154 um2 on Metal2), because the clock pin now meets two ``sg13g2_buf_8``
 where it met ``sg13g2_buf_16``::
@@ -408,25 +464,28 @@ where it met ``sg13g2_buf_16``::
     +clk: ANTENNAGATEAREA 0.7254 LAYER Metal2 ;
 
 All 118 pins and 208 arcs a corner are present in both. The pin cells keep
-release 1.3's masters and places, but 96 pins' capacitance differs, by up to
-+42.8 fF (``smp_bus_data[16]`` at slow, 127.3 against 84.5 fF), from the routed
-wire between the pin and its first cell. Every arc's values change, by up to
-+526 ps (``test_mode`` setup at slow).
+release 1.3's masters and places, but 87 pins' capacitance differs, by up to
++11.5 fF (``smp_bus_data[2]`` at slow, 39.1 against 27.6 fF), from the routed
+wire between the pin and its first cell; in lp9 96 pins differed, by up to
++42.8 fF (``smp_bus_data[16]``, 127.3 against 84.5 fF, now 92.9 fF on release
+1.3's copied wire). Every arc's values change, by up to +539 ps (``test_mode``
+setup at slow).
 
-The block (b2)
+The block (b3)
 --------------
 
 ``weever_demod_lp`` is release 1.3's changed top read from its DEF over
-lp9's abstract into a database of its own (``flow/block_lp.tcl``), which
-writes its netlist, chain lengths and parasitics, and streamed with lp9's
-GDS. Its sign-off run b2 (``--record``) gives SIGNOFF PASS with 31 checks
-(b1, over lp7's abstract, gave the same with 185.27 mW):
+lp10's abstract into a database of its own (``flow/block_lp.tcl``), which
+writes its netlist, chain lengths and parasitics, and streamed with lp10's
+GDS. Its sign-off run b3 (``--record``) gives SIGNOFF PASS with 31 checks
+(b1 and b2, over lp7's and lp9's abstracts, gave the same with 185.27 and
+185.15 mW):
 
 - frozen 20 of 20 against release 1.3's changed top: ports, pins, pin
   order, outline, placement, base layers, clock tree and every layer from
   Metal1 to TopMetal2 unchanged; cells added, removed, resized and moved 0,
   nets rerouted 0;
-- power 185.15 mW, each partition counted at lp9's 31.79 mW (release 1.3:
+- power 185.14 mW, each partition counted at lp10's 31.79 mW (release 1.3:
   200.6 mW), under the aim of 186.3 mW; IR drop 0.285%;
 - setup +0.043 ns and hold +0.063 ns, clock-pin slew 142.28 ps and skew
   0.636 ns, all as release 1.3's.
@@ -439,11 +498,13 @@ Boundary (open)
 
 Flat timing of the block (both netlists, sign-off's parasitics) against
 release 1.3's gives the top's worst setup and hold unchanged, +0.043 and
-+0.063 ns, and the worst boundary paths at +0.816 ns of setup (slow) and
-+0.133 ns of hold (fast), against +0.686 and +0.060 ns. But paths through
-10 of the 116 partition pins still lose more than 0.1 ns at some corner, up to
-0.281 ns, so the requirement is not met. Worst loss of each such pin, with the
-check, corner and mode where it falls (``scripts/boundary_compare.py``):
++0.063 ns, and the worst boundary paths at +0.818 ns of setup (slow) and
++0.132 ns of hold (fast), against +0.686 and +0.060 ns. No hold or removal
+check through a pin loses more than 0.1 ns. But setup paths through 6 of the
+116 partition pins still lose more than 0.1 ns, up to 0.179 ns, so the
+requirement is not met. Worst loss of each such pin, with the check, corner
+and mode where it falls (``scripts/boundary_compare.py``), and the cells whose
+delay grew on the worst path through ``u_partition_0``'s pin:
 
 .. list-table::
    :header-rows: 1
@@ -452,84 +513,90 @@ check, corner and mode where it falls (``scripts/boundary_compare.py``):
      - Loss (ns)
      - Where
      - Cause found
-   * - ``smp_bus_data[16]``
-     - 0.281
-     - setup, slow, func
-     - its pin net follows release 1.3's route, 525 um on Metal5, but on
-       another track, at 127.3 fF against 84.5 fF; the top's ``sg13g2_buf_4``
-       that drives the bit to all four partitions pays it four times
-   * - ``rst_n``
-     - 0.239
-     - hold (removal), slow, func
-     - the port budget made the reset tree faster: recovery gained 0.25 ns,
-       and the earliest reset arrival moved 0.24 ns ahead at slow (0.04 ns
-       later at fast)
    * - ``soft_bit[1]``
-     - 0.188
-     - setup, slow, func
-     - the output register's clock-to-output 0.43 to 0.58 ns and its port
-       buffer 0.36 to 0.42 ns (both nets' wires)
+     - 0.179
+     - setup, slow
+     - the output register's clock-to-output 0.43 to 0.57 ns and its port
+       buffer 0.36 to 0.42 ns: the register's output net keeps its own wire,
+       since its scan successor stands about 160 um away (17 um in release
+       1.3) and a logic load 2.4 um from release 1.3's place
+   * - ``cfg_rdata[7]``
+     - 0.174
+     - setup, slow
+     - the output register 0.34 to 0.46 ns and its port buffer 0.43 to
+       0.49 ns; the register's output net has another scan successor
+   * - ``cfg_wdata[3]``
+     - 0.162
+     - setup, slow (0.108 at fast)
+     - the port buffer 0.30 to 0.38 ns; the port net's diode stands where
+       release 1.3's did not, and release 1.3's place holds another cell, so
+       the net keeps its own wire
    * - ``cfg_wdata[2]``
-     - 0.168
-     - setup, slow, func
-     - the port buffer 0.33 to 0.41 ns (its output net's wire)
-   * - ``smp_bus_data[19]``, ``[25]``, ``[18]``
-     - 0.146, 0.144, 0.131
+     - 0.150
      - setup, slow
-     - the port buffer 0.64 to 0.70 and 0.90 to 0.99 ns on ``[19]`` and
-       ``[18]`` (its output net's wire); ``[25]`` not traced
-   * - ``smp_bus_data[6]``
-     - 0.132
-     - hold, slow, func
-     - not traced in lp9; in lp8 its delay cell's output net was shorter and
-       the cell 0.13 ns faster
-   * - ``soft_last``, ``cfg_rdata[7]``
-     - 0.122, 0.114
+     - the port buffer 0.33 to 0.40 ns; its port net's diode as for
+       ``cfg_wdata[3]``
+   * - ``smp_bus_data[25]``
+     - 0.146
      - setup, slow
-     - the output registers' clock-to-output, 0.33 to 0.39 and 0.34 to
-       0.43 ns (their output nets' wires)
+     - the delay cell behind the port buffer 1.37 to 1.41 ns and the buffer
+       after the register 1.04 to 1.10 ns; the port net's diode as for
+       ``cfg_wdata[3]``
+   * - ``smp_bus_data[19]``
+     - 0.138
+     - setup, slow
+     - the port buffer 0.64 to 0.70 ns: both of its chain's nets carry
+       release 1.3's wires, shape for shape, but the buffer's output net reads
+       55 fF against 41 fF, from the other nets' wires beside it; and the
+       register's clock arrives 0.05 ns earlier
 
 Paths traced with ``report_checks -through`` in flat sessions of release
-1.3's changed top over each partition's sign-off netlist and parasitics.
+1.3's changed top and the block over each partition's sign-off netlist and
+parasitics.
 
-Four attempts worked on the boundary: lp4 (0.94 ns), lp6 (22 pins,
-0.552 ns, as in lp7), lp8 (12 pins, 0.744 ns on ``rst_n``) and lp9 (10 pins,
-0.281 ns). Holding the pin cells and the registers near the ports at release
-1.3's masters and places, the pin chains' nets in release 1.3's global route
-guides and three ports at release 1.3's slack took the worst loss from 0.94
-to 0.28 ns. What is left lies in the routed wires' capacitance, which the
-guides do not fix (a route on the next track or between other neighbours
-differs by tens of fF), and in the reset tree, which is built anew for other
-flops and now misses the other way. The miss stands in ``signoff/pending``.
+Five attempts worked on the boundary: lp4 (0.94 ns), lp6 (22 pins,
+0.552 ns, as in lp7), lp8 (12 pins, 0.744 ns on ``rst_n``), lp9 (10 pins,
+0.281 ns) and lp10 (6 pins, 0.179 ns). lp10 closed five of lp9's pins:
+``smp_bus_data[16]``, ``[18]`` and ``[6]``, whose chain nets took release
+1.3's wires (``smp_bus_data[16]``'s pin net at 92.9 fF against 84.5 fF),
+``soft_last``, and the reset, whose recovery and removal now stay within
+0.1 ns at both corners. Two pins moved the other way: ``cfg_wdata[3]`` loses
+0.162 ns (under 0.1 ns in lp9) and ``cfg_rdata[7]`` 0.174 ns (0.114 ns in
+lp9). What is left lies in nets whose
+pins are not release 1.3's: output registers' nets with another scan
+successor, port nets whose diode could not take release 1.3's place, and,
+on a copied wire, the neighbours' coupling. The miss stands in
+``signoff/pending``.
 
 From ``scripts/boundary_compare.py`` on ``build/flat_timing_eco1`` (release
-1.3) and ``build/flat_timing_lp`` (lp9 and the block), worst pin first::
+1.3) and ``build/flat_timing_lp`` (lp10 and the block)::
 
-    FAIL func slow setup: 456 pins, worst slack 0.686 -> 0.817 ns, largest loss 0.281 ns, 31 over 0.100
-         u_partition_0/smp_bus_data[16]: 5.204 -> 4.923 ns (-0.281)
-    FAIL func slow hold: 456 pins, worst slack 0.208 -> 0.383 ns, largest loss 0.239 ns, 8 over 0.100
-         u_partition_3/rst_n: 2.771 -> 2.532 ns (-0.239)
-    FAIL func fast setup: 456 pins, worst slack 2.646 -> 2.590 ns, largest loss 0.154 ns, 9 over 0.100
-         u_partition_2/smp_bus_data[16]: 7.044 -> 6.890 ns (-0.154)
-    PASS func fast hold: 456 pins, worst slack 0.060 -> 0.126 ns, largest loss 0.081 ns, 0 over 0.100
-         u_partition_0/soft_bit[2]: 0.484 -> 0.403 ns (-0.081)
+    FAIL func slow setup: 456 pins, worst slack 0.686 -> 0.819 ns, largest loss 0.179 ns, 24 over 0.100
+         u_partition_3/soft_bit[1]: 6.807 -> 6.628 ns (-0.179)
+    PASS func slow hold: 456 pins, worst slack 0.208 -> 0.383 ns, largest loss 0.051 ns, 0 over 0.100
+         u_partition_0/soft_bit[4]: 1.835 -> 1.784 ns (-0.051)
+    FAIL func fast setup: 456 pins, worst slack 2.646 -> 2.590 ns, largest loss 0.108 ns, 9 over 0.100
+         u_partition_0/cfg_wdata[3]: 7.006 -> 6.898 ns (-0.108)
+    PASS func fast hold: 456 pins, worst slack 0.060 -> 0.125 ns, largest loss 0.077 ns, 0 over 0.100
+         u_partition_0/soft_bit[4]: 0.620 -> 0.543 ns (-0.077)
 
 Flat timing itself passes in all four sessions::
 
     mode   corner     setup  setup TNS      hold  failing ends boundary setup/hold
-    func   slow      0.043      0.000     0.185       0     0     0.816     0.580  PASS
-    func   fast      2.590      0.000     0.063       0     0     2.590     0.133  PASS
-    shift  slow      1.940      0.000     0.185       0     0     4.434     0.580  PASS
-    shift  fast      6.730      0.000     0.063       0     0     7.718     0.133  PASS
+    func   slow      0.043      0.000     0.185       0     0     0.818     0.575  PASS
+    func   fast      2.590      0.000     0.063       0     0     2.590     0.132  PASS
+    shift  slow      1.940      0.000     0.185       0     0     4.442     0.575  PASS
+    shift  fast      6.730      0.000     0.063       0     0     7.720     0.132  PASS
 
 Release run
 -----------
 
-The release run rel10 (``runs/release.rst``) rebuilt lp9 and b2 from a clean
-clone of ``1b31365``, with final DEF, netlist, abstract and GDS equal to
+The release run rel11 (``runs/release.rst``) rebuilt lp10 and b3 from a clean
+clone of ``dc1d751``, with final DEF, netlist, abstract and GDS equal to
 theirs, and gave SIGNOFF PASS with the release bars at both (31 and 32
-checks). The hand-off of lp9 and b2 read back in 20 sessions with every
-slack within 2 ps of sign-off's (``runs/rel10_handoff_manifest.txt``), and
-its abstract is byte-equal to lp7's. The scan shift simulation passes 8 of 8
-chains of lp9 and 9 of 9 of the block (10,988 flops). Its boundary step
-failed, as above.
+checks). The hand-off of lp10 and b3 read back in 20 sessions with every
+slack within 2 ps of sign-off's (``runs/rel11_handoff_manifest.txt``), and
+its abstract is byte-equal to lp7's and lp9's. The scan shift simulation
+passes 8 of 8 chains of lp10 (1,833 flops) and 9 of 9 of the block (10,988
+flops). Its boundary step failed, as above. The earlier run rel10 did the
+same for lp9 and b2, whose boundary step failed on 10 pins.

@@ -1,4 +1,4 @@
-rel1 to rel10: release runs
+rel1 to rel11: release runs
 ===========================
 
 A release run is ``make signoff`` in a clean clone with an empty build
@@ -639,8 +639,10 @@ and 7.690 ns against 4.362 and 7.691)::
 and the changed top) with each file's sha256 and size. Release 1.3 is the
 commit that records this run. It carries no tag.
 
-rel10: release 1.4
-------------------
+rel10: release 1.4 on lp9
+-------------------------
+
+rel11 (below) replaces it as release 1.4's run, on lp10.
 
 ``make signoff`` in a clean clone of ``1b31365`` under ``/work``, with an
 empty build folder and HOME, left unchanged while it ran. It built release
@@ -772,3 +774,139 @@ command does not read, so the four release verdicts do not include it.
 ``runs/rel10_handoff_manifest.txt`` lists the hand-off views (the low-power
 partition and the block) with each file's sha256 and size. The commit that
 records this run carries no tag.
+
+rel11: release 1.4 on lp10
+--------------------------
+
+``make signoff`` in a clean clone of ``dc1d751`` under ``/work``, with an
+empty build folder and HOME, left unchanged while it ran. It built release
+1.3's partition, release 1.2's top as the changed top's start, the changed
+top, then the low-power partition with lp10's settings (release 1.3's wires
+on the pin chains, the reset's delay cell) and the block, and signed off the
+four with the release bars. 35 of 36 steps passed in 7,709 s of wall time.
+The one that failed is the boundary comparison, which stays open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - partition to GDS and views
+     - passed
+     - 1,061
+   * - release 1.2's top to GDS and views
+     - passed
+     - 3,118
+   * - low-power partition to GDS and views, beside the top
+     - passed
+     - 2,217
+   * - partition sign-off, release bars
+     - SIGNOFF PASS, 30 checks
+     - 540
+   * - low-power partition sign-off, release bars
+     - SIGNOFF PASS, 31 checks (lock, frozen and record compared)
+     - 544
+   * - scan shift, partition and low-power partition; DLY pins; RAM clocks;
+       pin views; four-state reset; latency at 6, 8 and 10 taps
+     - 8 of 8 chains each; RAM clocks 6 of 6, and the copy with a RAM under a
+       gate fails as it must; passed
+     - 7, 8, 0, 3, 2, 4 and 129
+   * - physical report, both partitions, slow and fast
+     - passed
+     - 8 to 10
+   * - changed top: patch, synthesis, spare mapping, metal-only stage,
+       finish, GDS and views
+     - passed
+     - 695
+   * - changed top sign-off, release bars
+     - SIGNOFF PASS, 32 checks (frozen and record compared)
+     - 953
+   * - changed top: scan shift, DLY pins, four-state reset on the patched
+       copy, physical report at slow and fast
+     - 9 of 9 chains (10,988 flops); passed
+     - 358, 0, 4, 31 and 30
+   * - block: read over the low-power abstract, chains, parasitics, GDS and
+       views
+     - passed
+     - 70
+   * - block sign-off, release bars
+     - SIGNOFF PASS, 32 checks (frozen, goals and record compared)
+     - 972
+   * - block: scan shift, DLY pins, physical report at slow and fast
+     - 9 of 9 chains (10,988 flops); passed
+     - 428, 1, 30 and 28
+   * - hand-off of release 1.4 and read-back; release 1.3's hand-off
+     - passed, 20 sessions each, 48 slacks within 2 ps
+     - 204 and 204
+   * - withdrawn macro, DLY pins of every final and hand-off netlist
+     - passed
+     - 2 and 2
+   * - flat timing, changed top and block
+     - passed
+     - 151 and 158
+   * - boundary comparison (``scripts/boundary_compare.py``)
+     - failed: 6 pins lose more than 0.1 ns
+     - 0
+
+The layouts equal the signed-off runs. The final DEF and netlist of each
+level are byte-equal to those of r07, t11, e2, lp10 and b3, the parasitics
+differ only in their date line, and ``strmcmp`` finds the GDS of the
+partition, the changed top, the low-power partition and the block equal to
+theirs. The low-power partition's copy step logged the same figures as
+lp10: 20 diodes moved, 250 nets given release 1.3's wires, 237 kept by the
+router. The sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sova_partition``
+     - ``weever_demod_eco1``
+     - ``sova_partition_lp``
+     - ``weever_demod_lp``
+   * - Setup, func, slow (ns)
+     - +0.686
+     - +0.043
+     - +0.826
+     - +0.043
+   * - Hold, fast (ns)
+     - +0.060
+     - +0.063
+     - +0.125
+     - +0.063
+   * - Power (mW)
+     - 35.65
+     - 200.6
+     - 31.79
+     - 185.14
+   * - Frozen
+     - -
+     - no cell added, removed, resized or moved; 68 nets rerouted
+     - ports, pins, pin order and outline as release 1.3's
+     - 20 of 20; no cell added, removed, resized or moved, no net rerouted
+
+The hand-off's abstract of the low-power partition is byte-equal to rel10's
+(``runs/rel11_handoff_manifest.txt``); its GDS, netlist, Liberty and
+parasitics are lp10's.
+
+Flat timing of the block gave the changed top's worst setup and hold,
++0.043 and +0.063 ns::
+
+    mode   corner     setup  setup TNS      hold  failing ends boundary setup/hold
+    func   slow      0.043      0.000     0.185       0     0     0.818     0.575  PASS
+    func   fast      2.590      0.000     0.063       0     0     2.590     0.132  PASS
+    shift  slow      1.940      0.000     0.185       0     0     4.442     0.575  PASS
+    shift  fast      6.730      0.000     0.063       0     0     7.720     0.132  PASS
+
+The boundary comparison failed as in b3, with setup paths through 6 pins
+losing more than 0.1 ns against release 1.3 and no hold path::
+
+    FAIL func slow setup: 456 pins, worst slack 0.686 -> 0.819 ns, largest loss 0.179 ns, 24 over 0.100
+    PASS func slow hold: 456 pins, worst slack 0.208 -> 0.383 ns, largest loss 0.051 ns, 0 over 0.100
+    FAIL func fast setup: 456 pins, worst slack 2.646 -> 2.590 ns, largest loss 0.108 ns, 9 over 0.100
+    PASS func fast hold: 456 pins, worst slack 0.060 -> 0.125 ns, largest loss 0.077 ns, 0 over 0.100
+    FAIL shift slow setup: 460 pins, worst slack 4.357 -> 4.442 ns, largest loss 0.179 ns, 24 over 0.100
+    PASS shift slow hold: 456 pins, worst slack 0.208 -> 0.383 ns, largest loss 0.051 ns, 0 over 0.100
+    FAIL shift fast setup: 460 pins, worst slack 7.690 -> 7.720 ns, largest loss 0.108 ns, 9 over 0.100
+    PASS shift fast hold: 456 pins, worst slack 0.060 -> 0.125 ns, largest loss 0.077 ns, 0 over 0.100

@@ -542,3 +542,33 @@ means the stage did not produce the figure.
      - 0
      - low-power partition 327,260 (56.6%); block 800,003 (60.8% of the own area)
      - *rel10* in ``runs/release.rst``; SIGNOFF PASS at all four; 35 of 36 steps, the boundary comparison fails; 8,494 s
+   * - lp10
+     - ``sova_partition_lp``: lp9 with release 1.3's routed wires on the pin chains' nets whose pins are release 1.3's (237 of 317 kept as copied) and a delay cell behind the reset's port buffer in the ECO
+     - sign-off, ``--record``
+     - +0.826
+     - 0
+     - +0.125
+     - none
+     - 0
+     - 327,242 (56.6%)
+     - ``runs/power.rst``; SIGNOFF PASS, 30 checks, 31.79 mW; latency within 0.1 ns; 6 pins lose more than 0.1 ns, up to 0.179 ns, none in hold
+   * - b3
+     - ``weever_demod_lp``: release 1.3's changed top read over lp10's abstract (``flow/block_lp.tcl``)
+     - sign-off, ``--record``
+     - +0.043
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 800,003 (60.8% of the own area)
+     - ``runs/power.rst``; SIGNOFF PASS, 31 checks, 185.14 mW; frozen 20 of 20, no cell or net changed
+   * - rel11
+     - release run of 1.4 on lp10, ``make signoff`` from a clean clone of ``dc1d751``; layouts equal to r07, t11, e2, lp10 and b3
+     - sign-off with the release bars, partition, changed top, low-power partition and block
+     - partition +0.686, low-power partition +0.826, tops +0.043
+     - 0
+     - partition +0.060, low-power partition +0.125, tops +0.063
+     - none
+     - 0
+     - low-power partition 327,242 (56.6%); block 800,003 (60.8% of the own area)
+     - *rel11* in ``runs/release.rst``; SIGNOFF PASS at all four; 35 of 36 steps, the boundary comparison fails (6 pins); 7,709 s
