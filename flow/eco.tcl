@@ -164,6 +164,21 @@ proc port_setup_slack {port} {
   }
   return [get_property [lindex $ends 0] slack]
 }
+# Puts a master_name cell at (x, y) between driven and loads; returns the cell and its output net.
+proc insert_port_delay {name master_name x y driven loads} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$cell findITerm A] connect $driven
+  [$cell findITerm X] connect $output
+  return [list $cell $output]
+}
 set delay_ports [setting eco_port_delays {}]
 if {[llength $delay_ports]} {
   set keep [setting eco_port_delay_keep 0.06]
@@ -192,16 +207,7 @@ if {[llength $delay_ports]} {
     lassign [$buffer getLocation] x y
     set best ""
     foreach master_name $port_delay_cells {
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] port_delay_$port]
-      set output [odb::dbNet_create $block port_delay_${port}_net]
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-      }
-      [$cell findITerm A] connect $driven
-      [$cell findITerm X] connect $output
+      lassign [insert_port_delay port_delay_$port $master_name $x $y $driven $loads] cell output
       set left [expr {[port_setup_slack $port] - $margin}]
       puts [format "port delay: %s behind %s leaves %.3f ns" $port $master_name $left]
       if {$best eq "" || abs($left - $keep) < abs([lindex $best 1] - $keep)} {
@@ -216,16 +222,7 @@ if {[llength $delay_ports]} {
     }
     lassign $best master_name left
     if {abs($left - $keep) >= abs($gain - $keep)} continue
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] port_delay_$port]
-    set output [odb::dbNet_create $block port_delay_${port}_net]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    [$cell findITerm A] connect $driven
-    [$cell findITerm X] connect $output
+    insert_port_delay port_delay_$port $master_name $x $y $driven $loads
     puts [format "eco: %s behind port_delay_%s (%s), gain %.3f ns left" $port $port $master_name $left]
   }
   global_connect

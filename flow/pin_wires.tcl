@@ -204,6 +204,28 @@ proc pin_wire_clear {inst} {
   return $decaps
 }
 
+# Each chain net that the table names, as {port index net pins ops}.
+proc pin_wire_entries {copied_table chain_proc} {
+  set entries {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $port eq "clk" || [$bterm getNet] eq "NULL"} continue
+    set index 0
+    foreach net [$chain_proc $bterm] {
+      if {[dict exists $copied_table $port $index]} {
+        lappend entries [list $port $index $net {*}[dict get $copied_table $port $index]]
+      }
+      incr index
+    }
+  }
+  return $entries
+}
+
+# The pins that the table names and the net lacks, and those that the net has beyond them.
+proc pin_wire_difference {mine pins} {
+  list [lmap pin $pins {expr {$pin in $mine ? [continue] : $pin}}] [lmap pin $mine {expr {$pin in $pins ? [continue] : $pin}}]
+}
+
 proc copy_pin_wires {table_file chain_proc} {
   set block [ord::get_db_block]
   set table [open $table_file]
@@ -220,34 +242,25 @@ proc copy_pin_wires {table_file chain_proc} {
   # pins differ by its diodes alone, as many as the other layout had, each moves to that layout's place.
   # The moves are made together, so that a diode may take a place that another one leaves; a move whose
   # place holds any other cell but decap or fill is dropped, until the rest stand clear.
+  set entries [pin_wire_entries $copied_table $chain_proc]
   set moves {}
-  foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    if {[$bterm getSigType] ne "SIGNAL" || $port eq "clk" || [$bterm getNet] eq "NULL"} continue
-    set index 0
-    foreach net [$chain_proc $bterm] {
-      if {[dict exists $copied_table $port $index]} {
-        lassign [dict get $copied_table $port $index] pins ops
-        set mine [pin_wire_pins $net]
-        set missing [lmap pin $pins {expr {$pin in $mine ? [continue] : $pin}}]
-        set extra [lmap pin $mine {expr {$pin in $pins ? [continue] : $pin}}]
-        if {[llength $ops] && [llength $extra] && [llength $extra] == [llength $missing] &&
-            [llength [lsearch -all -inline -not -index 0 [concat $extra $missing] sg13g2_antennanp]] == 0} {
+  foreach entry $entries {
+    lassign $entry port index net pins ops
+    lassign [pin_wire_difference [pin_wire_pins $net] $pins] missing extra
+    if {[llength $ops] && [llength $extra] && [llength $extra] == [llength $missing] &&
+        [llength [lsearch -all -inline -not -index 0 [concat $extra $missing] sg13g2_antennanp]] == 0} {
+      set net_moves {}
+      foreach pin $extra want $missing {
+        set inst [pin_wire_inst $net $pin]
+        if {$inst eq ""} {
           set net_moves {}
-          foreach pin $extra want $missing {
-            set inst [pin_wire_inst $net $pin]
-            if {$inst eq ""} {
-              set net_moves {}
-              break
-            }
-            lappend net_moves [list $inst $want]
-          }
-          if {[llength $net_moves]} {
-            dict set moves [$net getName] $net_moves
-          }
+          break
         }
+        lappend net_moves [list $inst $want]
       }
-      incr index
+      if {[llength $net_moves]} {
+        dict set moves [$net getName] $net_moves
+      }
     }
   }
   while {1} {
@@ -292,52 +305,43 @@ proc copy_pin_wires {table_file chain_proc} {
   set other_pins 0
   set refused {}
   set diodes 0
-  foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    if {[$bterm getSigType] ne "SIGNAL" || $port eq "clk" || [$bterm getNet] eq "NULL"} continue
-    set index 0
-    foreach net [$chain_proc $bterm] {
-      if {[dict exists $copied_table $port $index]} {
-        lassign [dict get $copied_table $port $index] pins ops
-        # The other layout's antenna repair may have added diodes to the net that this one, routed
-        # afresh, has not (yet): each is placed as it was there, where no cell but decap or fill stands.
-        set mine [pin_wire_pins $net]
-        set missing [lmap pin $pins {expr {$pin in $mine ? [continue] : $pin}}]
-        set extra [lmap pin $mine {expr {$pin in $pins ? [continue] : $pin}}]
-        if {[llength $ops] && ![llength $extra] && [llength $missing] &&
-            [llength [lsearch -all -inline -not -index 0 $missing sg13g2_antennanp]] == 0} {
+  foreach entry $entries {
+    lassign $entry port index net pins ops
+    # The other layout's antenna repair may have added diodes to the net that this one, routed afresh,
+    # has not (yet): each is placed as it was there, where no cell but decap or fill stands.
+    set mine [pin_wire_pins $net]
+    lassign [pin_wire_difference $mine $pins] missing extra
+    if {[llength $ops] && ![llength $extra] && [llength $missing] &&
+        [llength [lsearch -all -inline -not -index 0 $missing sg13g2_antennanp]] == 0} {
+      set placed {}
+      foreach pin $missing {
+        set diode [pin_wire_diode $net $pin]
+        if {$diode eq ""} {
+          foreach inst $placed {
+            odb::dbInst_destroy $inst
+          }
           set placed {}
-          foreach pin $missing {
-            set diode [pin_wire_diode $net $pin]
-            if {$diode eq ""} {
-              foreach inst $placed {
-                odb::dbInst_destroy $inst
-              }
-              set placed {}
-              break
-            }
-            lappend placed $diode
-          }
-          if {[llength $placed]} {
-            incr diodes [llength $placed]
-            foreach inst $placed {
-              incr decaps [pin_wire_clear $inst]
-            }
-            set mine [pin_wire_pins $net]
-          }
+          break
         }
-        if {[llength $ops] && $mine eq $pins} {
-          set reason [pin_wire_encode $net $ops]
-          if {$reason eq ""} {
-            dict set copied [$net getName] [pin_wire_shapes $net]
-          } else {
-            lappend refused "$port/$index: $reason"
-          }
-        } else {
-          incr other_pins
-        }
+        lappend placed $diode
       }
-      incr index
+      if {[llength $placed]} {
+        incr diodes [llength $placed]
+        foreach inst $placed {
+          incr decaps [pin_wire_clear $inst]
+        }
+        set mine [pin_wire_pins $net]
+      }
+    }
+    if {[llength $ops] && $mine eq $pins} {
+      set reason [pin_wire_encode $net $ops]
+      if {$reason eq ""} {
+        dict set copied [$net getName] [pin_wire_shapes $net]
+      } else {
+        lappend refused "$port/$index: $reason"
+      }
+    } else {
+      incr other_pins
     }
   }
 

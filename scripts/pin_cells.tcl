@@ -48,6 +48,8 @@ if {[info exists ::env(GUIDES)]} {
 # here; the k-th patch of a net in the DEF is its wire's k-th RECT op.
 set wire_table ""
 if {[info exists ::env(WIRES)]} {
+  # A net's pins are written as the layout that reads the table compares them (pin_wire_pins).
+  source flow/pin_wires.tcl
   set wire_table [open $::env(WIRES) w]
   puts $wire_table "# wire port index {{pin} ...} {{op ...} ...}"
   set def_rects {}
@@ -69,18 +71,6 @@ if {[info exists ::env(WIRES)]} {
     }
   }
   close $def
-}
-proc pin_entries {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    lappend pins [list [[$inst getMaster] getName] [[$iterm getMTerm] getName] $x $y [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [list port [$bterm getName]]
-  }
-  return [lsort $pins]
 }
 proc wire_entries {net} {
   set wire [$net getWire]
@@ -201,7 +191,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   if {$wire_table ne ""} {
     set index 0
     foreach net $nets {
-      puts $wire_table [list wire [$bterm getName] $index [pin_entries $net] [wire_entries $net]]
+      puts $wire_table [list wire [$bterm getName] $index [pin_wire_pins $net] [wire_entries $net]]
       incr index
     }
   }
