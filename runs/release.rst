@@ -886,6 +886,12 @@ router. The sign-off figures:
      - ports, pins, pin order and outline as release 1.3's
      - 20 of 20; no cell added, removed, resized or moved, no net rerouted
 
+Commit ``1e40eb2``, after the run, folds code that the copy step, the pin
+tables and the ECO repeated. It was checked on lp10's own databases: the four
+pin tables it writes are byte-equal to rel11's, the copy step on lp10's
+first-route database writes an equal DEF, and the ECO on lp10's routed
+database writes a byte-equal database. No whole run was made on it.
+
 The hand-off's abstract of the low-power partition is byte-equal to rel10's
 (``runs/rel11_handoff_manifest.txt``); its GDS, netlist, Liberty and
 parasitics are lp10's.

@@ -69,7 +69,10 @@ bars at all four. The partition draws 31.79 mW on its workload against
 Setup paths through 6 partition pins still lose more than the 0.1 ns allowed
 against release 1.3, up to 0.179 ns, so the run's boundary step fails and
 the item stands in `signoff/pending`. Release 1.3 stays the release with
-nothing open.
+nothing open. Commit `1e40eb2` folds repeated code in the low-power flow
+after the run; on lp10's databases it writes the same pin tables, copy step
+and ECO database (`runs/release.rst`, rel11), and no whole run was made on
+it.
 
 ## Targets and results
 
