@@ -38,7 +38,7 @@ $(KIT)/kit.tcl: $(KIT)/kit.sha
 # Clock tree, global route, detailed route, the ECO and the final database, netlist, parasitics and GDS of one
 # level: $(1) is its build folder, $(2) its name, $(3) what its GDS merges beyond the kit, $(4) the aspect
 # of its picture, $(5) what its scan chains run through, $(6) its flow settings and $(7) what its detailed
-# route reads beyond them.
+# route and ECO read beyond them.
 define back_end
 $(1)/cts.sha: $(1)/placed.odb FORCE
 	@$$(STAMP) $$@ $(1)/placed.odb flow/setup.tcl flow/repair_setup.tcl flow/cts.tcl flow/sdc/$(2)_func.sdc \
@@ -59,7 +59,7 @@ $(1)/routed.odb: $(1)/routed.sha
 
 # The last timing misses are mended on the routed database, with extracted wires.
 $(1)/eco.sha: $(1)/routed.odb FORCE
-	@$$(STAMP) $$@ $(1)/routed.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/sdc/$(2)_func.sdc $(6)
+	@$$(STAMP) $$@ $(1)/routed.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/sdc/$(2)_func.sdc $(6) $(7)
 $(1)/eco.odb: $(1)/eco.sha
 	$$(call OPENROAD,$(2),extract,flow/extract.tcl)
 	$$(call OPENROAD,$(2),eco,flow/eco.tcl)
@@ -212,7 +212,7 @@ $(LP)/placed.odb: $(LP)/placed.sha
 
 $(LP)/pin_guides.txt $(LP)/port_slacks.txt $(LP)/pin_wires.txt: $(LP)/pin_cells.txt
 	@test -f $@
-$(eval $(call back_end,$(LP),sova_partition,,0.47,,$(LP_SETTINGS) $(LP)/pin_guides.txt $(LP)/port_slacks.txt,$(LP)/pin_wires.txt flow/pin_wires.tcl))
+$(eval $(call back_end,$(LP),sova_partition,,0.47,,$(LP_SETTINGS) $(LP)/pin_guides.txt $(LP)/port_slacks.txt $(LP)/pin_wires.txt,flow/pin_wires.tcl))
 
 $(LP_VIEWS)/views.sha: $(LP)/final.odb FORCE
 	@$(STAMP) $@ $(LP)/final.odb flow/views_sova_partition.tcl flow/sdc/sova_partition_views.sdc \

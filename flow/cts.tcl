@@ -221,9 +221,7 @@ if {$pin_cell_table ne "" && [setting boundary_clock_step 0] > 0} {
   set arrivals [register_arrivals]
   set mean [expr {[::tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   set groups {}
-  set table [open $pin_cell_table]
-  foreach line [split [read $table] \n] {
-    if {[lindex $line 0] ne "register"} continue
+  foreach line [pin_cell_lines $pin_cell_table register] {
     lassign $line - name relative
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
@@ -236,7 +234,6 @@ if {$pin_cell_table ne "" && [setting boundary_clock_step 0] > 0} {
       dict lappend groups [list [[$clock_pin getNet] getName] $stages] $clock_pin
     }
   }
-  close $table
   set buffers 0
   set moved 0
   foreach {key clock_pins} $groups {
@@ -276,7 +273,7 @@ repair_setup 0.05
 # The top repairs hold to 0.05 ns here, as at global route and in the ECO: with the front-end branch on a
 # tree of its own, 0.15 ns took 707 delay cells (a6), beyond the room that the area bound leaves, and
 # 0.05 took 177 (a7).
-repair_timing -hold -hold_margin [expr {$design eq "weever_demod" ? 0.05 : 0.15}]
+repair_hold [expr {$design eq "weever_demod" ? 0.05 : 0.15}]
 move_off_macros
 detailed_placement -max_displacement {1000 1000}
 check_placement

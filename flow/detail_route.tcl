@@ -32,12 +32,7 @@ proc chain_nets {bterm} {
           && ![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
       set net [[$inst findITerm X] getNet]
     } else {
-      set from ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set from $iterm
-        }
-      }
+      set from [net_driver $net]
       if {$from eq ""} break
       set inst [$from getInst]
       if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]
@@ -187,6 +182,14 @@ if {!$pin_wire_session} {
   source flow/pin_wires.tcl
   remove_fillers
   set copied_wires [copy_pin_wires [setting pin_wires ""] chain_nets]
+  # Where the settings name layers for it, the tracks beside the copied wires' straight runs of 10 um or
+  # more on those layers stay empty while the nets around them are routed again, but for 1 um at each end,
+  # in pieces of 4 um, where the table's layout had no other wire (flow/pin_wires.tcl, KEEP-OUTS).
+  set keepouts {}
+  if {[llength [setting pin_wire_keepout_layers {}]]} {
+    set keepouts [pin_wire_keepouts $copied_wires [setting pin_wire_keepout_layers {}] 10000 1000 4000 \
+      [setting pin_wires ""]]
+  }
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
@@ -207,5 +210,6 @@ for {set round 1} {$round <= 3} {incr round} {
     -output_drc $out/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 }
 check_antennas -report_file $out/route_antennas.rpt
+# The keep-outs stay in the routed database for the ECO's routes, which take them out (flow/eco.tcl).
 
 write_db $out/routed.odb

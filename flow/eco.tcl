@@ -229,7 +229,7 @@ if {[llength $delay_ports]} {
 }
 
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -sequence sizeup
-repair_timing -hold -hold_margin [setting eco_hold_margin 0.05]
+repair_hold [setting eco_hold_margin 0.05]
 
 proc changed_cells {positions} {
   set changed {}
@@ -439,6 +439,16 @@ if {[llength $touched] > 0} {
   global_route -end_incremental
   filler_placement {sg13g2_fill_2 sg13g2_fill_1}
   global_connect
+}
+
+# The detailed route's keep-outs beside the copied pin wires (flow/pin_wires.tcl, KEEP-OUTS) hold while the
+# ECO reroutes the nets that it changed, since lp12's ECO put a net with a new hold buffer, bus_data[23],
+# beside scan_in[3]'s copied wire for 177 um, where the detailed route had kept the track empty (22 fF
+# against 4 fF of coupling in release 1.3, 0.2 ns of setup lost through the pin). The layout keeps no
+# blockage: flows without keep-outs have none, and every one goes here.
+if {[llength [setting pin_wire_keepout_layers {}]]} {
+  source flow/pin_wires.tcl
+  pin_wire_keepouts_remove [[ord::get_db_block] getObstructions]
 }
 
 write_db $out/eco.odb

@@ -81,6 +81,66 @@ if {$design eq "weever_demod"} {
 }
 puts "boundary diodes: $diodes"
 
+# Where the settings name a table of another layout's pin wires, each port's diode takes the place of the
+# nearest diode on the port's net there, and is fixed before legalization, so that no other cell keeps that
+# place and the port's net can take that layout's wire (lp10: cfg_wdata[2], cfg_wdata[3] and smp_bus_data[25]
+# kept their own wires, because other cells stood where their diodes had been).
+if {$design eq "sova_partition" && [setting pin_wire_diodes 0]} {
+  set places {}
+  set table [open [setting pin_wires ""]]
+  foreach line [split [read $table] \n] {
+    if {[lindex $line 0] ne "wire" || [lindex $line 2] != 0} continue
+    dict set places [lindex $line 1] [lsearch -all -inline -index 0 [lindex $line 3] sg13g2_antennanp]
+  }
+  close $table
+  set fixed 0
+  set blocked_count 0
+  foreach bterm [$block getBTerms] {
+    if {![dict exists $places [$bterm getName]]} continue
+    set free [dict get $places [$bterm getName]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {![string match port_diode_* [$inst getName]] || ![llength $free]} continue
+      lassign [$inst getLocation] x y
+      set best 0
+      set best_distance ""
+      set index 0
+      foreach pin $free {
+        set distance [expr {abs([lindex $pin 2] - $x) + abs([lindex $pin 3] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $free $best] - - x y orient
+      set free [lreplace $free $best $best]
+      # A place that a fixed cell overlaps here is left to legalization.
+      set x1 [expr {$x + [[$inst getMaster] getWidth]}]
+      set y1 [expr {$y + [[$inst getMaster] getHeight]}]
+      set blocked 0
+      foreach other [$block getInsts] {
+        if {$other eq $inst || ![$other isFixed]} continue
+        set box [$other getBBox]
+        if {[$box xMin] < $x1 && [$box xMax] > $x && [$box yMin] < $y1 && [$box yMax] > $y} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} {
+        incr blocked_count
+        continue
+      }
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr fixed
+    }
+  }
+  puts "boundary diodes: $fixed fixed at the places of [setting pin_wires {}], $blocked_count left where fixed\
+    cells stand"
+}
+
 # Repair buffers on wires across a partition can land far from a row, so legalization may move a cell
 # up to 1 mm, as after placement.
 detailed_placement -max_displacement {1000 1000}
@@ -121,7 +181,7 @@ if {$design eq "weever_demod"} {
 # At the top, a margin of 0.15 ns put 190 delay cells for output hold that already met by +0.057 ns into
 # the east end's 45 um strip, and the incremental reroute then ran for 40 minutes without an end (run
 # t10). The top keeps the ECO's margin here.
-repair_timing -hold -hold_margin [expr {$design eq "weever_demod" ? 0.05 : 0.15}]
+repair_hold [expr {$design eq "weever_demod" ? 0.05 : 0.15}]
 global_route -start_incremental
 move_off_macros
 detailed_placement -max_displacement {1000 1000}

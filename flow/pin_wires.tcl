@@ -226,6 +226,33 @@ proc pin_wire_difference {mine pins} {
   list [lmap pin $pins {expr {$pin in $mine ? [continue] : $pin}}] [lmap pin $mine {expr {$pin in $pins ? [continue] : $pin}}]
 }
 
+# Boxes by layer in square bins: pin_wire_bin_add files a box under each bin that it touches, and
+# pin_wire_bin_hit tells whether a box overlaps any box filed under its layer.
+proc pin_wire_bin_add {varname layer box bin} {
+  upvar $varname bins
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend bins $layer,$bx,$by $box
+    }
+  }
+}
+proc pin_wire_bin_hit {bins layer box bin} {
+  lassign $box x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins $layer,$bx,$by]} continue
+      foreach other [dict get $bins $layer,$bx,$by] {
+        lassign $other a0 b0 a1 b1
+        if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc copy_pin_wires {table_file chain_proc} {
   set block [ord::get_db_block]
   set table [open $table_file]
@@ -352,12 +379,8 @@ proc copy_pin_wires {table_file chain_proc} {
   dict for {name shapes} $copied {
     foreach shape $shapes {
       lassign $shape layer x0 y0 x1 y1
-      set box [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
-      for {set bx [expr {[lindex $box 0] / $bin}]} {$bx <= [lindex $box 2] / $bin} {incr bx} {
-        for {set by [expr {[lindex $box 1] / $bin}]} {$by <= [lindex $box 3] / $bin} {incr by} {
-          dict lappend bins $layer,$bx,$by $box
-        }
-      }
+      pin_wire_bin_add bins $layer [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] \
+        [expr {$y1 + $grow}]] $bin
     }
   }
   set cleared {}
@@ -365,20 +388,10 @@ proc copy_pin_wires {table_file chain_proc} {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $copied [$net getName]]} continue
     set hit 0
     foreach shape [pin_wire_shapes $net] {
-      lassign $shape layer x0 y0 x1 y1
-      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && !$hit} {incr bx} {
-        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && !$hit} {incr by} {
-          if {![dict exists $bins $layer,$bx,$by]} continue
-          foreach box [dict get $bins $layer,$bx,$by] {
-            lassign $box a0 b0 a1 b1
-            if {$x0 < $a1 && $x1 > $a0 && $y0 < $b1 && $y1 > $b0} {
-              set hit 1
-              break
-            }
-          }
-        }
+      if {[pin_wire_bin_hit $bins [lindex $shape 0] [lrange $shape 1 4] $bin]} {
+        set hit 1
+        break
       }
-      if {$hit} break
     }
     if {$hit} {
       odb::dbWire_destroy [$net getWire]
@@ -408,4 +421,144 @@ proc pin_wires_kept {copied} {
   puts "pin wires: $kept of [dict size $copied] copied wires kept by the router, [llength $changed] changed\
     ([join [lrange $changed 0 9] {, }])"
   return $changed
+}
+
+# KEEP-OUTS
+# A copied wire keeps the other layout's tracks but not its neighbours: the nets routed anew beside it may
+# run along it for hundreds of microns (lp10: net742, behind cfg_wdata[3]'s port buffer, at 56 fF against
+# 37 fF, 14 fF of it from one net beside it on Metal3 for most of its length). pin_wire_keepouts blocks the
+# track on each side of every straight run of a copied wire on the given layers, in pieces, where no other
+# shape, macro or blockage is within spacing, so that the nets routed around the copied wires take other
+# tracks. The ends of each run stay open, for the vias there. It returns the blockages, which
+# pin_wire_keepouts_remove takes out once the ECO's routes are made.
+proc pin_wire_keepouts {copied layers min_run end_gap piece table_file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  # Every shape on the layers but the copied wires', by layer in bins of 10 um.
+  set bin 10000
+  set taken {}
+  # Each box is filed grown by its layer's spacing.
+  proc pin_wire_keepout_bin {varname layer box bin grow} {
+    upvar $varname taken
+    lassign $box x0 y0 x1 y1
+    pin_wire_bin_add taken $layer [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] \
+      [expr {$y1 + $grow}]] $bin
+  }
+  set spacing {}
+  foreach layer $layers {
+    dict set spacing $layer [[$tech findLayer $layer] getSpacing]
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          set layer [expr {[$sbox isVia] ? "" : [[$sbox getTechLayer] getName]}]
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} {
+              set via [$sbox getBlockVia]
+            }
+            set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          } else {
+            set names [list $layer]
+          }
+          foreach name $names {
+            if {$name in $layers} {
+              pin_wire_keepout_bin taken $name [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] $bin \
+                [dict get $spacing $name]
+            }
+          }
+        }
+      }
+      continue
+    }
+    foreach shape [pin_wire_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer in $layers} {
+        pin_wire_keepout_bin taken $layer [list $x0 $y0 $x1 $y1] $bin [dict get $spacing $layer]
+      }
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {$layer in $layers} {
+      pin_wire_keepout_bin taken $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $bin \
+        [dict get $spacing $layer]
+    }
+  }
+  # Where the table's layout had another net's wire beside a copied wire, the track stays open, so that a
+  # copied wire keeps the neighbours that it had as well as it can (lp11, with every such track blocked:
+  # smp_bus_data[22]'s copied net behind its port buffer read 55 fF against 84 fF there, and the pin's
+  # hold slack fell by 0.11 ns).
+  set table [open $table_file]
+  set open_tracks 0
+  foreach line [split [read $table] \n] {
+    if {[lindex $line 0] ne "neighbour" || [lindex $line 1] ni $layers} continue
+    pin_wire_bin_add taken [lindex $line 1] [lrange $line 2 5] $bin
+    incr open_tracks
+  }
+  close $table
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] [expr {[$box xMax] + 1000}] \
+        [expr {[$box yMax] + 1000}]]
+    }
+  }
+  set keepouts {}
+  set pieces 0
+  set dropped 0
+  dict for {name shapes} $copied {
+    foreach shape $shapes {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ni $layers} continue
+      set tech_layer [$tech findLayer $layer]
+      set width [$tech_layer getWidth]
+      set horizontal [expr {[$tech_layer getDirection] eq "HORIZONTAL"}]
+      set pitch [expr {$horizontal ? [$tech_layer getPitchY] : [$tech_layer getPitchX]}]
+      # A straight run along the layer's direction, at the layer's width.
+      if {$horizontal ? ($y1 - $y0 != $width || $x1 - $x0 < $min_run) : ($x1 - $x0 != $width || $y1 - $y0 < $min_run)} continue
+      set from [expr {($horizontal ? $x0 : $y0) + $end_gap}]
+      set to [expr {($horizontal ? $x1 : $y1) - $end_gap}]
+      set middle [expr {$horizontal ? ($y0 + $y1) / 2 : ($x0 + $x1) / 2}]
+      foreach side {-1 1} {
+        set track [expr {$middle + $side * $pitch}]
+        for {set start $from} {$start < $to} {incr start $piece} {
+          set end [expr {min($start + $piece, $to)}]
+          if {$horizontal} {
+            set box [list $start [expr {$track - $width / 2}] $end [expr {$track + $width / 2}]]
+          } else {
+            set box [list [expr {$track - $width / 2}] $start [expr {$track + $width / 2}] $end]
+          }
+          lassign $box b0 c0 b1 c1
+          set free [expr {![pin_wire_bin_hit $taken $layer $box $bin]}]
+          foreach macro $macros {
+            lassign $macro m0 n0 m1 n1
+            if {$b0 < $m1 && $b1 > $m0 && $c0 < $n1 && $c1 > $n0} {
+              set free 0
+              break
+            }
+          }
+          if {$free} {
+            lappend keepouts [odb::dbObstruction_create $block $tech_layer {*}$box]
+            incr pieces
+          } else {
+            incr dropped
+          }
+        }
+      }
+    }
+  }
+  puts "pin wires: $pieces keep-out pieces beside the copied wires on [join $layers {, }], $dropped left open\
+    beside other shapes or the $open_tracks neighbours' wires of $table_file"
+  return $keepouts
+}
+
+proc pin_wire_keepouts_remove {keepouts} {
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "pin wires: [llength $keepouts] keep-out pieces taken out"
 }

@@ -40,7 +40,7 @@ if {$pin_cell_table ne ""} {
   set bypasses 0
   set ports 0
   foreach line [split [read $table] \n] {
-    if {$line eq "" || [string match #* $line] || [lindex $line 0] eq "register"} continue
+    if {$line eq "" || [string match #* $line] || [lindex $line 0] in {register successor}} continue
     lassign $line port direction chain register
     set port_net [[$block findBTerm $port] getNet]
     lappend pin_nets_kept $port_net
@@ -128,17 +128,14 @@ if {$pin_cell_table ne ""} {
   # Where the settings ask for it, the other registers within three cells of a port keep their places too,
   # so that the logic between them and the pins lies where it did.
   if {[setting boundary_register_places 0]} {
-    set table [open $pin_cell_table]
     set placed 0
-    foreach line [split [read $table] \n] {
-      if {[lindex $line 0] ne "register"} continue
+    foreach line [pin_cell_lines $pin_cell_table register] {
       lassign $line - name relative master x y orient
       set inst [$block findInst $name]
       if {$inst eq "NULL" || [$inst getPlacementStatus] eq "FIRM"} continue
       pin_cell $inst $master $x $y $orient 1
       incr placed
     }
-    close $table
     puts "pin cells: $placed more registers near the ports kept in place"
   }
   # Repair leaves them alone once they are all in place. A dont_touch cell is passed over by global_connect,

@@ -92,7 +92,7 @@ if {$pin_cell_table ne ""} {
   set ends {}
   set table [open $pin_cell_table]
   foreach line [split [read $table] \n] {
-    if {$line eq "" || [string match #* $line] || [lindex $line 0] eq "register"} continue
+    if {$line eq "" || [string match #* $line] || [lindex $line 0] in {register successor}} continue
     lassign $line port direction chain register
     if {[regexp {^scan_(in|out)\[(\d+)\]$} $port -> side number] && $register ne ""} {
       set inst [$block findInst [lindex $register 0]]
@@ -123,6 +123,94 @@ if {$pin_cell_table ne ""} {
     lset orders $number $order
   }
   puts "scan chains: ends of [dict size $ends] chains taken from $pin_cell_table"
+
+  # Where the settings ask for it, each output register is followed by the flop that followed it in the
+  # other layout, so that the register's output net keeps its loads and its length (lp10: soft_bit[1]'s
+  # register drove a flop 159 um away, against 17 um there, and the pin's path lost 0.18 ns). Pairs that
+  # follow on from each other go as one run, behind its first register; a run that ends on a chain's last
+  # flop goes, first register and all, to the end of that chain. A pair whose flop starts a chain is left.
+  if {[setting scan_successors 0]} {
+    set starts [lmap {number sides} $ends {expr {[dict exists $sides in] ? [dict get $sides in] : [continue]}}]
+    set finishes {}
+    foreach {number sides} $ends {
+      if {[dict exists $sides out]} {
+        dict set finishes [dict get $sides out] $number
+      }
+    }
+    set successors {}
+    foreach line [pin_cell_lines $pin_cell_table successor] {
+      lassign $line - name next_name
+      set inst [$block findInst $name]
+      set next [$block findInst $next_name]
+      if {$inst eq "NULL" || $next eq "NULL"} {
+        error "scan chains: successor pair $name, $next_name is not in the netlist"
+      }
+      if {$next in $starts || [dict exists $finishes $inst]} continue
+      dict set successors $inst $next
+    }
+    set followed {}
+    dict for {inst next} $successors {
+      dict set followed $next 1
+    }
+    set runs {}
+    dict for {inst next} $successors {
+      if {[dict exists $followed $inst]} continue
+      set run [list $inst]
+      while {[dict exists $successors [lindex $run end]]} {
+        set next [dict get $successors [lindex $run end]]
+        if {$next in $run} break
+        lappend run $next
+        if {[dict exists $finishes $next]} break
+      }
+      lappend runs $run
+    }
+    set moved 0
+    set pairs 0
+    foreach run $runs {
+      set last [lindex $run end]
+      if {[dict exists $finishes $last]} {
+        if {[lindex $run 0] in $starts} {
+          set run [lrange $run 0 end-1]
+          set last [lindex $run end]
+        }
+      }
+      if {[llength $run] < 2} continue
+      if {[dict exists $finishes $last]} {
+        set moving $run
+      } else {
+        set moving [lrange $run 1 end]
+      }
+      set orders [lmap order $orders {lmap inst $order {expr {$inst in $moving ? [continue] : $inst}}}]
+      if {[dict exists $finishes $last]} {
+        set number [dict get $finishes $last]
+        lset orders $number [concat [lindex $orders $number] $run]
+      } else {
+        set head [lindex $run 0]
+        for {set chain 0} {$chain < $chain_count} {incr chain} {
+          set at [lsearch -exact [lindex $orders $chain] $head]
+          if {$at >= 0} {
+            lset orders $chain [linsert [lindex $orders $chain] [expr {$at + 1}] {*}$moving]
+            break
+          }
+        }
+      }
+      incr moved [llength $moving]
+      incr pairs [expr {[llength $run] - 1}]
+    }
+    # Each pair is checked in the orders as they stand.
+    set kept 0
+    dict for {inst next} $successors {
+      foreach order $orders {
+        set at [lsearch -exact $order $inst]
+        if {$at >= 0} {
+          incr kept [expr {[lindex $order [expr {$at + 1}]] eq $next}]
+          break
+        }
+      }
+    }
+    puts "scan chains: $kept of [dict size $successors] output registers keep their successors from\
+      $pin_cell_table ([llength $runs] runs, $moved flops moved)"
+  }
 }
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {

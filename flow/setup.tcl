@@ -201,3 +201,73 @@ proc move_off_macros {} {
   puts "cells moved off macros: [llength $moved][expr {[llength $moved] > 0 ? " ([join [lrange $moved 0 9] {, }])" : ""}]"
   return [llength $moved]
 }
+
+# The pin that drives net, or "" (of several, the last).
+proc net_driver {net} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  return $driver
+}
+
+# PIN CELL TABLE
+# The lines of one kind (register, successor) in a table of another layout's pin cells
+# (scripts/pin_cells.tcl).
+proc pin_cell_lines {table_file kind} {
+  set table [open $table_file]
+  set lines {}
+  foreach line [split [read $table] \n] {
+    if {[lindex $line 0] eq $kind} {
+      lappend lines $line
+    }
+  }
+  close $table
+  return $lines
+}
+
+# HOLD REPAIR
+# Hold repair stops (RSZ-3009, insert_buffer failed) where the only load that it could delay on a violating
+# path is a kept (dont_touch) cell: lp11's first run stopped at global route on scan_out[4], whose register
+# drives release 1.3's port buffer, kept, and other logic on the same net. Where the settings name pin
+# cells, each output port that a register reaches through kept cells alone is left out of hold repair, by
+# a false path for hold to the port that holds while repair runs and is taken out after it: repair could
+# change nothing on such a path but the register's output net, which also carries the register's other
+# loads. Sign-off and the flow's reports time these ports' hold as before. Keeping the nets that drive kept
+# cells instead (lp11) moved the hold cells of the output registers' other loads behind their placement
+# buffers, 100 um and more away, and scan_out[2] and scan_out[3] lost 0.15 and 0.12 ns of setup.
+proc repair_hold {margin} {
+  set ports {}
+  if {[setting pin_cells ""] ne ""} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} continue
+      set net [$bterm getNet]
+      set kept 0
+      while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"} {
+          set kept 1
+          break
+        }
+        if {![$inst isDoNotTouch] || [$inst findITerm A] eq "NULL"} break
+        set net [[$inst findITerm A] getNet]
+      }
+      if {$kept} {
+        lappend ports [$bterm getName]
+      }
+    }
+    foreach port $ports {
+      set_false_path -hold -to [get_ports $port]
+    }
+    puts "hold repair: [llength $ports] output ports behind kept cells alone left out ([join [lrange $ports 0 9] {, }])"
+  }
+  repair_timing -hold -hold_margin $margin
+  foreach port $ports {
+    unset_path_exceptions -hold -to [get_ports $port]
+  }
+}

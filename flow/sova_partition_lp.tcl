@@ -11,6 +11,10 @@ dict set flow_settings clock_gate_cluster 8
 # The other registers within three cells of a port keep release 1.3's places too, so that the logic
 # between them and the pins lies where it did (lp8: the pins that lose more than 0.1 ns fell from 22 to 12).
 dict set flow_settings boundary_register_places 1
+# Each output register keeps the scan successor that it had in release 1.3, so that its output net keeps its
+# loads and length (lp10: soft_bit[1] and cfg_rdata[7] lost 0.18 and 0.17 ns, their registers driving flops
+# 159 and 15 um away against 17 and 11 um in release 1.3).
+dict set flow_settings scan_successors 1
 
 # PORT BUDGETS
 # Ports whose paths reach logic that repair may change keep release 1.3's setup slack at the slow corner,
@@ -42,6 +46,16 @@ dict set flow_settings pin_guides build/sova_partition_lp/pin_guides.txt
 # Where a chain net's pins are release 1.3's, it takes release 1.3's routed wire, since within the same
 # guides lp9's wires still ran on other tracks (smp_bus_data[16]'s pin net at 127 fF against 85 fF).
 dict set flow_settings pin_wires build/sova_partition_lp/pin_wires.txt
+# The ports' diodes are fixed at release 1.3's places before the global route's legalization, since in lp10
+# other cells had taken three of those places and those port nets kept their own wires (smp_bus_data[25]'s
+# port net, driven by the top's buffer to all four partitions, at 8 fF more in each).
+dict set flow_settings pin_wire_diodes 1
+# While the nets around the copied wires are routed again, the tracks beside the copied wires' long runs on
+# Metal3 to Metal5 stay empty where release 1.3 had no other wire on them, since in lp10 the new neighbours
+# of copied wires behind cfg_wdata[2], cfg_wdata[3] and smp_bus_data[19] added 18, 14 and 11 fF of coupling
+# along them. With every such track blocked (lp11), smp_bus_data[22]'s copied net lost the neighbours that
+# it had in release 1.3 and read 55 fF against 84 fF, and the pin lost 0.11 ns of hold slack.
+dict set flow_settings pin_wire_keepout_layers {Metal3 Metal4 Metal5}
 
 # ECO
 # Hold is repaired to 0.12 ns on the routed database, because legalization and routing of the new

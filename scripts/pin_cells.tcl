@@ -35,6 +35,9 @@ proc driver {net} {
 set table [open $table_file w]
 puts $table "# port direction {{role master x y orient} ...} {register master x y orient}"
 set ports 0
+set successors {}
+set chain_nets {}
+set chain_net_names {}
 # GUIDES names a second table: for each net met on the way, from the port's own net (0) inward, its global
 # route guides, so that another layout with the same pin cells can route those nets as this one did.
 set guide_table ""
@@ -135,6 +138,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   set net [$bterm getNet]
   set chain {}
   set register {}
+  set register_inst ""
   set nets {}
   if {[$bterm getIoType] eq "INPUT"} {
     while {1} {
@@ -171,6 +175,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
       } else {
         if {[is_register $inst] && [llength $chain] > 0} {
           set register [cell_entry [$inst getName] $inst]
+          set register_inst $inst
         }
         break
       }
@@ -181,6 +186,18 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     error "[$bterm getName] has no port buffer"
   }
   puts $table [list [$bterm getName] [$bterm getIoType] $chain $register]
+  # An output register's scan successor: the one flop whose scan input its output drives.
+  if {$register_inst ne ""} {
+    set next {}
+    foreach iterm [[[$register_inst findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend next [[$iterm getInst] getName]
+      }
+    }
+    if {[llength $next] == 1} {
+      lappend successors [list successor [$register_inst getName] [lindex $next 0]]
+    }
+  }
   if {$guide_table ne ""} {
     set index 0
     foreach net $nets {
@@ -192,16 +209,56 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     set index 0
     foreach net $nets {
       puts $wire_table [list wire [$bterm getName] $index [pin_wire_pins $net] [wire_entries $net]]
+      lappend chain_nets $net
+      dict set chain_net_names [$net getName] 1
       incr index
     }
   }
   incr ports
 }
+# SUCCESSORS
+# For each output register, the flop that follows it in its scan chain, which another layout's chains can
+# keep (flow/scan_chains.tcl).
+puts $table "# successor register flop"
+foreach line $successors {
+  puts $table $line
+}
 close $table
 if {$guide_table ne ""} {
   close $guide_table
 }
+# NEIGHBOURS
+# The wire table ends with the other nets' wires on Metal3 to Metal5 that come within a track of a chain
+# net's wire, so that a layout that copies the chain nets' wires can tell where they had neighbours
+# (flow/pin_wires.tcl, KEEP-OUTS).
 if {$wire_table ne ""} {
+  set neighbour_layers {Metal3 Metal4 Metal5}
+  set tech [[ord::get_db] getTech]
+  set bin 10000
+  set chain_bins {}
+  foreach net $chain_nets {
+    foreach shape [pin_wire_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer ni $neighbour_layers} continue
+      set tech_layer [$tech findLayer $layer]
+      set pitch [expr {max([$tech_layer getPitchX], [$tech_layer getPitchY])}]
+      pin_wire_bin_add chain_bins $layer [list [expr {$x0 - $pitch}] [expr {$y0 - $pitch}] [expr {$x1 + $pitch}] \
+        [expr {$y1 + $pitch}]] $bin
+    }
+  }
+  puts $wire_table "# neighbour layer x_min y_min x_max y_max"
+  set neighbours 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $chain_net_names [$net getName]]} continue
+    foreach shape [pin_wire_shapes $net] {
+      lassign $shape layer x0 y0 x1 y1
+      if {$layer in $neighbour_layers && [pin_wire_bin_hit $chain_bins $layer [lrange $shape 1 4] $bin]} {
+        puts $wire_table [list neighbour {*}$shape]
+        incr neighbours
+      }
+    }
+  }
+  puts "pin wires: $neighbours shapes of other nets within a track of the chain nets' wires"
   close $wire_table
 }
 puts "pin cells: $ports ports in $table_file"
