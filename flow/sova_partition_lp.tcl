@@ -50,11 +50,13 @@ dict set flow_settings pin_wires build/sova_partition_lp/pin_wires.txt
 # other cells had taken three of those places and those port nets kept their own wires (smp_bus_data[25]'s
 # port net, driven by the top's buffer to all four partitions, at 8 fF more in each).
 dict set flow_settings pin_wire_diodes 1
-# While the nets around the copied wires are routed again, the tracks beside the copied wires' long runs on
-# Metal3 to Metal5 stay empty where release 1.3 had no other wire on them, since in lp10 the new neighbours
-# of copied wires behind cfg_wdata[2], cfg_wdata[3] and smp_bus_data[19] added 18, 14 and 11 fF of coupling
-# along them. With every such track blocked (lp11), smp_bus_data[22]'s copied net lost the neighbours that
-# it had in release 1.3 and read 55 fF against 84 fF, and the pin lost 0.11 ns of hold slack.
+# While the nets around the copied wires are routed again, and while the ECO routes the nets that it changed,
+# the tracks beside the copied wires' long runs on Metal3 to Metal5 stay empty where release 1.3 had no other
+# wire on them, since in lp10 the new neighbours of copied wires behind cfg_wdata[2], cfg_wdata[3] and
+# smp_bus_data[19] added 18, 14 and 11 fF of coupling along them. With every such track blocked (lp11),
+# smp_bus_data[22]'s copied net lost the neighbours that it had in release 1.3 and read 55 fF against 84 fF,
+# and the pin lost 0.11 ns of hold slack; with the tracks open again after the detailed route (lp12), a net
+# that the ECO rerouted ran beside scan_in[3]'s copied wire for 177 um.
 dict set flow_settings pin_wire_keepout_layers {Metal3 Metal4 Metal5}
 
 # ECO

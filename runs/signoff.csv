@@ -15,18 +15,18 @@ sova_partition,timed_endpoints,13295
 sova_partition,wire_length_um,875101
 sova_partition_lp,bench_cycles,11411
 sova_partition_lp,bench_window_delay_cycles,660
-sova_partition_lp,cell_area_um2,327242
+sova_partition_lp,cell_area_um2,326757
 sova_partition_lp,core_area_um2,1.39204e+06
 sova_partition_lp,die_area_um2,1.41312e+06
 sova_partition_lp,excepted_endpoints,0
 sova_partition_lp,exceptions,3
-sova_partition_lp,hold_slack_ns,0.124956
+sova_partition_lp,hold_slack_ns,0.122749
 sova_partition_lp,period_ns,8.51
-sova_partition_lp,power_mw,31.7901
-sova_partition_lp,setup_slack_ns,0.825895
+sova_partition_lp,power_mw,32.0376
+sova_partition_lp,setup_slack_ns,0.809337
 sova_partition_lp,synth_cells,20817
 sova_partition_lp,timed_endpoints,13381
-sova_partition_lp,wire_length_um,924245
+sova_partition_lp,wire_length_um,921852
 weever_demod,bench_cycles,4271
 weever_demod,bench_latency_cycles,867
 weever_demod,bench_soft_bits_per_cycle,2
