@@ -70,7 +70,7 @@ weever_demod_lp,exceptions,15
 weever_demod_lp,hold_slack_ns,0.063427
 weever_demod_lp,max_delays_ns,28
 weever_demod_lp,period_ns,8.51
-weever_demod_lp,power_mw,185.143
+weever_demod_lp,power_mw,186.133
 weever_demod_lp,setup_slack_ns,0.043302
 weever_demod_lp,synth_cells,98242
 weever_demod_lp,timed_endpoints,25888
