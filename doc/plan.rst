@@ -669,7 +669,8 @@ from the same scripts. The new partition is signed off as
   and port buffer of each signal port, and the register behind them. They are
   fixed and kept out of repair, and each scan chain starts and ends on
   release 1.3's flops. The other registers within three cells of a port
-  keep release 1.3's places too.
+  keep release 1.3's places too, and each output register is followed in
+  its chain by the flop that followed it in release 1.3.
 - Three inputs whose paths reach logic that repair may change (``rst_n``,
   ``window_start`` and ``smp_bus_valid``) get a port budget once the tree is
   built: their input arrival moves later by release 1.3's setup slack
@@ -677,11 +678,19 @@ from the same scripts. The new partition is signed off as
   miss.
 - The nets of each pin chain, from the pin through its delay cells and port
   buffer, are routed within release 1.3's global route guides where those
-  guides reach every pin of the net. After the first detailed route, each
-  such net whose pins are release 1.3's takes release 1.3's routed wire, a
-  port diode first moving to release 1.3's place where that is all that
-  differs; the nets within spacing of a copied wire are routed again around
-  it, in a session of its own (``flow/pin_wires.tcl``).
+  guides reach every pin of the net. The ports' diodes are fixed at release
+  1.3's places before the global route's legalization. After the first
+  detailed route, each such net whose pins are release 1.3's takes release
+  1.3's routed wire; the nets within spacing of a copied wire are routed
+  again around it, in a session of its own (``flow/pin_wires.tcl``). While
+  they are, and while the ECO routes the nets that it changed, the tracks
+  beside the copied wires' long runs on Metal3 to Metal5 are blocked where
+  release 1.3 had no other wire on them; the blockages go before the ECO
+  writes its database.
+- Hold repair leaves out the output ports that a register reaches through
+  held cells alone, by a false path for hold that holds only while repair
+  runs: repair could change nothing there but the register's output net,
+  which carries its other loads as well.
 - The reset's port budget bounds its loss but not its gain: in the ECO a
   delay cell behind the reset's port buffer takes back the reset tree's gain
   at the slow corner, so that recovery and removal through ``rst_n`` both

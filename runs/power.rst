@@ -296,7 +296,16 @@ route, and routed only if it held the floors and the latency window.
      - SIGNOFF PASS (30 checks, ``--record``), 31.79 mW, setup +0.826 ns, hold +0.126 ns; latency within 0.1 ns. 10 pins lose more than 0.1 ns, up to 0.281 ns (``smp_bus_data[16]``). The design until lp10.
    * - lp10
      - lp9 with release 1.3's routed wires on the pin chains' nets whose pins are release 1.3's (setting ``pin_wires``: 250 of 317 nets, 20 of them after their own diode moved to release 1.3's place; the router kept 237 as copied), and a delay cell behind the reset's port buffer in the ECO (settings ``eco_port_delays``, ``eco_port_delay_keep``: ``sg13g2_dlygate4sd1_1``, which left 0.127 of the 0.315 ns that the ECO read as the reset's gain at slow)
-     - SIGNOFF PASS (30 checks, ``--record``), 31.79 mW, setup +0.826 ns, hold +0.125 ns; latency within 0.1 ns. 6 pins lose more than 0.1 ns, up to 0.179 ns (``soft_bit[1]``), none in hold. Taken as the design.
+     - SIGNOFF PASS (30 checks, ``--record``), 31.79 mW, setup +0.826 ns, hold +0.125 ns; latency within 0.1 ns. 6 pins lose more than 0.1 ns, up to 0.179 ns (``soft_bit[1]``), none in hold. The design until lp13.
+   * - lp11
+     - lp10 with each output register's scan successor from release 1.3 (setting ``scan_successors``: 15 of 15 kept, 17 flops moved), the ports' diodes fixed at release 1.3's places before the global route's legalization (``pin_wire_diodes``: 91 of 92), and the tracks beside the copied wires' runs of 10 um or more on Metal3 to Metal5 kept empty while the nets around them route again (``pin_wire_keepout_layers``). Its first run stopped at global route: hold repair failed (RSZ-3009) on ``scan_out[4]``, whose register drives a kept port buffer; the run shown kept the nets that drive kept cells while hold was repaired
+     - SIGNOFF PASS (30 checks, ``--record``), 32.02 mW, setup +0.814 ns, hold +0.121 ns. 295 of 317 chain nets copied. In flat timing with sign-off's parasitics (block b4), 3 pins lose more than 0.1 ns: ``scan_out[2]`` and ``scan_out[3]`` 0.152 and 0.123 ns in setup (the output registers' other loads now behind placement buffers 100 um and more away, since hold repair could no longer delay them at the register), ``smp_bus_data[22]`` 0.109 ns in hold (its copied wire without the neighbours that it had in release 1.3: 55 fF against 84 fF)
+   * - lp12
+     - lp11 with hold repair leaving out the output ports behind kept cells alone, by a false path for hold that holds only while repair runs, and the tracks beside the copied wires left open where release 1.3 had another net's wire (624 shapes, exported by ``scripts/pin_cells.tcl``)
+     - SIGNOFF PASS (30 checks, ``--record``), 32.04 mW, setup +0.809 ns, hold +0.123 ns. In flow timing of the block, ``scan_in[3]`` lost 0.197 ns in setup: the ECO had rerouted a net with a new hold buffer, ``bus_data[23]``, beside the pin's copied wire for 177 um after the keep-outs were gone (22 fF of coupling against 4 fF)
+   * - lp13
+     - lp12 with the keep-outs held through the ECO's routes and taken out before the ECO writes its database; table reads and net drivers folded into shared procedures (placement, tree and global route byte-equal to lp12's)
+     - SIGNOFF PASS (30 checks, ``--record``), 32.04 mW, setup +0.809 ns, hold +0.123 ns; latency within 0.1 ns; skew 0.168 ns. See below for the boundary. Taken as the design.
 
 lp6 and lp7 were routed from the same database (lp6's route); lp7 reran the
 ECO and the stages after it. lp9 was built from synthesis on, and lp10 too.
@@ -307,14 +316,45 @@ session of their own, from the first route's database, where the router
 changed 13 (``flow/detail_route.tcl``); a trial on lp9's routed database had
 changed 16 of 230 in a fresh session.
 
-Where the pins differ, the wire is not copied: 67 of the 317 chain nets. Most
-are port nets whose diode stands where release 1.3 had none and whose own
-place in release 1.3 now holds another cell (37), and output registers'
-nets, whose scan successor or a logic load stands elsewhere (for example
-``soft_bit[1]``'s: its scan successor stands about 160 um from the
-register, against 17 um in release 1.3).
+Where the pins differ, the wire is not copied: 67 of the 317 chain nets in
+lp10. Most were port nets whose diode stood where release 1.3 had none and
+whose own place in release 1.3 held another cell (37), and output registers'
+nets, whose scan successor or a logic load stood elsewhere (for example
+``soft_bit[1]``'s: its scan successor stood about 160 um from the register,
+against 17 um in release 1.3). From lp11 on, the diodes are fixed at release
+1.3's places before legalization and the output registers keep their scan
+successors, and 295 of the 317 nets are copied; the other 22 are output
+registers' nets with a logic load or a scan successor that is not among the
+held cells and stands elsewhere (``soft_bit[1]``'s ``sg13g2_nor2_1`` 2.4 um
+from release 1.3's place). The router kept 264 of the 295 wires as copied in
+lp13.
 
-Result (lp10)
+lp10 also showed that a copied wire does not keep its neighbours: the nets
+routed anew beside it ran along it on the next track (``net742``, behind
+``cfg_wdata[3]``'s port buffer, at 56 fF against 37 fF, 14 fF of it from
+``u_reliability.soft_bit[5]`` beside it on Metal3). With the tracks beside
+the copied runs blocked while the nets around them route (a trial on lp10's
+first route), ``net742`` read 36.7 fF, ``cfg_wdata[2]``'s ``net741`` 53.4
+against 63.0 fF and ``smp_bus_data[19]``'s ``net768`` 43.0 against 52.0 fF
+(release 1.3: 37.5, 47.1 and 38.4 fF). Blocking every such track took away
+neighbours that release 1.3 had (lp11), so from lp12 on a track stays open
+where release 1.3 had another net's wire, and from lp13 on the blockages hold
+through the ECO's routes too. The layout keeps no blockage.
+
+Hold repair stops (RSZ-3009) where the only load that it could delay on a
+violating path is a kept cell; lp11's first run stopped so on ``scan_out[4]``
+at global route, where the port's slack fell under the 0.15 ns margin.
+Keeping the nets that drive kept cells during hold repair (lp11) moved the
+hold cells of ``bus_data[15]`` and ``bus_data[19]``'s other loads behind
+their placement buffers, and ``scan_out[2]`` and ``scan_out[3]`` lost 0.15
+and 0.12 ns. From lp12 on, hold repair leaves out the 24 output ports that a
+register reaches through kept cells alone (``repair_hold`` in
+``flow/setup.tcl``): a false path for hold to each such port holds only while
+``repair_timing -hold`` runs and is taken out after it, so the flow's reports
+and sign-off time these ports as before. Repair could change nothing on
+those paths but the register's output net, which carries its other loads too.
+
+Result (lp13)
 -------------
 
 .. list-table::
@@ -322,32 +362,36 @@ Result (lp10)
 
    * - Sign-off figure (mW)
      - r07
-     - lp10
+     - lp13
      - Change
    * - Clock network
      - 10.090
-     - 6.255
-     - -3.835
+     - 6.523
+     - -3.567
    * - Registers
      - 11.821
-     - 11.547
-     - -0.274
+     - 11.523
+     - -0.298
    * - Combinational
      - 6.380
-     - 6.625
-     - +0.245
+     - 6.628
+     - +0.248
    * - RAM macros
      - 7.361
-     - 7.362
-     - +0.001
+     - 7.363
+     - +0.002
    * - Total
      - 35.652
-     - 31.790
-     - -3.862
+     - 32.038
+     - -3.614
 
-The partition draws 31.79 mW, 10.8% below release 1.3's and under the aim of
-32.1 mW (lp9 drew 31.79 mW and lp7 31.82 mW). By class (mW): clock tree
-buffers 10.068 to 6.050, clock gates 0.021 to 0.205 (55 gates), as in lp9.
+The partition draws 32.04 mW, 10.1% below release 1.3's and under the aim of
+32.1 mW (lp10 drew 31.79 mW, lp7 31.82 mW). By class (mW): clock tree
+buffers 10.068 to 6.317 (lp10: 6.050), clock gates 0.021 to 0.206 (55
+gates). The 0.25 mW over lp10 is the clock tree's: built on the placement
+with release 1.3's scan successors and diode places (lp11 on), it has 502
+clock buffers against 479 and 8.40 pF of clock nets at the typical corner
+against 7.98 pF.
 
 .. list-table::
    :header-rows: 1
@@ -358,8 +402,8 @@ buffers 10.068 to 6.050, clock gates 0.021 to 0.205 (55 gates), as in lp9.
      - Cost
    * - Clock tree buffers
      - -4.0 mW
-     - -4.02 mW
-     - 0.075 ns more skew at slow (0.228 against 0.153 ns, sign-off's figure); clock-pin slew 68 ps (56)
+     - -3.75 mW
+     - 0.015 ns more skew at slow (0.168 against 0.153 ns, sign-off's figure); clock-pin slew 84 ps (56)
    * - Clock gates
      - -0.7 mW
      - about -0.15 mW
@@ -374,16 +418,17 @@ buffers 10.068 to 6.050, clock gates 0.021 to 0.205 (55 gates), as in lp9.
      - -
 
 The gates save less than predicted: the registers' power fell by only
-0.28 mW against the 0.63 mW predicted for their clock pins, and the gates
+0.30 mW against the 0.63 mW predicted for their clock pins, and the gates
 and the 2 to 3 buffers under each add about 0.2 mW. Combinational power rose
 by 0.25 mW with the gates' enable logic and hold buffering. The cost in area
-is 0.3% (327,242 against 326,264 um2 of cells), and 1,135 more placed cells
-(23,446).
+is 0.15% (326,757 against 326,264 um2 of cells), and 1,112 more placed cells
+(23,423).
 
-Setup slack at the slow corner is +0.826 ns (floor +0.30, release 1.3
-+0.686), hold +0.125 ns at the fast corner. Skew is 0.228 ns and clock-pin
-slew 67.6 ps (sign-off's figures). IR drop is 0.110%. Mutants, coverage,
-equivalence and gate simulation pass as in release 1.3.
+Setup slack at the slow corner is +0.809 ns (floor +0.30, release 1.3
++0.686), hold +0.123 ns at the fast corner. Skew is 0.168 ns and clock-pin
+slew 83.6 ps (sign-off's figures; lp10: 0.228 ns and 67.6 ps). IR drop is
+0.098%. Mutants, coverage, equivalence and gate simulation pass as in release
+1.3.
 
 Clock latency
 -------------
@@ -396,28 +441,42 @@ Arrivals at the registers' clock pins, from the flow's final parasitics
 
    * - Corner
      - r07 (min, mean, max)
-     - lp10 (min, mean, max)
+     - lp13 (min, mean, max)
      - Window
    * - slow
      - 1.459, 1.583, 1.622
-     - 1.388, 1.520, 1.628
+     - 1.452, 1.532, 1.631
      - 0.1 ns
    * - fast
      - 0.625, 0.703, 0.728
-     - 0.558, 0.611, 0.655
+     - 0.579, 0.618, 0.660
      - 0.1 ns
 
-Every figure lies within 0.1 ns of release 1.3's, the fast mean by 8 ps.
-The skew over the registers is 0.240 ns at slow (0.163 in r07) and 0.097 ns
-at fast (0.103). The block's tree is release 1.3's changed top's, unchanged
-(frozen): skew 0.636 ns and clock-pin slew 142.28 ps in e2 and b3.
+Every figure lies within 0.1 ns of release 1.3's, the fast mean by 15 ps
+(lp10: 1.388, 1.520, 1.628 and 0.558, 0.611, 0.655 ns). The skew over the
+registers is 0.178 ns at slow (0.163 in r07, 0.240 in lp10) and 0.081 ns at
+fast (0.103). The block's tree is release 1.3's changed top's, unchanged
+(frozen): skew 0.636 ns and clock-pin slew 142.28 ps in e2 and the blocks
+over lp10 and lp13.
+
+Picture
+-------
+
+.. image:: ../doc/images/sova_partition_lp_gates.png
+   :width: 100%
+   :alt: sova_partition_lp placed and routed, with its clock gates
+
+lp13 placed and routed (``make lp-picture``, ``scripts/gate_picture.py`` on
+the final DEF): the wires in grey, the 55 clock gates in red and the 522
+clock buffers in blue; three RAMs lie along the north edge and one in the
+south-west corner, and the pins lie along the south edge.
 
 Worst paths
 -----------
 
 The three worst paths of each mode, setup at slow and hold at fast, from the
 sign-off runs' timing reports (``timing/MODE/CORNER/setup.rpt`` and
-``hold.rpt``), before (r07, e2) and after (lp10, b3). Shift hold is func's at
+``hold.rpt``), before (r07, e2) and after (lp13, b6). Shift hold is func's at
 both levels. Names are shortened::
 
     r07, func, setup, slow   +0.686  u_window.u_ram_b -> u_window.pin_data[60]
@@ -429,31 +488,31 @@ both levels. Names are shortened::
     r07, shift, setup, slow  +16.778  rst_n -> u_config.g_pulse[1].g_tap[2].value[6]
                              +16.780  rst_n -> u_config.g_pulse[0].g_tap[2].value[3]
                              +16.780  rst_n -> u_config.g_pulse[0].g_tap[2].value[6]
-    lp10, func, setup, slow  +0.826  u_window.u_ram_b -> u_window.pin_data[62]
-                             +0.834  u_window.u_ram_b -> u_window.pin_data[61]
-                             +0.851  u_window.u_ram_b -> u_window.pin_data[63]
-    lp10, func, hold, fast   +0.125  u_branch.branch[75] -> u_acs.metric[47]
-                             +0.126  u_acs.word[3] -> u_acs.metric[26]
-                             +0.129  u_filter.u_pulse1_q...product_q[2] -> u_config.g_pulse[1].g_tap[1].value[6]
-    lp10, shift, setup, slow +16.876  rst_n -> bus_data[62] (and [63], [59])
-    e2 and b3, func, setup, slow  +0.043  u_timing_loop_filter.spacing[1] -> interpolator 1 tap_ahead[24]
+    lp13, func, setup, slow  +0.809  u_window.u_ram_b -> u_window.pin_data[63]
+                             +0.870  u_window.u_ram_a -> u_window.pin_data[22]
+                             +0.870  u_window.u_ram_b -> u_window.pin_data[61]
+    lp13, func, hold, fast   +0.123  u_filter.u_pulse1_q.level1[59] -> u_acs.final_metric[0]
+                             +0.126  u_branch.branch[5] -> u_acs.metric[19]
+                             +0.126  u_branch.branch[72] -> u_acs.metric[44]
+    lp13, shift, setup, slow +16.896  rst_n -> u_config.g_pulse[1].g_tap[5].value[1] (and [2], [4])
+    e2 and b6, func, setup, slow  +0.043  u_timing_loop_filter.spacing[1] -> interpolator 1 tap_ahead[24]
                                   +0.065  u_timing_loop_filter.spacing[1] -> interpolator 1 tap_ahead[13]
                                   +0.104  u_front_end.ahead_data[33] -> interpolator 4 product_i[15]
-    e2 and b3, func, hold, fast   +0.063  spare_75_sdfrbpq_1 -> u_carrier_loop_filter.phase_step[5]
+    e2 and b6, func, hold, fast   +0.063  spare_75_sdfrbpq_1 -> u_carrier_loop_filter.phase_step[5]
                                   +0.066  u_registers.g_interp[11].phase_coef[15] -> g_interp[14].phase_coef[15]
                                   +0.068  u_registers.g_interp[11].phase_coef[16] -> g_interp[4].phase_coef[23]
-    e2 and b3, shift, setup, slow +1.940  scan_en -> u_recorder.west_data[13] (and [15], [6] at +1.940 and +1.941)
+    e2 and b6, shift, setup, slow +1.940  scan_en -> u_recorder.west_data[13] (and [15], [6] at +1.940 and +1.941)
 
 The partition's worst setup path stays the RAM read into the window's pin
-register, with 0.14 ns more slack; its worst hold paths move from the RAMs'
+register, with 0.12 ns more slack; its worst hold paths move from the RAMs'
 inputs to the add-compare-select registers, at twice the slack. The block's
 paths are the changed top's, to the picosecond.
 
 Pins and abstract
 -----------------
 
-``make lp-pins`` (``scripts/compare_pins.py``) compares lp10's views with
-release 1.3's. lp10's abstract is byte-equal to lp9's and lp7's. The abstract differs only in the ``clk`` pin's antenna
+``make lp-pins`` (``scripts/compare_pins.py``) compares lp13's views with
+release 1.3's. lp13's abstract is byte-equal to lp10's, lp9's and lp7's. The abstract differs only in the ``clk`` pin's antenna
 figures (gate area 2.9016 to 0.7254 um2, diffusion area 4.0308 to
 2.0154 um2 on Metal2), because the clock pin now meets two ``sg13g2_buf_8``
 where it met ``sg13g2_buf_16``::
@@ -464,129 +523,127 @@ where it met ``sg13g2_buf_16``::
     +clk: ANTENNAGATEAREA 0.7254 LAYER Metal2 ;
 
 All 118 pins and 208 arcs a corner are present in both. The pin cells keep
-release 1.3's masters and places, but 87 pins' capacitance differs, by up to
-+11.5 fF (``smp_bus_data[2]`` at slow, 39.1 against 27.6 fF), from the routed
-wire between the pin and its first cell; in lp9 96 pins differed, by up to
-+42.8 fF (``smp_bus_data[16]``, 127.3 against 84.5 fF, now 92.9 fF on release
-1.3's copied wire). Every arc's values change, by up to +539 ps (``test_mode``
-setup at slow).
+release 1.3's masters and places, but 85 pins' capacitance differs, from the
+routed wire between the pin and its first cell: by up to +7.5 fF on a signal
+pin (``smp_bus_data[16]`` at slow, 92.0 against 84.5 fF), and by -19.1 fF on
+``clk``, which meets two ``sg13g2_buf_8``. In lp10 87 pins differed, by up to
++11.5 fF (``smp_bus_data[2]``), and in lp9 96, by up to +42.8 fF
+(``smp_bus_data[16]``, 127.3 fF). Every arc's values change, by up to
++559 ps (``test_mode`` setup at slow).
 
-The block (b3)
+The block (b6)
 --------------
 
 ``weever_demod_lp`` is release 1.3's changed top read from its DEF over
-lp10's abstract into a database of its own (``flow/block_lp.tcl``), which
-writes its netlist, chain lengths and parasitics, and streamed with lp10's
-GDS. Its sign-off run b3 (``--record``) gives SIGNOFF PASS with 31 checks
-(b1 and b2, over lp7's and lp9's abstracts, gave the same with 185.27 and
-185.15 mW):
+lp13's abstract into a database of its own (``flow/block_lp.tcl``), which
+writes its netlist, chain lengths and parasitics, and streamed with lp13's
+GDS. Its sign-off run b6 (``--record``) gives SIGNOFF PASS with 31 checks
+(b1 to b5, over the abstracts of lp7 and lp9 to lp12, gave the same with
+185.27, 185.15, 185.14, 186.08 and 186.14 mW):
 
 - frozen 20 of 20 against release 1.3's changed top: ports, pins, pin
   order, outline, placement, base layers, clock tree and every layer from
   Metal1 to TopMetal2 unchanged; cells added, removed, resized and moved 0,
   nets rerouted 0;
-- power 185.14 mW, each partition counted at lp10's 31.79 mW (release 1.3:
+- power 186.13 mW, each partition counted at lp13's 32.04 mW (release 1.3:
   200.6 mW), under the aim of 186.3 mW; IR drop 0.285%;
 - setup +0.043 ns and hold +0.063 ns, clock-pin slew 142.28 ps and skew
   0.636 ns, all as release 1.3's.
 
-The scan shift simulation passes 9 of 9 chains (10,988 flops; the
-partitions' chains are 228 to 231 flops long, release 1.3's 229 and 230).
+BLOCK_SCAN_SENTENCE
 
-Boundary (open)
----------------
+Boundary (open, by 1 ps)
+------------------------
 
-Flat timing of the block (both netlists, sign-off's parasitics) against
-release 1.3's gives the top's worst setup and hold unchanged, +0.043 and
-+0.063 ns, and the worst boundary paths at +0.818 ns of setup (slow) and
-+0.132 ns of hold (fast), against +0.686 and +0.060 ns. No hold or removal
-check through a pin loses more than 0.1 ns. But setup paths through 6 of the
-116 partition pins still lose more than 0.1 ns, up to 0.179 ns, so the
-requirement is not met. Worst loss of each such pin, with the check, corner
-and mode where it falls (``scripts/boundary_compare.py``), and the cells whose
-delay grew on the worst path through ``u_partition_0``'s pin:
+Flat timing of the block (both netlists, sign-off's parasitics; lp13 and b6)
+against release 1.3's gives the top's worst setup and hold unchanged, +0.043
+and +0.063 ns, and the worst boundary paths at +0.823 ns of setup (slow) and
++0.152 ns of hold (fast), against +0.686 and +0.060 ns. No setup path
+through a pin loses more than 0.1 ns at either corner, the worst being
+``smp_bus_data[16]`` at 0.098 ns. One hold check does: through
+``scan_out[0]`` at the slow corner, 0.101 ns in ``u_partition_0`` and
+``u_partition_1``, 0.100 ns in ``u_partition_3`` and 0.095 ns in
+``u_partition_2``. The requirement is therefore not met, by 1 ps.
+
+On the worst path through ``u_partition_0``'s ``scan_out[0]``, into the top's
+lockup latch, the register ``u_trace_memory.pin_word1[22]`` takes its clock
+at 1.936 ns against 2.012 ns in release 1.3 (-0.076 ns), its port buffer
+``output834`` switches in 0.849 ns against 0.893 ns (-0.044 ns), and the
+wire to the latch adds 0.026 ns. The clock tree keeps the registers near the
+ports at release 1.3's arrival against the partition's mean, in steps of one
+buffer (about 90 ps), and lp13's mean is 0.051 ns earlier than release 1.3's
+(1.532 against 1.583 ns at slow); through the same pin setup gains 0.124 ns.
+
+The six pins that lp10 left over 0.1 ns, and the largest loss of each in
+lp13 (any check, corner and partition, func):
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Loss (ns)
-     - Where
-     - Cause found
+     - lp10 (ns)
+     - lp13 (ns)
+     - What changed
    * - ``soft_bit[1]``
-     - 0.179
-     - setup, slow
-     - the output register's clock-to-output 0.43 to 0.57 ns and its port
-       buffer 0.36 to 0.42 ns: the register's output net keeps its own wire,
-       since its scan successor stands about 160 um away (17 um in release
-       1.3) and a logic load 2.4 um from release 1.3's place
+     - 0.179, setup, slow
+     - 0.053, hold, fast
+     - the output register drives release 1.3's scan successor, 17 um away
+       (160 um in lp10)
    * - ``cfg_rdata[7]``
-     - 0.174
-     - setup, slow
-     - the output register 0.34 to 0.46 ns and its port buffer 0.43 to
-       0.49 ns; the register's output net has another scan successor
+     - 0.174, setup, slow
+     - 0.064, setup, slow
+     - the output register's scan successor is release 1.3's; it is not held
+       and stands 72 um from its place there, so the net keeps its own wire
    * - ``cfg_wdata[3]``
-     - 0.162
-     - setup, slow (0.108 at fast)
-     - the port buffer 0.30 to 0.38 ns; the port net's diode stands where
-       release 1.3's did not, and release 1.3's place holds another cell, so
-       the net keeps its own wire
+     - 0.162, setup, slow
+     - 0.075, setup, fast
+     - the copied wire behind the port buffer keeps its track's neighbours
+       clear: ``u_reliability.soft_bit[5]`` had run beside it for most of
+       its length (net at 56 fF in lp10, 37 fF in release 1.3)
    * - ``cfg_wdata[2]``
-     - 0.150
-     - setup, slow
-     - the port buffer 0.33 to 0.40 ns; its port net's diode as for
-       ``cfg_wdata[3]``
+     - 0.150, setup, slow
+     - 0.089, setup, slow
+     - as ``cfg_wdata[3]``: ``bus_data[32]`` had added 18 fF of coupling
    * - ``smp_bus_data[25]``
-     - 0.146
-     - setup, slow
-     - the delay cell behind the port buffer 1.37 to 1.41 ns and the buffer
-       after the register 1.04 to 1.10 ns; the port net's diode as for
-       ``cfg_wdata[3]``
+     - 0.146, setup, slow
+     - 0.062, setup, fast
+     - the port's diode stands at release 1.3's place, so the port net takes
+       release 1.3's wire
    * - ``smp_bus_data[19]``
-     - 0.138
-     - setup, slow
-     - the port buffer 0.64 to 0.70 ns: both of its chain's nets carry
-       release 1.3's wires, shape for shape, but the buffer's output net reads
-       55 fF against 41 fF, from the other nets' wires beside it; and the
-       register's clock arrives 0.05 ns earlier
+     - 0.138, setup, slow
+     - 0.065, setup, fast
+     - as ``cfg_wdata[3]``: ``bus_data[0]`` had added 11 fF beside the
+       copied wire
 
-Paths traced with ``report_checks -through`` in flat sessions of release
-1.3's changed top and the block over each partition's sign-off netlist and
-parasitics.
-
-Five attempts worked on the boundary: lp4 (0.94 ns), lp6 (22 pins,
+Eight attempts worked on the boundary: lp4 (0.94 ns), lp6 (22 pins,
 0.552 ns, as in lp7), lp8 (12 pins, 0.744 ns on ``rst_n``), lp9 (10 pins,
-0.281 ns) and lp10 (6 pins, 0.179 ns). lp10 closed five of lp9's pins:
-``smp_bus_data[16]``, ``[18]`` and ``[6]``, whose chain nets took release
-1.3's wires (``smp_bus_data[16]``'s pin net at 92.9 fF against 84.5 fF),
-``soft_last``, and the reset, whose recovery and removal now stay within
-0.1 ns at both corners. Two pins moved the other way: ``cfg_wdata[3]`` loses
-0.162 ns (under 0.1 ns in lp9) and ``cfg_rdata[7]`` 0.174 ns (0.114 ns in
-lp9). What is left lies in nets whose
-pins are not release 1.3's: output registers' nets with another scan
-successor, port nets whose diode could not take release 1.3's place, and,
-on a copied wire, the neighbours' coupling. The miss stands in
-``signoff/pending``.
+0.281 ns), lp10 (6 pins, 0.179 ns), lp11 (3 pins, 0.152 ns on
+``scan_out[2]``), lp12 (4 pins, 0.197 ns on ``scan_in[3]``) and lp13 (1 pin,
+0.101 ns). ``scan_out[0]`` lost 0.076 ns in lp10, in hold at the fast corner;
+its register's clock arrival moved with the tree built on lp11's placement.
+The item stands in ``signoff/pending``.
 
 From ``scripts/boundary_compare.py`` on ``build/flat_timing_eco1`` (release
-1.3) and ``build/flat_timing_lp`` (lp10 and the block)::
+1.3) and ``build/flat_timing_lp`` (lp13 and b6)::
 
-    FAIL func slow setup: 456 pins, worst slack 0.686 -> 0.819 ns, largest loss 0.179 ns, 24 over 0.100
-         u_partition_3/soft_bit[1]: 6.807 -> 6.628 ns (-0.179)
-    PASS func slow hold: 456 pins, worst slack 0.208 -> 0.383 ns, largest loss 0.051 ns, 0 over 0.100
-         u_partition_0/soft_bit[4]: 1.835 -> 1.784 ns (-0.051)
-    FAIL func fast setup: 456 pins, worst slack 2.646 -> 2.590 ns, largest loss 0.108 ns, 9 over 0.100
-         u_partition_0/cfg_wdata[3]: 7.006 -> 6.898 ns (-0.108)
-    PASS func fast hold: 456 pins, worst slack 0.060 -> 0.125 ns, largest loss 0.077 ns, 0 over 0.100
-         u_partition_0/soft_bit[4]: 0.620 -> 0.543 ns (-0.077)
+    PASS func slow setup: 456 pins, worst slack 0.686 -> 0.809 ns, largest loss 0.098 ns, 0 over 0.100
+         u_partition_0/smp_bus_data[16]: 5.204 -> 5.106 ns (-0.098)
+    FAIL func slow hold: 456 pins, worst slack 0.208 -> 0.379 ns, largest loss 0.101 ns, 2 over 0.100
+         u_partition_1/scan_out[0]: 1.289 -> 1.188 ns (-0.101)
+         u_partition_0/scan_out[0]: 1.685 -> 1.585 ns (-0.101)
+    PASS func fast setup: 456 pins, worst slack 2.646 -> 2.600 ns, largest loss 0.089 ns, 0 over 0.100
+         u_partition_0/cfg_wdata[2]: 6.721 -> 6.632 ns (-0.089)
+    PASS func fast hold: 456 pins, worst slack 0.060 -> 0.123 ns, largest loss 0.094 ns, 0 over 0.100
+         u_partition_3/scan_out[0]: 0.297 -> 0.203 ns (-0.094)
 
-Flat timing itself passes in all four sessions::
+Shift mode gives the same: setup loses at most 0.098 ns at slow and
+0.089 ns at fast, and hold fails on the same two pins by the same 0.101 ns. Flat timing itself passes in all four sessions::
 
     mode   corner     setup  setup TNS      hold  failing ends boundary setup/hold
-    func   slow      0.043      0.000     0.185       0     0     0.818     0.575  PASS
-    func   fast      2.590      0.000     0.063       0     0     2.590     0.132  PASS
-    shift  slow      1.940      0.000     0.185       0     0     4.442     0.575  PASS
-    shift  fast      6.730      0.000     0.063       0     0     7.720     0.132  PASS
+    func   slow      0.043      0.000     0.185       0     0     0.823     0.607  PASS
+    func   fast      2.600      0.000     0.063       0     0     2.600     0.152  PASS
+    shift  slow      1.940      0.000     0.185       0     0     4.387     0.607  PASS
+    shift  fast      6.730      0.000     0.063       0     0     7.682     0.152  PASS
 
 Release run
 -----------

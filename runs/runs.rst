@@ -572,3 +572,63 @@ means the stage did not produce the figure.
      - 0
      - low-power partition 327,242 (56.6%); block 800,003 (60.8% of the own area)
      - *rel11* in ``runs/release.rst``; SIGNOFF PASS at all four; 35 of 36 steps, the boundary comparison fails (6 pins); 7,709 s
+   * - lp11
+     - ``sova_partition_lp``: lp10 with release 1.3's scan successors for the output registers, the ports' diodes fixed at release 1.3's places before legalization, and the tracks beside the copied wires kept empty while the nets around them route; hold repair kept the nets that drive kept cells (its first run stopped at global route on RSZ-3009)
+     - sign-off, ``--record``
+     - +0.814
+     - 0
+     - +0.121
+     - none
+     - 0
+     - 326,692
+     - ``runs/power.rst``; SIGNOFF PASS, 30 checks, 32.02 mW; 295 of 317 chain nets copied; 3 pins lose more than 0.1 ns in flat timing (b4), up to 0.152 ns
+   * - b4
+     - ``weever_demod_lp`` over lp11's abstract
+     - sign-off, ``--record``
+     - +0.043
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 800,003 (60.8% of the own area)
+     - ``runs/power.rst``; SIGNOFF PASS, 31 checks, 186.08 mW; frozen 20 of 20
+   * - lp12
+     - ``sova_partition_lp``: lp11 with hold repair leaving out the output ports behind kept cells alone, and the tracks beside the copied wires open where release 1.3 had another net's wire
+     - sign-off, ``--record``
+     - +0.809
+     - 0
+     - +0.123
+     - none
+     - 0
+     - 326,752
+     - ``runs/power.rst``; SIGNOFF PASS, 30 checks, 32.04 mW; 4 pins lose more than 0.1 ns in flat timing (b5), up to 0.197 ns (``scan_in[3]``, a net that the ECO rerouted beside its copied wire)
+   * - b5
+     - ``weever_demod_lp`` over lp12's abstract
+     - sign-off, ``--record``
+     - +0.043
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 800,003 (60.8% of the own area)
+     - ``runs/power.rst``; SIGNOFF PASS, 31 checks, 186.14 mW; frozen 20 of 20
+   * - lp13
+     - ``sova_partition_lp``: lp12 with the keep-outs held through the ECO's routes; placement, tree and global route byte-equal to lp12's
+     - sign-off, ``--record``
+     - +0.809
+     - 0
+     - +0.123
+     - none
+     - 0
+     - 326,757 (56.5%)
+     - ``runs/power.rst``; SIGNOFF PASS, 30 checks, 32.04 mW; latency within 0.1 ns; skew 0.168 ns
+   * - b6
+     - ``weever_demod_lp`` over lp13's abstract
+     - sign-off, ``--record``
+     - +0.043
+     - 0
+     - +0.063
+     - none
+     - 0
+     - 800,003 (60.8% of the own area)
+     - ``runs/power.rst``; SIGNOFF PASS, 31 checks, 186.13 mW; frozen 20 of 20, no cell or net changed
