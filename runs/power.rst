@@ -550,7 +550,8 @@ GDS. Its sign-off run b6 (``--record``) gives SIGNOFF PASS with 31 checks
 - setup +0.043 ns and hold +0.063 ns, clock-pin slew 142.28 ps and skew
   0.636 ns, all as release 1.3's.
 
-BLOCK_SCAN_SENTENCE
+The scan shift simulations of the block's and lp13's chains ran in the
+release run (below).
 
 Boundary (open, by 1 ps)
 ------------------------
