@@ -359,7 +359,7 @@ timing loop absorbs the mean.
 Matched filters
 ~~~~~~~~~~~~~~~
 
-We fit the two main PAM pulses to the CPM waveform by least squares. The fit
+The two main PAM pulses are fitted to the CPM waveform by least squares. The fit
 takes 6000 random bits at two samples a bit, sampled at the timing loop's
 lock point (the on-time sample half a bit after the centre of its bit's
 frequency pulse), and models the signal as the sum of a0 c\ :sub:`0` and
@@ -390,7 +390,7 @@ Loop gains
 ~~~~~~~~~~
 
 ``LOOP_GAINS`` resets to 0xB7A7: Kt\ :sub:`p` = 7, Kt\ :sub:`i` = 10,
-Kc\ :sub:`p` = 7 and Kc\ :sub:`i` = 11. We measured the detector slopes in
+Kc\ :sub:`p` = 7 and Kc\ :sub:`i` = 11. The detector slopes were measured in
 the model at an input amplitude of 90. Both are proportional to the
 amplitude, because the front end has no gain control.
 

@@ -351,7 +351,7 @@ Outline
 ~~~~~~~
 
 Utilization is the area of the standard cells and the macros over the core
-area, as in the first estimate. We count the cells of the synthesized netlist
+area, as in the first estimate. The cell count is the synthesized netlist's,
 without the buffers that ABC adds, because the flow removes them at the
 floorplan, and with every flop already a scan flop (14.5 um² more each). The
 matched-filter length moves the size most, so the partition was synthesized
@@ -444,7 +444,7 @@ edge runs from a register of the top to a register of the partition or back.
 The top's side is long: its distributor and configuration registers sit at
 the centre of the spine, and the broadcast bus drives the pins of four
 partitions. The partition's side is a port buffer and a short wire to its edge
-register. We therefore give the top 5.0 ns of the period and leave the
+register. The top therefore takes 5.0 ns of the period and leaves the
 partition 3.25 ns after the setup uncertainty. The reset is the exception,
 because its tree inside the partition reaches every flop. It gets 4.0 ns
 outside, which leaves the partition's own tree about 4 ns.

@@ -71,8 +71,8 @@ Macro placement
 
 The routed partition gives each macro's place in the partition's own frame.
 The top's database gives each partition's place and orientation on the die.
-We turn the macro's box by the partition's orientation and move it with the
-partition, and we compose the two orientations. A place is the lower-left
+The macro's box is turned by the partition's orientation and moved with the
+partition, and the two orientations compose. A place is the lower-left
 corner of the placed box, as in DEF.
 
 .. include:: rebank_tables.rst
@@ -90,7 +90,7 @@ Latency
 The specification derives 867 cycles with the planned memory, which reads in
 one cycle into a register at its pins. The single-port macro reads the same
 way, and the half select adds no register, so the derivation holds as it
-stands. We compare three measurements with it.
+stands. Three measurements are compared with it.
 
 - The top's sign-off bench on the RTL, from its report.
 - The sign-off gate-level simulation of the top's final netlist. Its report
@@ -149,7 +149,7 @@ records a placed DEF.
 Regenerating the tables
 -----------------------
 
-We regenerate the tables after a new sign-off of either level::
+The tables are generated again after a new sign-off of either level::
 
    python3 scripts/rebank_map.py --partition-run rel4 --top-run rel4
 

@@ -38,8 +38,8 @@ draw, but the all-modules counts did not move. From the m02 report::
     note: survivor 24 (all): rtl/partition/reliability_unit.sv:63: u_reliability.tracer_level[14] stuck at 0
 
 The three survivors in the reliability unit sit in tracers 12 to 15, the
-paths that left the survivor 13 to 16 steps back. We replayed them by hand
-on ``noisy`` at 3 dB and 1 dB (114 and 295 bit errors in 4352) and none was
+paths that left the survivor 13 to 16 steps back. Replayed by hand
+on ``noisy`` at 3 dB and 1 dB (114 and 295 bit errors in 4352), none was
 caught, so a path that far back never set the minimum in these streams.
 Four partition survivors are lost resets on registers that the next clock
 edge overwrites while the reset is held (``ram_valid``, ``cfg_wr_q``,
@@ -104,7 +104,7 @@ From the m03 reports::
 ``blend`` catches the tracer survivor (``tracer_level[14]``), the group
 minimum of tracers 4 to 7, the zero-fill at step 0 of ``u_partition_1`` and
 the best-state choice of ``u_partition_2``. ``apb_ratio`` catches the
-acknowledge condition. We first replayed the four stream survivors on the
+acknowledge condition. The four stream survivors were first replayed on the
 mutant benches of m02 with the case in place of ``noisy``. The unmutated
 design passes every run.
 
@@ -132,9 +132,9 @@ tracer 3. It shows only when the path that left the survivor 4 steps back
 sets the minimum and the path that left 3 steps back is exactly one level
 above it, at an odd level. The top's survivor in ``u_partition_3``
 (tracer 13 against tracer 12, with bit 1 forced) needs a similar coincidence.
-We tried blends with rung patterns of period 2 to 4, weight ramps and noisy
-streams from -1 dB to 8 dB over several thousand windows of the model, and
-none met either condition, so both stay open.
+Blends with rung patterns of period 2 to 4, weight ramps and noisy
+streams from -1 dB to 8 dB over several thousand windows of the model were
+tried, and none met either condition, so both stay open.
 
 The other two survivors of the top are also out of reach. The request
 synchronizer without a reset refills from a request flag that the pclk side

@@ -32,8 +32,8 @@ RAM's own hold time (0.33 ns at the fast corner) takes the rest.
 r02: hold margin of 0.15 ns and an ECO
 --------------------------------------
 
-We raised the hold margin of both repair steps to 0.15 ns, which added 443
-buffers after the tree and 30 after global route, and added a scripted ECO
+The hold margin of both repair steps went up to 0.15 ns, which added 443
+buffers after the tree and 30 after global route, and a scripted ECO was added
 on the routed database. It extracts the wires in a session of its own
 (extraction changes the router's wires, and an ECO that extracted in its own
 session stopped on non-orthogonal wires, DRT-1010), repairs setup and hold,

@@ -15,10 +15,10 @@ timing views identical to r06's. Its sign-off stopped at once::
 
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-since ``scripts/signoff.sh`` passed ``--record`` with ``--release``. We
-stopped the run during the top's detailed route, recorded t09's figures with
+since ``scripts/signoff.sh`` passed ``--record`` with ``--release``. The
+run was stopped during the top's detailed route, t09's figures recorded with
 ``signoff run signoff/weever_demod.toml --only slack --record`` (setup
-+0.334 ns, hold +0.124 ns), and took ``--record`` out of the script.
++0.334 ns, hold +0.124 ns), and ``--record`` taken out of the script.
 
 rel2: design check
 ------------------
@@ -33,7 +33,7 @@ The ``levels`` case had been added as a run of its own. It now runs in one
 run with ``noisy`` and ``blend`` (commit ``26a1101``), and both levels pass
 ``--only lock,design,bench``. The lock check of rel2 found no locked limits
 to compare (``N/A lock``), so rel3 runs from a clone where it finds them.
-We stopped rel2 in the top's build.
+rel2 was stopped in the top's build.
 
 rel3: the release run
 ---------------------
@@ -281,8 +281,8 @@ that ran, but the lock check found no locked limits to compare
 
     SIGNOFF PASS sova_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-A release must compare the locked limits, so we stopped the run in the
-top's build and made rel7 from a clone that finds them, as rel3 did.
+A release must compare the locked limits, so the run was stopped in the
+top's build and rel7 made from a clone that finds them, as rel3 was.
 
 rel7: release 1.1
 -----------------
@@ -411,7 +411,7 @@ regenerated from this run.
 
 The wall time, 5,785 s, is 639 s below rel5's. The partition's build took
 101 s less, the top's 245 s less and the top's sign-off 282 s less, at the
-same thread counts. We did not look for the cause. Release 1.1 is the
+same thread counts. The cause was not looked for. Release 1.1 is the
 commit that records this run, and it differs from ``bb87780`` only in
 records and documents. It carries no tag.
 

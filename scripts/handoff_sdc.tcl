@@ -64,7 +64,7 @@ checked {^.*(not found|Warning|Error).*$} [list read_sdc $source]
 set_propagated_clock [all_clocks]
 
 # Once the SDC has asked for an arrival, the timer keeps each net's reduced model, which a later load in
-# the SDC does not reach. Sign-off reads the parasitics again here, and so do we.
+# the SDC does not reach. Sign-off reads the parasitics again here, and so does this script.
 checked {^(Warning|Error).*} [list read_spef $parasitics]
 
 # FIGURES
