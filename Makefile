@@ -379,8 +379,9 @@ $(eval $(call top_views,$(ECO1)))
 # Release 1.3's changed top read again over the low-power partition's abstract into a database of its
 # own, with its chain lengths and parasitics, and streamed with the low-power partition's GDS.
 BLOCK := $(BUILD)/weever_demod_lp
+# The block's sign-off reads the partition's three timing views, so make block brings them up to date too.
 .PHONY: block block-views
-block: $(BLOCK)/final.gds
+block: $(BLOCK)/final.gds $(LP_VIEW_FILES)
 $(BLOCK)/final.sha: $(ECO1)/final.odb $(LP_VIEWS)/sova_partition.lef $(LP)/final.odb FORCE
 	@$(STAMP) $@ $(ECO1)/final.def flow/block_lp.tcl flow/scan_walk.tcl flow/final_parasitics.tcl \
 	  $(LP_VIEWS)/sova_partition.lef \

@@ -523,13 +523,14 @@ where it met ``sg13g2_buf_16``::
     +clk: ANTENNAGATEAREA 0.7254 LAYER Metal2 ;
 
 All 118 pins and 208 arcs a corner are present in both. The pin cells keep
-release 1.3's masters and places, but 85 pins' capacitance differs, from the
-routed wire between the pin and its first cell: by up to +7.5 fF on a signal
-pin (``smp_bus_data[16]`` at slow, 92.0 against 84.5 fF), and by -19.1 fF on
-``clk``, which meets two ``sg13g2_buf_8``. In lp10 87 pins differed, by up to
-+11.5 fF (``smp_bus_data[2]``), and in lp9 96, by up to +42.8 fF
-(``smp_bus_data[16]``, 127.3 fF). Every arc's values change, by up to
-+559 ps (``test_mode`` setup at slow).
+release 1.3's masters and places, but 52 pins' capacitance differs (the
+release run rel12's ``make lp-pins``), from the routed wire between the pin
+and its first cell: by up to +7.5 fF on a signal pin (``smp_bus_data[16]`` at
+slow, 92.0 against 84.5 fF), and by -19.1 fF on ``clk``, which meets two
+``sg13g2_buf_8``. In lp10 87 pins differed, by up to +11.5 fF
+(``smp_bus_data[2]``), and in lp9 96, by up to +42.8 fF (``smp_bus_data[16]``,
+127.3 fF). Every arc's values change, by up to +559 ps (``test_mode``
+setup at slow).
 
 The block (b6)
 --------------
@@ -549,6 +550,16 @@ GDS. Its sign-off run b6 (``--record``) gives SIGNOFF PASS with 31 checks
   200.6 mW), under the aim of 186.3 mW; IR drop 0.285%;
 - setup +0.043 ns and hold +0.063 ns, clock-pin slew 142.28 ps and skew
   0.636 ns, all as release 1.3's.
+
+b4 to b6 read the partition's typical and fast timing views of an earlier
+build: ``make block`` rebuilt only the abstract and the slow view that the
+block's own stage reads, and left the other two, lp10's, in the build
+folders. The sign-off figures above come from the top's own paths, the slow
+corner and the partitions' power from their own runs, but the block's
+typical and fast timing in those runs did not see the new partition's
+views. ``make block`` now brings all three views up to date, and the
+release run rel12, which builds them with ``make lp-views``, signed off the
+block on lp13's own views (below).
 
 The scan shift simulations of the block's and lp13's chains ran in the
 release run (below).

@@ -631,4 +631,4 @@ means the stage did not produce the figure.
      - none
      - 0
      - 800,003 (60.8% of the own area)
-     - ``runs/power.rst``; SIGNOFF PASS, 31 checks, 186.13 mW; frozen 20 of 20, no cell or net changed
+     - ``runs/power.rst``; SIGNOFF PASS, 31 checks, 186.13 mW; frozen 20 of 20, no cell or net changed; typical and fast partition views lp10's, left in the build folder (as in b4 and b5)
