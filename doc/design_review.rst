@@ -293,7 +293,7 @@ passed 16 of 16 items again. The runs are listed in *Runs*.
      - ``make ram-clocks`` (``scripts/check_ram_clock.py``), which also moves
        one RAM under a gate in memory and must then fail; the partition's
        gate simulation and equivalence
-     - lp10 in rel11 (as lp7 and lp9): 6 of 6 RAM clock pins reach ``clk`` through buffers alone, and
+     - lp13 in rel12 (as lp7, lp9 and lp10): 6 of 6 RAM clock pins reach ``clk`` through buffers alone, and
        the moved pin fails ("clock gate ... drives net"); gatesim and equiv
        pass in the sign-off run (``runs/power.rst``).
    * - R20
@@ -306,10 +306,10 @@ passed 16 of 16 items again. The runs are listed in *Runs*.
        streams its GDS with the new partition's GDS; ``frozen.start`` stays
        at release 1.3's changed top.
      - The block's frozen check and goals, and its antenna check
-     - b3: frozen 20 of 20 with cells added, removed, resized and moved 0
-       and nets rerouted 0, antenna 1 of 1 on lp10's abstract, SIGNOFF PASS
-       (``runs/power.rst``; b1 and b2 on lp7's and lp9's abstracts gave the
-       same).
+     - b6: frozen 20 of 20 with cells added, removed, resized and moved 0
+       and nets rerouted 0, antenna 1 of 1 on lp13's abstract, SIGNOFF PASS
+       (``runs/power.rst``; b1 to b5 on the abstracts of lp7 and lp9 to lp12
+       gave the same).
    * - R21
      - Down-sizing and buffer removal on the partition's own 5 ns port
        budgets pick the port buffers and pin registers first, which changes
@@ -321,13 +321,15 @@ passed 16 of 16 items again. The runs are listed in *Runs*.
        is run.
      - ``make lp-pins`` (``scripts/compare_pins.py``), the block's flat
        timing and antenna check
-     - lp10: the abstract differs from release 1.3's only in the ``clk``
+     - lp13: the abstract differs from release 1.3's only in the ``clk``
        pin's antenna figures. Power recovery (lp3) lost up to 0.77 ns on
        paths through the pins and was left out. Holding the registers near
        the ports, port budgets, release 1.3's route guides and then its routed
-       wires for the pin chains, and a delay cell on the reset took the loss
-       from 0.552 ns on 22 pins (lp7) to 0.281 ns on 10 pins (lp9) and
-       0.179 ns on 6 pins (lp10), still over 0.1 ns (open,
+       wires for the pin chains, a delay cell on the reset, release 1.3's
+       scan successors and diode places, and clear tracks beside the copied
+       wires took the loss from 0.552 ns on 22 pins (lp7) to 0.281 ns on 10
+       pins (lp9), 0.179 ns on 6 pins (lp10) and 0.101 ns on 1 pin (lp13,
+       ``scan_out[0]`` in hold at slow), still over 0.1 ns by 1 ps (open,
        ``runs/power.rst``).
    * - R22
      - A 25 ps latency window cannot hold inserted clock gates, and the
@@ -341,8 +343,8 @@ passed 16 of 16 items again. The runs are listed in *Runs*.
      - T3: earliest, latest and mean arrival within 70 ps of release 1.3's
        at the tree stage. lp6 missed the earliest arrival at slow by 47 ps on
        the routed wires; lp7's clock floor in the ECO brings all six figures
-       within 0.1 ns, and lp9 and lp10 keep them there (lp10: slow 1.388,
-       1.520, 1.628 ns; fast 0.558, 0.611, 0.655 ns; ``runs/power.rst``).
+       within 0.1 ns, and lp9 to lp13 keep them there (lp13: slow 1.452,
+       1.532, 1.631 ns; fast 0.579, 0.618, 0.660 ns; ``runs/power.rst``).
    * - R23
      - The aim was fixed before the breakdown, with the RAMs estimated at
        about half of the partition's power.
@@ -354,7 +356,7 @@ passed 16 of 16 items again. The runs are listed in *Runs*.
        table)
      - The RAMs draw 7.36 mW (20.6%), so the aim is 12.6% of the 28.29 mW
        outside them; the predictions sum to 4.8 mW, and lp9 and lp10 reach
-       the aim at 31.79 mW (``runs/power.rst``).
+       the aim at 31.79 mW and lp13 at 32.04 mW (``runs/power.rst``).
    * - S1
      - The loop's jitter shortens the strobe spacing to 0.999 input samples
        at full rate, so five strobes fall in one cycle (at 0.002, 1.001,

@@ -7,7 +7,7 @@ registers and the soft-bit reorder, and places the hardened partition
 ``sova_partition`` four times. The block uses 18 SRAM macros and none of the
 withdrawn two-port 1024x32.
 
-Release 1.4 records the release run rel11 (below), with one requirement
+Release 1.4 records the release run rel12 (below), with one requirement
 open. Release 1.3 records the release run rel9, which rebuilt the partition, the
 frozen top of release 1.2 and the changed top of release 1.3 from a clean
 clone of commit ``5ce7df5`` and gave SIGNOFF PASS at all three with the
@@ -28,33 +28,37 @@ change, and make still builds release 1.3's partition, top and changed top.
   ``flow/sova_partition_lp.tcl``: 8 clock gates from synthesis (43 with
   their copies, one for each cluster of 8 flops), a clock tree of
   ``sg13g2_buf_8`` behind two more buffers at the pin, release 1.3's pin
-  cells and the registers near the ports held in place, port budgets on
-  three inputs, the pin chains' nets in release 1.3's route guides and, where
-  their pins are release 1.3's, on its routed wires, and a delay cell behind
-  the reset's port buffer. It keeps the cell name ``sova_partition``, its
-  outline, pins and pin order, and its abstract differs from release 1.3's
-  only in the ``clk`` pin's antenna figures.
+  cells and the registers near the ports held in place, the output
+  registers' scan successors and the ports' diodes as in release 1.3, port
+  budgets on three inputs, the pin chains' nets in release 1.3's route
+  guides and, where their pins are release 1.3's, on its routed wires, with
+  the tracks beside them kept empty where release 1.3 had no other wire, and
+  a delay cell behind the reset's port buffer. It keeps the cell name
+  ``sova_partition``, its outline, pins and pin order, and its abstract
+  differs from release 1.3's only in the ``clk`` pin's antenna figures.
 - ``weever_demod_lp`` is release 1.3's changed top read again over the new
   abstract; its layout, cells and wires are release 1.3's.
-- The partition draws 31.79 mW on its workload, 10.8% below release 1.3's
-  35.65 mW (sign-off run lp10, ``runs/power.rst``).
+- The partition draws 32.04 mW on its workload, 10.1% below release 1.3's
+  35.65 mW and under the aim of 32.1 mW (sign-off run lp13,
+  ``runs/power.rst``).
+- The block draws 186.13 mW, against 200.6 mW in release 1.3 and under the
+  aim of 186.3 mW, with the same setup (+0.043 ns) and hold (+0.063 ns)
+  (b6).
 
-- The block draws 185.14 mW, against 200.6 mW in release 1.3, with the
-  same setup (+0.043 ns) and hold (+0.063 ns).
-
-Run rel11 is ``make signoff`` in a clean clone of ``dc1d751`` with an empty
-build folder, left unchanged while it ran. It took 7,709 s and passed 35 of
-its 36 steps. Its layouts equal those of r07, e2, lp10 and b3 (GDS by
-``strmcmp``), and ``runs/rel11_handoff_manifest.txt`` lists the hand-off
+Run rel12 is ``make signoff`` in a clean clone of ``07f2f02`` with an empty
+build folder, left unchanged while it ran. It took 9,336 s and passed 35 of
+its 36 steps. Its layouts equal those of r07, t11, e2, lp13 and b6 (GDS by
+``strmcmp``), and ``runs/rel12_handoff_manifest.txt`` lists the hand-off
 views of the low-power partition and the block. ``make handoff-1.3``
-builds release 1.3's. An earlier run of release 1.4, rel10 on lp9 (commit
-``1b31365``), is recorded beside it in ``runs/release.rst``.
+builds release 1.3's. The earlier runs of release 1.4, rel10 on lp9 (commit
+``1b31365``) and rel11 on lp10 (``dc1d751``), are recorded beside it in
+``runs/release.rst``.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Verdict with the release bars (rel11)
+     - Verdict with the release bars (rel12)
      - Without them
    * - ``sova_partition``
      - SIGNOFF PASS, 30 checks
@@ -64,18 +68,19 @@ builds release 1.3's. An earlier run of release 1.4, rel10 on lp9 (commit
      - SIGNOFF PASS, 31 checks (e2)
    * - ``sova_partition_lp``
      - SIGNOFF PASS, 31 checks, frozen and record compared
-     - SIGNOFF PASS, 30 checks (lp10)
+     - SIGNOFF PASS, 30 checks (lp13)
    * - ``weever_demod_lp``, the block
      - SIGNOFF PASS, 32 checks, frozen, goals and record compared
-     - SIGNOFF PASS, 31 checks (b3)
+     - SIGNOFF PASS, 31 checks (b6)
 
-One requirement is open. Setup paths through 6 of the 116 partition pins
-lose more than the 0.1 ns allowed against release 1.3, up to 0.179 ns
-(``soft_bit[1]``, at the slow corner), so the run's boundary step fails and
-the item stands in ``signoff/pending``. No hold path through a pin loses
-more than 0.1 ns. The top's worst setup and hold do not move, and every
-boundary path keeps at least +0.818 ns of setup and +0.132 ns of hold.
-Release 1.3 stays the release with nothing open.
+One requirement is open, by 1 ps. Hold through one of the 116 partition
+pins, ``scan_out[0]``, loses 0.101 ns against release 1.3 at the slow corner
+in ``u_partition_0`` and ``u_partition_1``, where 0.1 ns is allowed, so the
+run's boundary step fails and the item stands in ``signoff/pending``. The
+pin's register takes its clock 0.076 ns earlier than in release 1.3. Every
+other path through a pin loses at most 0.098 ns. The top's worst setup and
+hold do not move, and every boundary path keeps at least +0.823 ns of setup
+and +0.152 ns of hold. Release 1.3 stays the release with nothing open.
 
 Release 1.3
 -----------

@@ -660,12 +660,14 @@ Shift mode gives the same: setup loses at most 0.098 ns at slow and
 Release run
 -----------
 
-The release run rel11 (``runs/release.rst``) rebuilt lp10 and b3 from a clean
-clone of ``dc1d751``, with final DEF, netlist, abstract and GDS equal to
+The release run rel12 (``runs/release.rst``) rebuilt lp13 and b6 from a clean
+clone of ``07f2f02``, with final DEF, netlist, abstract and GDS equal to
 theirs, and gave SIGNOFF PASS with the release bars at both (31 and 32
-checks). The hand-off of lp10 and b3 read back in 20 sessions with every
-slack within 2 ps of sign-off's (``runs/rel11_handoff_manifest.txt``), and
-its abstract is byte-equal to lp7's and lp9's. The scan shift simulation
-passes 8 of 8 chains of lp10 (1,833 flops) and 9 of 9 of the block (10,988
-flops). Its boundary step failed, as above. The earlier run rel10 did the
-same for lp9 and b2, whose boundary step failed on 10 pins.
+checks), the block on lp13's own typical and fast views. The hand-off of
+lp13 and b6 read back in 20 sessions with every slack within 2 ps of
+sign-off's (``runs/rel12_handoff_manifest.txt``), and its abstract is
+byte-equal to rel11's. The scan shift simulation passes 8 of 8 chains of
+lp13 (1,833 flops, 227 to 230 a chain) and 9 of 9 of the block (10,988
+flops). Its boundary step failed on ``scan_out[0]``, as above. The earlier
+runs rel10 and rel11 did the same for lp9 and b2 (10 pins) and for lp10 and
+b3 (6 pins).

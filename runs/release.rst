@@ -1,4 +1,4 @@
-rel1 to rel11: release runs
+rel1 to rel12: release runs
 ===========================
 
 A release run is ``make signoff`` in a clean clone with an empty build
@@ -778,6 +778,8 @@ records this run carries no tag.
 rel11: release 1.4 on lp10
 --------------------------
 
+rel12 (below) replaces it as release 1.4's run, on lp13.
+
 ``make signoff`` in a clean clone of ``dc1d751`` under ``/work``, with an
 empty build folder and HOME, left unchanged while it ran. It built release
 1.3's partition, release 1.2's top as the changed top's start, the changed
@@ -916,3 +918,150 @@ losing more than 0.1 ns against release 1.3 and no hold path::
     PASS shift slow hold: 456 pins, worst slack 0.208 -> 0.383 ns, largest loss 0.051 ns, 0 over 0.100
     FAIL shift fast setup: 460 pins, worst slack 7.690 -> 7.720 ns, largest loss 0.108 ns, 9 over 0.100
     PASS shift fast hold: 456 pins, worst slack 0.060 -> 0.125 ns, largest loss 0.077 ns, 0 over 0.100
+
+rel12: release 1.4 on lp13
+--------------------------
+
+``make signoff`` in a clean clone of ``07f2f02`` under ``/work``, with an
+empty build folder and HOME, left unchanged while it ran. It built release
+1.3's partition, release 1.2's top as the changed top's start, the changed
+top, then the low-power partition with lp13's settings (release 1.3's scan
+successors and diode places, its wires on the pin chains with the tracks
+beside them kept clear, the reset's delay cell) and the block, and signed
+off the four with the release bars. 35 of 36 steps passed in
+9,336 s of wall time. The one that failed is the boundary comparison, which stays open.
+
+At ``07f2f02`` the record held lp13's figures for the low-power partition
+and b3's for the block; b6's were committed after the run started
+(``aeae3e8``), and differ from b3's only in power (186.13 against
+185.14 mW, 0.5%, inside the record check's 2%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Seconds
+   * - partition to GDS and views
+     - passed
+     - 1,255
+   * - release 1.2's top to GDS and views
+     - passed
+     - 3,856
+   * - low-power partition to GDS and views, beside the top
+     - passed
+     - 2,745
+   * - partition sign-off, release bars
+     - SIGNOFF PASS, 30 checks
+     - 666
+   * - low-power partition sign-off, release bars
+     - SIGNOFF PASS, 31 checks (lock, frozen and record compared)
+     - 603
+   * - scan shift, partition and low-power partition; DLY pins; RAM clocks;
+       pin views; four-state reset; latency at 6, 8 and 10 taps
+     - 8 of 8 chains each; RAM clocks 6 of 6, and the copy with a RAM under a
+       gate fails as it must; passed
+     - 11, 12, 0, 3, 2, 5 and 141
+   * - physical report, both partitions, slow and fast
+     - passed
+     - 9 to 10
+   * - changed top: patch, synthesis, spare mapping, metal-only stage,
+       finish, GDS and views
+     - passed
+     - 769
+   * - changed top sign-off, release bars
+     - SIGNOFF PASS, 32 checks (frozen and record compared)
+     - 1,069
+   * - changed top: scan shift, DLY pins, four-state reset on the patched
+       copy, physical report at slow and fast
+     - 9 of 9 chains (10,988 flops); passed
+     - 430, 0, 4, 31 and 35
+   * - block: read over the low-power abstract, chains, parasitics, GDS and
+       views
+     - passed
+     - 92
+   * - block sign-off, release bars
+     - SIGNOFF PASS, 32 checks (frozen, goals and record compared)
+     - 1,233
+   * - block: scan shift, DLY pins, physical report at slow and fast
+     - 9 of 9 chains (10,988 flops); passed
+     - 501, 0, 45 and 40
+   * - hand-off of release 1.4 and read-back; release 1.3's hand-off
+     - passed, 20 sessions each, 48 slacks within 2 ps
+     - 308 and 267
+   * - withdrawn macro, DLY pins of every final and hand-off netlist
+     - passed
+     - 3 and 2
+   * - flat timing, changed top and block
+     - passed
+     - 179 and 182
+   * - boundary comparison (``scripts/boundary_compare.py``)
+     - failed: 1 pin loses more than 0.1 ns
+     - 0
+
+The layouts equal the signed-off runs. The final DEF and netlist of each
+level are byte-equal to those of r07, t11, e2, lp13 and b6, the parasitics
+differ only in their date line, and ``strmcmp`` finds the GDS of the
+partition, release 1.2's top, the changed top, the low-power partition and
+the block equal to theirs. The low-power partition's copy step logged the
+same figures as lp13: 295 nets given release 1.3's wires, 264 kept by the
+router, 6,330 keep-out pieces. The sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``sova_partition``
+     - ``weever_demod_eco1``
+     - ``sova_partition_lp``
+     - ``weever_demod_lp``
+   * - Setup, func, slow (ns)
+     - +0.686
+     - +0.043
+     - +0.809
+     - +0.043
+   * - Hold, fast (ns)
+     - +0.060
+     - +0.063
+     - +0.123
+     - +0.063
+   * - Power (mW)
+     - 35.65
+     - 200.6
+     - 32.04
+     - 186.13
+   * - Frozen
+     - -
+     - no cell added, removed, resized or moved; 68 nets rerouted
+     - ports, pins, pin order and outline as release 1.3's
+     - 20 of 20; no cell added, removed, resized or moved, no net rerouted
+
+The hand-off's abstract of the low-power partition is byte-equal to rel11's
+(``runs/rel12_handoff_manifest.txt``); its GDS, netlist, Liberty and
+parasitics are lp13's. ``make lp-pins`` found 52 pins whose capacitance
+differs from release 1.3's, by at most +7.5 fF on a signal pin
+(``smp_bus_data[16]``), and the abstract equal outside the ``clk`` pin's
+antenna figures.
+
+Flat timing of the block gave the changed top's worst setup and hold,
++0.043 and +0.063 ns::
+
+    mode   corner     setup  setup TNS      hold  failing ends boundary setup/hold
+    func   slow      0.043      0.000     0.185       0     0     0.823     0.607  PASS
+    func   fast      2.600      0.000     0.063       0     0     2.600     0.152  PASS
+    shift  slow      1.940      0.000     0.185       0     0     4.387     0.607  PASS
+    shift  fast      6.730      0.000     0.063       0     0     7.682     0.152  PASS
+
+The boundary comparison failed as in lp13 and b6, on hold through
+``scan_out[0]`` at the slow corner, 1 ps over the 0.1 ns allowed, in two
+partitions; no setup path through a pin loses more than 0.1 ns::
+
+    PASS func slow setup: 456 pins, worst slack 0.686 -> 0.809 ns, largest loss 0.098 ns, 0 over 0.100
+    FAIL func slow hold: 456 pins, worst slack 0.208 -> 0.379 ns, largest loss 0.101 ns, 2 over 0.100
+    PASS func fast setup: 456 pins, worst slack 2.646 -> 2.600 ns, largest loss 0.089 ns, 0 over 0.100
+    PASS func fast hold: 456 pins, worst slack 0.060 -> 0.123 ns, largest loss 0.094 ns, 0 over 0.100
+    PASS shift slow setup: 460 pins, worst slack 4.357 -> 4.387 ns, largest loss 0.098 ns, 0 over 0.100
+    FAIL shift slow hold: 456 pins, worst slack 0.208 -> 0.379 ns, largest loss 0.101 ns, 2 over 0.100
+    PASS shift fast setup: 460 pins, worst slack 7.690 -> 7.682 ns, largest loss 0.089 ns, 0 over 0.100
+    PASS shift fast hold: 456 pins, worst slack 0.060 -> 0.123 ns, largest loss 0.094 ns, 0 over 0.100
+

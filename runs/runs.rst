@@ -632,3 +632,13 @@ means the stage did not produce the figure.
      - 0
      - 800,003 (60.8% of the own area)
      - ``runs/power.rst``; SIGNOFF PASS, 31 checks, 186.13 mW; frozen 20 of 20, no cell or net changed; typical and fast partition views lp10's, left in the build folder (as in b4 and b5)
+   * - rel12
+     - release run of 1.4 on lp13, ``make signoff`` from a clean clone of ``07f2f02``; layouts equal to r07, t11, e2, lp13 and b6
+     - sign-off with the release bars, partition, changed top, low-power partition and block
+     - partition +0.686, low-power partition +0.809, tops +0.043
+     - 0
+     - partition +0.060, low-power partition +0.123, tops +0.063
+     - none
+     - 0
+     - low-power partition 326,757 (56.5%); block 800,003 (60.8% of the own area)
+     - *rel12* in ``runs/release.rst``; SIGNOFF PASS at all four; 35 of 36 steps, the boundary comparison fails (1 pin, 1 ps over); 9,336 s

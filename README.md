@@ -57,22 +57,20 @@ Release 1.2 hung the top's front-end cone from its own clock branch, which
 took the top's setup slack on 0.1.4 from +0.005 to +0.043 ns, short of the
 +0.15 ns aimed at (see below).
 
-**Release 1.4 is built and signed off, with one requirement open.** It
-lowers the partition's power in its implementation alone and delivers it as
-a drop-in partition, `sova_partition_lp`, under release 1.3's changed top;
-the block that uses it is `weever_demod_lp`. Its release run rel11 (`make
-signoff` in a clean clone of commit `dc1d751`, 7,709 s) rebuilt release
+**Release 1.4 is built and signed off, with one requirement open by
+1 ps.** It lowers the partition's power in its implementation alone and
+delivers it as a drop-in partition, `sova_partition_lp`, under release 1.3's
+changed top; the block that uses it is `weever_demod_lp`. Its release run rel12 (`make
+signoff` in a clean clone of commit `07f2f02`, 9,336 s) rebuilt release
 1.3's partition and changed top, the low-power partition and the block, with
-layouts equal to r07, e2, lp10 and b3, and gave SIGNOFF PASS with the release
-bars at all four. The partition draws 31.79 mW on its workload against
-35.65 mW, 10.8% less and under the aim of 32.1 mW, and the block 185.14 mW.
-Setup paths through 6 partition pins still lose more than the 0.1 ns allowed
-against release 1.3, up to 0.179 ns, so the run's boundary step fails and
-the item stands in `signoff/pending`. Release 1.3 stays the release with
-nothing open. Commit `1e40eb2` folds repeated code in the low-power flow
-after the run; on lp10's databases it writes the same pin tables, copy step
-and ECO database (`runs/release.rst`, rel11), and no whole run was made on
-it.
+layouts equal to r07, e2, lp13 and b6, and gave SIGNOFF PASS with the release
+bars at all four.
+The partition draws 32.04 mW on its workload against 35.65 mW, 10.1% less
+and under the aim of 32.1 mW, and the block 186.13 mW (aim 186.3 mW). Hold
+through one partition pin, `scan_out[0]`, loses 0.101 ns against release 1.3
+at the slow corner, where 0.1 ns is allowed, so the run's boundary step
+fails and the item stands in `signoff/pending`; every other path through a
+pin loses at most 0.098 ns. Release 1.3 stays the release with nothing open.
 
 ## Targets and results
 
@@ -143,31 +141,33 @@ where this table differs.
 `sova_partition_lp` is the partition built from the same RTL, bench and
 cases with the settings of `flow/sova_partition_lp.tcl` (clock gates at
 synthesis, a clock tree of `sg13g2_buf_8`, release 1.3's pin cells and the
-registers near the ports held, port budgets on three ports, the pin chains'
-nets in release 1.3's route guides and, where their pins are release 1.3's,
-on its routed wires, a delay cell behind the reset's port buffer; see
-*Weever-DEMOD specification*,
+registers near the ports held, the output registers' scan successors and the
+ports' diodes as in release 1.3, port budgets on three ports, the pin
+chains' nets in release 1.3's route guides and, where their pins are release
+1.3's, on its routed wires with the tracks beside them kept clear, a delay
+cell behind the reset's port buffer; see *Weever-DEMOD specification*,
 low-power partition of release 1.4, and `runs/power.rst`). `weever_demod_lp`
 is release 1.3's changed top read again over its abstract. Figures are from
-the sign-off runs lp10 (`signoff run signoff/sova_partition_lp.toml --record`)
-and b3 (`signoff run signoff/weever_demod_lp.toml --record`) on the layouts
-that `make lp-final lp-views block` builds from commit `dc1d751`. The release
-run rel11 rebuilt both layouts equal to them and gave the same figures with
-the release bars (`runs/release.rst`).
+the sign-off runs lp13 (`signoff run signoff/sova_partition_lp.toml --record`)
+and b6 (`signoff run signoff/weever_demod_lp.toml --record`) on the layouts
+that `make lp-final lp-views block` builds from commit `ee63a85` (lp13 was
+built in a scratch copy of that commit's tree). The release run rel12 rebuilt
+both layouts equal to them and gave the same figures with the release bars
+(`runs/release.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both, release bars in the release run | partition SIGNOFF PASS, 31 checks with the release bars (30 in lp10); block SIGNOFF PASS, 32 checks with the release bars (31 in b3; levels, frozen and goals included) | rel11, lp10, b3 |
-| Partition power | at most 32.1 mW on the workload (10% below 35.7) | 31.79 mW (35.65 in release 1.3): clock network 6.26 (10.09), registers 11.55 (11.82), logic 6.62 (6.38), RAMs 7.36 | lp10 |
-| Block power | at most 186.3 mW | 185.14 mW (release 1.3: 200.6), the partitions counted at lp10's 31.79 mW; IR drop 0.285% | b3 |
-| Partition setup | at least +0.30 ns at slow, func | +0.826 ns (release 1.3 +0.686); hold +0.125 ns at fast | lp10 |
-| Drop-in | outline, pins, pin order, ports as release 1.3's; LEF differs at most in antenna figures | frozen 4 of 4 against release 1.3's partition; the abstract differs only in the `clk` pin's antenna figures | lp10, `make lp-pins` |
-| Clock latency | earliest, latest and mean within 0.1 ns of release 1.3's, slow and fast | slow 1.388, 1.520, 1.628 ns (1.459, 1.583, 1.622); fast 0.558, 0.611, 0.655 ns (0.625, 0.703, 0.728) | lp10, `scripts/report_physical.tcl` |
+| Sign-off | SIGNOFF PASS at both, release bars in the release run | partition SIGNOFF PASS, 31 checks with the release bars (30 in lp13); block SIGNOFF PASS, 32 checks with the release bars (31 in b6; levels, frozen and goals included) | rel12, lp13, b6 |
+| Partition power | at most 32.1 mW on the workload (10% below 35.7) | 32.04 mW (35.65 in release 1.3): clock network 6.52 (10.09), registers 11.52 (11.82), logic 6.63 (6.38), RAMs 7.36 | lp13 |
+| Block power | at most 186.3 mW | 186.13 mW (release 1.3: 200.6), the partitions counted at lp13's 32.04 mW; IR drop 0.285% | b6 |
+| Partition setup | at least +0.30 ns at slow, func | +0.809 ns (release 1.3 +0.686); hold +0.123 ns at fast | lp13 |
+| Drop-in | outline, pins, pin order, ports as release 1.3's; LEF differs at most in antenna figures | frozen 4 of 4 against release 1.3's partition; the abstract differs only in the `clk` pin's antenna figures | lp13, `make lp-pins` |
+| Clock latency | earliest, latest and mean within 0.1 ns of release 1.3's, slow and fast | slow 1.452, 1.532, 1.631 ns (1.459, 1.583, 1.622); fast 0.579, 0.618, 0.660 ns (0.625, 0.703, 0.728) | lp13, `scripts/report_physical.tcl` |
 | RAM clocks | every RAM clock pin reaches `clk` through buffers alone | 6 of 6; the check fails on a RAM moved under a gate | `make ram-clocks` |
-| Block frozen | every layer, placement and clock tree as release 1.3's; no cell added, removed, moved or resized, no net rerouted | frozen 20 of 20 against release 1.3's changed top: cells added, removed, resized and moved 0, nets rerouted 0; setup +0.043 ns, hold +0.063 ns, clock-pin slew 142.28 ps, as release 1.3 | b3 |
-| Boundary | no path through a partition pin loses more than 0.1 ns; the top's worst setup and hold do not fall | top +0.043 and +0.063 ns, unchanged; **not met**: setup paths through 6 of 116 pins lose up to 0.179 ns (`soft_bit[1]`, slow), no hold path more than 0.1 ns, while every boundary path keeps +0.818 ns of setup and +0.132 ns of hold | `scripts/flat_timing.sh`, `scripts/boundary_compare.py` |
+| Block frozen | every layer, placement and clock tree as release 1.3's; no cell added, removed, moved or resized, no net rerouted | frozen 20 of 20 against release 1.3's changed top: cells added, removed, resized and moved 0, nets rerouted 0; setup +0.043 ns, hold +0.063 ns, clock-pin slew 142.28 ps, as release 1.3 | b6 |
+| Boundary | no path through a partition pin loses more than 0.1 ns; the top's worst setup and hold do not fall | top +0.043 and +0.063 ns, unchanged; **not met by 1 ps**: hold through `scan_out[0]` loses 0.101 ns at slow in two partitions; every other pin at most 0.098 ns; every boundary path keeps +0.823 ns of setup and +0.152 ns of hold | `scripts/flat_timing.sh`, `scripts/boundary_compare.py` on lp13 and b6 |
 | Scan shift | every chain | partition 8 of 8 (1,833 flops); block 9 of 9 (10,988 flops) | `scripts/scan_shift.py` |
-| Hand-off | views of the partition and the block, read back | 33 files (`runs/rel11_handoff_manifest.txt`), 20 sessions within 2 ps of sign-off | `make handoff` in rel11 |
+| Hand-off | views of the partition and the block, read back | 33 files (`runs/rel12_handoff_manifest.txt`), 20 sessions within 2 ps of sign-off | `make handoff` in rel12 |
 | Own checks | four-state reset, DLY pins, withdrawn macro | 908,463 checks, none unknown; DLY pins tied on both netlists; no withdrawn macro | `tb/reset_x` in the patched copy, `scripts/check_dly.py`, `scripts/check_withdrawn.sh` |
 
 `MF_TAPS` is 6: the trial synthesis gave 18,732, 23,547 and 27,599 cells a
@@ -179,24 +179,25 @@ that four (and at times five) samples a cycle need.
 
 Open for release 1.4:
 
-- Setup paths through 6 of the partition's 116 pins lose more than the
-  0.1 ns allowed against release 1.3, up to 0.179 ns (`signoff/pending`). The
-  top's worst setup and hold do not move, no hold path through a pin loses
-  more than 0.1 ns, and the boundary paths keep at least +0.818 ns of setup
-  and +0.132 ns of hold. Five attempts at the boundary are recorded in
-  `runs/power.rst` (lp4, lp6, lp8, lp9 and lp10); they took the worst loss
-  from 0.94 to 0.18 ns. What is left lies in nets whose pins differ from
-  release 1.3's, so that they cannot take its wires: output registers'
-  nets with another scan successor (`soft_bit[1]`, `cfg_rdata[7]`) and port
-  nets whose diode could not take release 1.3's place (`cfg_wdata[2]` and
-  `[3]`, `smp_bus_data[25]`); `smp_bus_data[19]`'s nets carry release
-  1.3's wires, but its port buffer's net reads 55 fF against 41 fF from the
-  wires beside it.
+- Hold through one of the partition's 116 pins, `scan_out[0]`, loses 0.101 ns
+  against release 1.3 at the slow corner in `u_partition_0` and
+  `u_partition_1`, 1 ps over the 0.1 ns allowed (`signoff/pending`). Its
+  register takes its clock 0.076 ns earlier than in release 1.3: the tree
+  keeps the registers near the ports at release 1.3's arrival against the
+  mean, in steps of one buffer, and the partition's mean is 0.05 ns earlier
+  than release 1.3's. Every other pin loses at most 0.098 ns, the top's worst
+  setup and hold do not move, and the boundary paths keep at least +0.823 ns
+  of setup and +0.152 ns of hold. Eight attempts at the boundary are recorded
+  in `runs/power.rst` (lp4, lp6, lp8 to lp13); they took the worst loss from
+  0.94 to 0.101 ns. Not tried: holding the boundary registers at release
+  1.3's arrival itself rather than against the mean.
+- The partition draws 32.04 mW, 0.06 mW under the aim; lp10 drew 31.79 mW,
+  and the tree built on lp11's placement and after has 23 more clock buffers.
 - The clock gates save about 0.15 mW, against 0.7 mW predicted, because the
   buffers that the tree builder hangs under each gate run whenever it is
   open.
-- The partition's clock skew rises from 0.153 to 0.228 ns (sign-off's
-  figure) and its clock-pin slew from 56 to 68 ps.
+- The partition's clock skew is 0.168 ns against 0.153 ns in release 1.3
+  (sign-off's figure), and its clock-pin slew 84 ps against 56 ps.
 
 Open after release 1.3:
 
