@@ -198,6 +198,10 @@ Open for release 1.4:
   open.
 - The partition's clock skew is 0.168 ns against 0.153 ns in release 1.3
   (sign-off's figure), and its clock-pin slew 84 ps against 56 ps.
+- The block's own sign-off runs b4 to b6 read lp10's typical and fast
+  partition views, which `make block` had left in their build folders; the
+  release run rel12 signed off the block on lp13's own views with the same
+  power, setup and hold, and `make block` now rebuilds all three views.
 
 Open after release 1.3:
 
