@@ -67,7 +67,8 @@ At full rate the steps are consecutive cycles, and input word *c* on
    * - Input register
      - *c*
      - *t* + 1
-   * - Look-ahead register (word *c*, its strobes, x[4c-1])
+   * - Look-ahead register (word *c*, its strobes with their
+       ``INTERP_COEF`` taps, x[4c-1])
      - *c* + 1
      - *t* + 2
    * - Interpolator products
@@ -94,7 +95,8 @@ At full rate the steps are consecutive cycles, and input word *c* on
 
 The timing NCO computes the strobes of word *c* in step *c* from ``pos`` and
 the spacing register T. They load into the look-ahead register with the
-word, and the interpolators start in step *c* + 1, when the input register
+word, each with the taps of its phase as ``INTERP_COEF`` holds them in step
+*c*, and the interpolators start in step *c* + 1, when the input register
 holds word *c* + 1 and so the look-ahead samples x[4c+4] and x[4c+5]. The
 look-ahead register is empty in step 0, and x[-1] is 0.
 
@@ -350,7 +352,8 @@ Interpolators
 ~~~~~~~~~~~~~
 
 Phase ph is cubic Lagrange interpolation through x[m-1] to x[m+2] at
-μ = ph/16, scaled by 64 and rounded. Where the rounded taps do not sum to 64,
+μ = ph/16, scaled by 64 and rounded to the nearest integer, halves away
+from zero. Where the rounded taps do not sum to 64,
 the taps with the largest rounding residue take the difference, so every
 phase passes a constant unchanged. Phase 0 is (0, 64, 0, 0). Because ph
 truncates μ, a strobe is interpolated up to 1/16 sample early, and the

@@ -473,10 +473,11 @@ Resets
   ``presetn`` the ``pclk`` domain. Both are active low, asserted
   asynchronously and released at the second rising edge of their own clock
   after the pin rises.
-- Each must stay low for at least 80 ns (four ``pclk`` periods) while both
-  clocks run. This covers each domain's synchronizer, the flag that tells
-  the other domain, and the handshake's synchronizers, which must refill
-  before the next register access. Either reset may be asserted alone.
+- Each must stay low for the minimum that *Weever-DEMOD interface* gives
+  under "Resets", with both clocks running. It covers each domain's
+  synchronizer, the flag that tells the other domain, and the handshake's
+  synchronizers, which must refill before the next register access. Either
+  reset may be asserted alone.
 - After ``rst_n`` rises, the first sample is accepted at the third ``clk``
   edge. That sample is taken as the first sample of bit -128, so the sample
   source must start its stream there or hold ``smp_valid`` low until it

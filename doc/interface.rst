@@ -289,7 +289,8 @@ reference are those of the generated package ``weever_coef_pkg``.
      - ``WINDOW_COUNT``
      - RO
      - 0x0
-     - [15:0] windows delivered, wrapping
+     - [15:0] windows delivered, each counted at the edge that puts its
+       last soft word on ``soft_data``, wrapping
    * - 0x100 + 4p
      - ``INTERP_COEF[p]``
      - RW
@@ -337,6 +338,9 @@ instead. The carrier limit bit is set in the same way by the carrier loop and
      - No effect on the bit.
    * - ``rst_n`` low
      - Clears both bits and the registered conditions.
+
+A step in cycle n that drops a sample sets ``STATUS.overflow`` from the edge
+that ends cycle n+2, one edge after a limit bit.
 
 A write of ``STATUS`` loads at the same ``clk`` edge, counted from the
 transfer, as the one at which a read of ``STATUS`` captures its data. A read
@@ -389,7 +393,8 @@ the counts are these.
    * - Transfer
      - Wait states
      - ``apb_pslverr``
-   * - read or write of a listed register, write of ``MF_COEF``
+   * - read or write of a listed register, write of ``MF_COEF``, read of
+       ``MF_COEF`` at ``MF_TAPS`` or above
      - 6
      - 0
    * - read of ``MF_COEF`` below ``MF_TAPS``
@@ -402,7 +407,8 @@ the counts are these.
      - 0
      - 1
 
-A slower ``clk`` adds wait states. A transfer without a setup phase has one
+A slower ``clk`` adds wait states. At other clock periods the counts are
+free, but never below four. A transfer without a setup phase has one
 more, and one whose setup phase fell in a reset has more again, since it
 waits for the slave to start serving.
 
@@ -437,8 +443,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released at the second rising edge
-of its own clock after the pin rises. Both must stay low for at least 80 ns
-with both clocks running. A reset of one domain alone does the following.
+of its own clock after the pin rises. Each must stay low for at least 80 ns,
+four ``pclk`` periods and five ``clk`` periods, whichever is longest, while
+both clocks run. A reset of one domain alone does the following.
 
 .. list-table::
    :header-rows: 1
@@ -462,10 +469,10 @@ with both clocks running. A reset of one domain alone does the following.
        flag clears is served normally.
    * - APB transfer pending when ``rst_n`` falls
      - A write's register returns to its reset value. The transfer
-       completes with ``apb_pslverr`` and ``apb_prdata`` 0, unless its
-       acknowledge was already crossing. It then completes without the
-       error within four ``pclk`` edges of the fall, and a read returns the
-       value held before the reset.
+       completes within four ``pclk`` edges of the fall, with
+       ``apb_pslverr`` and ``apb_prdata`` 0, unless its acknowledge was
+       already crossing. It then completes without the error, and a read
+       returns the value held before the reset.
    * - ``presetn`` low
      - ``apb_pready`` falls at once, the ``pclk`` side's request and
        acknowledge flags are cleared, and the ``clk`` side sees an APB-reset

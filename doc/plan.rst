@@ -156,10 +156,15 @@ Partition pipeline
 
 ``ACS_LOOKAHEAD`` is 14 cycles: ACS step *n* of a window takes place 14 + n
 cycles after the cycle in which the window's first bus word is in the
-partition input register, when no stall occurs. The matched filters and the
-ACS advance only while the window buffer's write pointer leads the read
-pointer by the filters' look-ahead. The traceback starts from the end of
-each window's ACS, not from a fixed cycle.
+partition input register, when no stall occurs. The window buffer reads
+bus word k of a window in the cycle after that word is in the partition
+input register, or two cycles after it read word k-1 if that is later. At
+full rate that is cycle c + 1 + 2k, with c as in the latency table below.
+From the read of word 255 the rest of the pipeline keeps its full-rate
+timing, so the window's first soft word is on ``soft_data`` 410 cycles
+after that read, or in the cycle after the previous window's last soft
+word if that is later. The traceback starts from the end of each window's
+ACS, not from a fixed cycle.
 
 The matched filters' pipeline depth and centre are fixed for 10 taps. With
 fewer taps the unused positions are dropped symmetrically, so the latency
@@ -308,11 +313,11 @@ Clocks, resets and test
   A reset never clears flops of the other domain. Each side learns of the
   other side's reset through a synchronized flag, as *Weever-DEMOD
   interface* describes.
-- ``rst_n`` and ``presetn`` must each stay low for at least 80 ns (four
-  ``pclk`` periods) while both clocks run. This covers the reset
-  synchronizer of each domain, the flag that tells the other domain, and
-  the request and acknowledge synchronizers, which must refill before the
-  handshake is used again.
+- ``rst_n`` and ``presetn`` must each stay low for the minimum that
+  *Weever-DEMOD interface* gives under "Resets", while both clocks run. It
+  covers the reset synchronizer of each domain, the flag that tells the
+  other domain, and the request and acknowledge synchronizers, which must
+  refill before the handshake is used again.
 - Full scan with muxed-D flops. Clock gates (``clock_gate``, around
   sg13g2_slgcp_1) are transparent while ``test_mode`` is high. Each
   partition has 8 ``clk`` chains. At the top, chain *k* (0 to 7) runs
