@@ -57,12 +57,22 @@ $(1)/routed.sha: $(1)/grt.odb FORCE
 $(1)/routed.odb: $(1)/routed.sha
 	$$(call OPENROAD,$(2),route,flow/detail_route.tcl)
 
-# The last timing misses are mended on the routed database, with extracted wires.
-$(1)/eco.sha: $(1)/routed.odb FORCE
-	@$$(STAMP) $$@ $(1)/routed.odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/sdc/$(2)_func.sdc $(6) $(7)
+# At the top, each partition input gets an antenna diode on the routed database, and its net is routed
+# again.
+$(1)/diodes.sha: $(1)/routed.odb FORCE
+	@$$(STAMP) $$@ $(1)/routed.odb flow/setup.tcl flow/eco_common.tcl flow/partition_pin_diodes.tcl $(6)
+$(1)/diodes.odb: $(1)/diodes.sha
+	$$(call OPENROAD,$(2),diodes,flow/partition_pin_diodes.tcl)
+
+# The last timing misses are mended on the routed database, or the top's with its diodes, with extracted
+# wires.
+$(1)/eco_start = $(if $(filter weever_demod,$(2)),diodes,routed)
+$(1)/eco.sha: $(1)/$$($(1)/eco_start).odb FORCE
+	@$$(STAMP) $$@ $(1)/$$($(1)/eco_start).odb flow/setup.tcl flow/extract.tcl flow/eco.tcl flow/eco_common.tcl \
+	  flow/sdc/$(2)_func.sdc $(6) $(7)
 $(1)/eco.odb: $(1)/eco.sha
-	$$(call OPENROAD,$(2),extract,flow/extract.tcl)
-	$$(call OPENROAD,$(2),eco,flow/eco.tcl)
+	ECO_START=$$($(1)/eco_start) $$(call OPENROAD,$(2),extract,flow/extract.tcl)
+	ECO_START=$$($(1)/eco_start) $$(call OPENROAD,$(2),eco,flow/eco.tcl)
 
 $(1)/final.sha: $(1)/eco.odb $(5) FORCE
 	@$$(STAMP) $$@ $(1)/eco.odb flow/setup.tcl flow/finish.tcl flow/scan_walk.tcl flow/final_parasitics.tcl \
@@ -424,6 +434,35 @@ ram-clocks: $(LP)/final.v
 	@! $(PYTHON) scripts/check_ram_clock.py --join-under-gate $(LP)/final.v >$(LP)/ram_clock_fault.log 2>&1 \
 	  || { cat $(LP)/ram_clock_fault.log; echo "check_ram_clock passed a RAM under a clock gate"; exit 1; }
 	@grep "does not reach clk through buffers alone: clock gate" $(LP)/ram_clock_fault.log
+
+# ANTENNAS ON THE GDS
+# Sign-off's antenna check sees the partitions and RAMs through their abstracts only, so the kit's deck,
+# made stricter, judges the final GDS of release 1.2's top, the changed top and the block, the partitions'
+# and RAMs' own metal and gates included (scripts/check_antenna_gds.py). antenna-cases runs it on three
+# small layouts that scripts/antenna_cases.py writes: a gate on a long wire without a diode and one whose
+# diode only Metal3 joins must fail, and one with a diode on Metal1 must pass.
+ANTENNA := $(BUILD)/antenna
+.PHONY: antenna-gds antenna-top antenna-eco1 antenna-block antenna-cases
+antenna-gds: antenna-top antenna-eco1 antenna-block
+antenna_check = @mkdir -p $(ANTENNA); \
+  $(PYTHON) scripts/check_antenna_gds.py --gds $(1)/final.gds --top weever_demod --out $(ANTENNA)/$(2) \
+    --threads $(THREADS) >$(ANTENNA)/$(2).txt; status=$$?; tail -30 $(ANTENNA)/$(2).txt; exit $$status
+antenna-top: $(TOP)/final.gds
+	$(call antenna_check,$(TOP),weever_demod)
+antenna-eco1: $(ECO1)/final.gds
+	$(call antenna_check,$(ECO1),weever_demod_eco1)
+antenna-block: $(BLOCK)/final.gds
+	$(call antenna_check,$(BLOCK),weever_demod_lp)
+antenna-cases:
+	$(PYTHON) scripts/antenna_cases.py $(ANTENNA)/cases
+	@for case in bare high; do \
+	  ! $(PYTHON) scripts/check_antenna_gds.py --gds $(ANTENNA)/cases/$$case.gds --top $$case \
+	    --out $(ANTENNA)/cases/$$case --threads 2 >$(ANTENNA)/cases/$$case.txt \
+	    || { cat $(ANTENNA)/cases/$$case.txt; echo "the antenna check passed the case $$case"; exit 1; }; \
+	  grep -q "^FAIL: Ant.b_Metal2 $$case at" $(ANTENNA)/cases/$$case.txt \
+	    || { cat $(ANTENNA)/cases/$$case.txt; echo "the antenna check failed the case $$case without its Metal2 marker"; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_antenna_gds.py --gds $(ANTENNA)/cases/diode.gds --top diode --out $(ANTENNA)/cases/diode --threads 2
 
 # HAND-OFF
 # GDS, abstract, Liberty and parasitics for each corner, the netlist with and without supplies, and a

@@ -1,5 +1,7 @@
 source flow/setup.tcl
-read_db $out/routed.odb
+source flow/eco_common.tcl
+# The routed database, or at the top the one that the partitions' pin diodes were added to (ECO_START).
+read_db $out/[expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "routed"}].odb
 set block [ord::get_db_block]
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 if {$design eq "sova_partition"} {
@@ -244,78 +246,6 @@ proc changed_cells {positions} {
   return $changed
 }
 
-# ECO PLACEMENT
-# Places inst on the rows within max_um of (want_x, want_y): the nearest stretch that holds no cell but decap,
-# on the site grid, in the row's orientation, and takes the decap there out. Cells placed here before count
-# as taken. Returns the distance and the number of decap cells taken out, or "" where there is no room.
-proc eco_place_near {inst want_x want_y max_um} {
-  set block $::block
-  set window [ord::microns_to_dbu $max_um]
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set blocking {}
-  set decaps {}
-  foreach other [$block getInsts] {
-    if {$other eq $inst} continue
-    set box [$other getBBox]
-    if {[$box xMax] < $want_x - $window - $width || [$box xMin] > $want_x + $window + $width ||
-        [$box yMax] < $want_y - $window - $height || [$box yMin] > $want_y + $window + $height} continue
-    if {[string match sg13g2_decap_* [[$other getMaster] getName]]} {
-      lappend decaps $other
-    } elseif {[lsearch -exact $::eco_unplaced $other] < 0} {
-      lappend blocking [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set best ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {abs([$box yMin] - $want_y) > $window || [$box yMax] - [$box yMin] != $height} continue
-    set site [[$row getSite] getWidth]
-    set taken {}
-    foreach area $blocking {
-      lassign $area x0 y0 x1 y1
-      if {$y0 < [$box yMax] && $y1 > [$box yMin]} {
-        lappend taken [list $x0 $x1]
-      }
-    }
-    set edge [$box xMin]
-    foreach span [concat [lsort -integer -index 0 $taken] [list [list [$box xMax] [$box xMax]]]] {
-      lassign $span start stop
-      if {$start - $edge >= $width} {
-        set x [expr {min(max($want_x, $edge), $start - $width)}]
-        set x [expr {[$box xMin] + (($x - [$box xMin] + $site - 1) / $site) * $site}]
-        if {$x + $width > $start} {
-          set x [expr {$x - $site}]
-        }
-        if {$x >= $edge && $x + $width <= $start} {
-          set distance [expr {abs($x - $want_x) + abs([$box yMin] - $want_y)}]
-          if {$distance <= $window && ($best eq "" || $distance < [lindex $best 0])} {
-            set best [list $distance $x [$box yMin] [$row getOrient]]
-          }
-        }
-      }
-      set edge [expr {max($edge, $stop)}]
-    }
-  }
-  if {$best eq ""} {
-    return ""
-  }
-  lassign $best distance x y orient
-  set cleared 0
-  foreach decap $decaps {
-    set box [$decap getBBox]
-    if {[$box yMin] == $y && [$box xMax] > $x && [$box xMin] < $x + $width} {
-      odb::dbInst_destroy $decap
-      incr cleared
-    }
-  }
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  set ::eco_unplaced [lsearch -all -inline -not -exact $::eco_unplaced $inst]
-  return [list $distance $cleared]
-}
-
 set touched [changed_cells $positions]
 set eco_unplaced $touched
 puts "eco: [llength $touched] cells added or resized"
@@ -397,30 +327,7 @@ if {[llength $touched] > 0} {
   global_connect
   check_placement
 
-  # At the top, the router's later iterations left the same 5 shorts for an hour (run t08), so each pass
-  # stops after its first tile iteration, and the nets of any marker left lose their wires and are routed
-  # again.
-  set passes [expr {$design eq "weever_demod" ? 3 : 1}]
-  set last_iteration [expr {$design eq "weever_demod" ? 5 : 64}]
-  for {set pass 1} {$pass <= $passes} {incr pass} {
-    detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $last_iteration -or_seed 1 -verbose 1
-    set marked {}
-    set report [open $out/eco_drc.rpt]
-    foreach line [split [read $report] \n] {
-      foreach token [regexp -all -inline {net:\S+} $line] {
-        dict set marked [string range $token 4 end] 1
-      }
-    }
-    close $report
-    puts "eco: routing pass $pass leaves markers on [dict size $marked] nets"
-    if {[dict size $marked] == 0} break
-    foreach name [dict keys $marked] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
+  eco_detailed_route $out/eco_drc.rpt
 
   # Rerouted nets can break an antenna rule again, so the routing stage's rounds are repeated. At the top
   # the first round's reroute stopped on DRT-0206 (checkConnectivity on pclk), so the top keeps its

@@ -1,5 +1,6 @@
 source flow/setup.tcl
-read_db $out/routed.odb
+# The routed database, or at the top the one that the partitions' pin diodes were added to (ECO_START).
+read_db $out/[expr {[info exists ::env(ECO_START)] ? $::env(ECO_START) : "routed"}].odb
 
 # The kit's rules are nominal. The slow and fast corners take their capacitance times 1.12 and 0.88, as
 # sign-off does. Extraction changes the router's wires, so this session writes no database.

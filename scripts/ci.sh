@@ -42,6 +42,7 @@ step unit_partition make -C tb/unit/partition
 step unit_infra make -C tb/unit/infra
 step reset_four_state make -C tb/reset_x
 step latency python3 scripts/check_latency.py --taps 6 8 10
+step antenna_cases make antenna-cases
 step partition_flow make THREADS="$THREADS" place picture
 step partition_views make THREADS="$THREADS" VIEW_SOURCE=placed views
 step top_synthesis make THREADS="$THREADS" top-synth

@@ -12,6 +12,7 @@ set -u
 THREADS=${THREADS:-8}
 PARTITION_JOBS=${PARTITION_JOBS:-4}
 ECO1_JOBS=${ECO1_JOBS:-8}
+ANTENNA_THREADS=${ANTENNA_THREADS:-4}
 ECO1=build/weever_demod_eco1
 BLOCK=build/weever_demod_lp
 LOGS=${LOGS:-build/release}
@@ -109,6 +110,9 @@ step build_eco1 make THREADS="$THREADS" eco1-final eco1-views
 wait
 tally signoff_lp
 background signoff_eco1 signoff run signoff/weever_demod_eco1.toml -j "$ECO1_JOBS" --release
+# The kit's antenna deck, made stricter, on the GDS with the partitions' and RAMs' own metal, which
+# sign-off's antenna check does not see.
+background antenna_eco1 make THREADS="$ANTENNA_THREADS" antenna-eco1
 step scan_shift_eco1 python3 scripts/scan_shift.py weever_demod_eco1
 step dly_pins_eco1 python3 scripts/check_dly.py "$ECO1/final.v"
 step reset_four_state_eco1 make -C "$ECO1/src/tb/reset_x"
@@ -123,7 +127,9 @@ done
 step build_block make THREADS="$THREADS" block block-views
 wait
 tally signoff_eco1
+tally antenna_eco1
 background signoff_block signoff run signoff/weever_demod_lp.toml -j "$ECO1_JOBS" --release
+background antenna_block make THREADS="$ANTENNA_THREADS" antenna-block
 step scan_shift_block python3 scripts/scan_shift.py weever_demod_lp
 step dly_pins_block python3 scripts/check_dly.py "$BLOCK/final.v"
 for corner in slow fast; do
@@ -132,6 +138,7 @@ for corner in slow fast; do
 done
 wait
 tally signoff_block
+tally antenna_block
 
 # HAND-OFF, FLAT TIMING AND THE BOUNDARY
 # All read the netlists and parasitics that the sign-off runs wrote. The hand-off is release 1.4's, and
