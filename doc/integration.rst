@@ -75,6 +75,17 @@ antenna rules without one. The ``sg13g2_buf_16`` of ``test_mode`` stands
 about 0.9 mm from the pin, halfway to its loads, with a diode beside its
 input. These connections are those of t11.
 
+Each signal input of each partition has an antenna diode of its own at the
+top (``partition_pin_diode_*``, 364 in all, 91 a partition), on a row within
+100 um of the pin, added after detailed routing with its net routed again
+(``flow/partition_pin_diodes.tcl``). Inside the partition the input's diode
+stands beside its first gate, and the router may join it on a higher layer
+than the pin's: on ``smp_bus_data[0]`` it joins through Metal4, so without
+the top's diode the gate carried the partition's and the top's wire on
+Metal2 and Metal3 unprotected. The partition's abstract still gives that
+pin the diode's diffusion area on Metal2. ``clk`` has no diode at the top;
+its net is a leaf of the tree, and inside the partition it meets two.
+
 The partition
 ~~~~~~~~~~~~~
 

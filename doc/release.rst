@@ -16,6 +16,25 @@ release bars and nothing pending. Release 1.2 is commit ``77c18bd``
 1.0 is commit ``2483156`` (rel5). No tag marks any of them.
 
 
+Antennas across the partitions' edge
+------------------------------------
+
+After release 1.4, the kit's antenna deck, made stricter so that a
+diffusion counts only from the layer that joins it
+(``scripts/check_antenna_gds.py``, ``make antenna-eco1``, ``make
+antenna-block``), found release 1.2's top as t11 over the rule on
+``smp_bus_data[0]`` of ``u_partition_0`` and ``u_partition_3``, at ratios of
+232.8 and 340.9 from Metal3 up against 200, on a rebuild of t11; the changed
+top and the block are built on it. Sign-off's antenna check reads the
+partitions through their abstracts and passed them. The top's flow now puts
+a diode beside each partition input after detailed routing
+(``flow/partition_pin_diodes.tcl``), which changes release 1.2's top (t12),
+the changed top (e3) and the block (b7) at this commit. On t12 the two nets are
+mended, but sign-off's antenna check fails the changed top and the block on
+``u_registers.cfg_rdata_captured[31]`` (202.35 against 200), which the
+stage's routing moved, so neither is signed off at this commit.
+The layouts of the release runs rel8 to rel12 keep the fault.
+
 Release 1.4
 -----------
 

@@ -83,5 +83,18 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 eco_detailed_route $out/diodes_drc.rpt
+
+# ANTENNAS
+# The nets routed again can break the rule, and so can those that the router moved beside them (t12:
+# u_registers.cfg_rdata_captured[31] at 202.35 on Metal4, against 200), so the routing stage's rounds are
+# repeated here.
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas -report_file $out/diodes_antennas_$round.rpt] == 0} break
+  remove_fillers
+  repair_routed_antennas
+  filler_placement {sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $out/diodes_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+}
 check_antennas -report_file $out/diodes_antennas.rpt
 write_db $out/diodes.odb

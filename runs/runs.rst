@@ -642,3 +642,33 @@ means the stage did not produce the figure.
      - 0
      - low-power partition 326,757 (56.5%); block 800,003 (60.8% of the own area)
      - *rel12* in ``runs/release.rst``; SIGNOFF PASS at all four; 35 of 36 steps, the boundary comparison fails (1 pin, 1 ps over); 9,336 s
+   * - t12
+     - ``weever_demod``, t11's routed database with a diode beside each of the partitions' 364 signal inputs, their 170 nets routed again, then t11's ECO
+     - final database and GDS, flow's report
+     - +0.035 (flow)
+     - 0
+     - +0.065 (flow)
+     - -
+     - -
+     - -
+     - *t12* in ``runs/antenna.rst``; the GDS antenna check passes (4 gates stand at 201.3 to 204.7); ``check_antennas`` fails ``u_registers.cfg_rdata_captured[31]`` (202.35 on Metal4)
+   * - e3
+     - ``weever_demod_eco1`` on t12: release 1.3's change in metal, three attempts
+     - sign-off with the release bars, not ended at this record
+     - +0.035 (flow)
+     - 0
+     - +0.059 (flow)
+     - -
+     - -
+     - -
+     - ``runs/antenna.rst``; antenna fails on the same net; slack 39 of 39 and frozen 13 of 13 pass
+   * - b7
+     - ``weever_demod_lp``, e3 over lp13's abstract
+     - sign-off with the release bars, not ended at this record
+     - -
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``runs/antenna.rst``; antenna fails on the same net; slack 39 of 39 and frozen 20 of 20 pass

@@ -1,0 +1,159 @@
+Antennas across the partitions' edge: t12, e3 and b7
+=====================================================
+
+Sign-off's antenna check runs ``check_antennas`` on each level's database.
+At the top it sees a partition, and inside a partition an SRAM, only
+through the abstract: each pin's gate and diffusion areas, but none of the
+wire inside from the pin to its gates. The kit's antenna deck, run on the
+final GDS, counts that wire, but it treats a net as protected once any
+diffusion is on it, however high the layer that joins the diffusion.
+
+The check
+---------
+
+``scripts/check_antenna_gds.py`` runs a stricter copy of the kit's deck on a
+final GDS, with the macros' own metal and gates. The copy is written at run
+time from the kit's deck, with the three edits that the sign-off tool's
+notes on the kit give ("closing", ihp-sg13g2): no net counts as protected as
+a whole, a layer's piece of a net counts its metal unless a diffusion of
+over 0.16 um² is joined to it on that layer or below, and the cumulative
+ratio on a layer is the sum of those pieces. Every marker fails, except an
+Ant.b marker of ratio 220 or less, which the same notes allow to stand
+against the rule's 200, and which the check lists. A deck that does not
+reach its last rule, an unread report or a missing GDS fails.
+
+``make antenna-cases`` runs it on three small layouts that
+``scripts/antenna_cases.py`` writes, each a gate with 1,000 um of Metal2:
+
+=========  ==========================================  ==============
+Case       Diode                                       Result
+=========  ==========================================  ==============
+bare       none                                        fails (6 markers, ratio 3,078)
+high       joined only through Metal3                  fails (6 markers, ratio 3,078)
+diode      joined on Metal1                            passes
+=========  ==========================================  ==============
+
+The kit's own deck passes ``high`` (0 markers) and fails ``bare`` (6),
+which is the difference that the edits make. ``make antenna-top``,
+``antenna-eco1`` and ``antenna-block`` run the check on the final GDS of
+release 1.2's top, the changed top and the block; the release run runs the
+last two.
+
+The fault
+---------
+
+The flow's ECO stage as it stood at ``bf1837d`` was run again on this
+rebuild's routed top database (its partition gave r07's sign-off figures to
+the last digit, and the finished top the flow's t11 figures, +0.043 ns of
+setup and +0.061 ns of hold), and finished and streamed. The check on that
+GDS, at 4 threads in about 40 minutes::
+
+    FAIL: Ant.b_Metal3 weever_demod at (1708.05, 1157.03): ratio 232.8
+    FAIL: Ant.b_Metal3 weever_demod at (2122.36, 770.76): ratio 340.9
+    stands: Ant.b_Metal2 sova_partition at (271.36, 189.55): ratio 204.7, at most 220
+    stands: Ant.b_Metal4 sova_partition at (1508.55, 555.62): ratio 202.7, at most 220
+    stands: Ant.b_Metal4 sova_partition at (1511.11, 555.62): ratio 201.3, at most 220
+    antenna on .../final.gds: 20 markers fail, 28 stand
+
+The two failing places are the gate of the first cell of ``smp_bus_data[0]``
+(``hold5648``, a ``dlygate4sd3_1``) in ``u_partition_0`` and
+``u_partition_3``, each flagged on both gate fingers from Metal3 to
+TopMetal2. Inside the partition the net runs from the pin on Metal2 and
+Metal3 for about 85 um to the delay cell. Its diode, ``port_diode_26``,
+stands 11 um from the delay cell, and the router joined it through a Metal4
+jumper (``final.def``: ``Metal4 ( 1661280 9240 ) ( * 19740 )``). Up to
+Metal3 the delay cell's gate, 0.1092 um², so carried the partition's wire
+and the top's wire on the pin with no diffusion joined, neither the diode
+nor the top's driver. The partition's abstract gives that input the diode's
+diffusion area on Metal2, so ``check_antennas`` passed the net at the top.
+
+The standing markers lie inside RAM macros of the partition
+(``u_trace_memory.g_half[1]`` at x = 271 um, ``u_window.u_ram_b`` at
+x = 1,509 to 1,511 um, in the partition's frame), whose inputs meet no diode
+of their own, and they stand in every copy of the partition. They were not
+traced to their pins.
+
+The fix
+-------
+
+``flow/partition_pin_diodes.tcl`` is a stage of the top's flow between
+detailed routing and the ECO. It gives each signal input of each partition
+an ``sg13g2_antennanp`` of its own at the top, on the nearest stretch of row
+within 100 um of the pin that holds nothing but decap (the ECO's own
+placement, now in ``flow/eco_common.tcl``), and routes the nets that gained
+a diode again. The extraction and the ECO then start from that database
+(``ECO_START``). The clock input is left out: its net is a leaf of the
+tree, and inside the partition it meets two diodes.
+
+Two earlier versions put the diodes in the ECO stage itself, after its
+repair. Within 40 um of the pin, the spine beside ``u_partition_1``'s pins
+had no room for the diode of ``cfg_addr[0]``, and the stage stopped. Within
+100 um it placed them all and routed 185 nets again without a marker, but
+the new wires added coupling along a front-end path,
+``u_timing_loop_filter.spacing[1]`` to interpolator 1's ``offset_ahead[2]``:
+the ``xor2_1`` on it went from 66 to 77 fF and from 0.87 to 1.01 ns of slew,
+and the path from +0.178 to -0.050 ns (TNS -0.080 ns) in the flow's final
+report. With the diodes in a stage of their own, the ECO's repair sees their
+wires.
+
+t12: release 1.2's top with the diodes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-final top-views`` at 7 threads, from t11's routed database
+(equal to it, since every stage before the new one is t11's)::
+
+    diodes: 364 diodes beside the partitions' inputs
+    diodes: 170 nets to route again
+    eco: routing pass 1 leaves markers on 0 nets
+    eco: 6 cells added or resized
+    eco: routing pass 1 leaves markers on 0 nets
+    final     worst slack max 0.035, min 0.065
+
+The diodes stand 7.3 to 66.5 um from their pins (median 21.5 um), 91 a
+partition, and took out 159 decap cells. On the extracted wires with the
+diodes, the ECO started at -0.101 ns (port budgets applied) and sized three
+cells up and three drivers over a slew or capacitance limit; the path
+above ends at +0.035 ns in the flow's final report, 8 ps below t11's
++0.043 ns.
+
+The check on t12's GDS (``make antenna-top``, 4 threads, about 45 minutes
+beside the sign-off runs)::
+
+    stands: Ant.b_Metal3 weever_demod at (2073.41, 1061.11): ratio 202.9, at most 220
+    stands: Ant.b_Metal2 sova_partition at (271.36, 189.55): ratio 204.7, at most 220
+    stands: Ant.b_Metal4 sova_partition at (1508.55, 555.62): ratio 202.7, at most 220
+    stands: Ant.b_Metal4 sova_partition at (1511.11, 555.62): ratio 201.3, at most 220
+    antenna on build/weever_demod/final.gds: 0 markers fail, 36 stand
+
+So ``smp_bus_data[0]`` of both partitions is mended, and the partitions'
+RAM inputs stand as before. One gate of the top's own logic now stands at
+202.9, at (2073.41, 1060.3 um): the net that sign-off's check fails below.
+
+e3 and b7
+~~~~~~~~~
+
+``make eco1-final eco1-views`` mapped release 1.3's change onto t12's spare
+cells and routed it in metal in three attempts, as for e2, with no held
+net's wire changed and no changed net left unrouted; the flow's final report
+gives +0.035 ns of setup and +0.059 ns of hold. ``make block block-views``
+read it over lp13's abstract (b7).
+
+``signoff run signoff/weever_demod_eco1.toml -j 6 --release`` on e3 and
+``signoff run signoff/weever_demod_lp.toml -j 6 --release`` on b7, side by
+side, both fail the antenna check on one net that the diode stage's routing
+moved::
+
+    FAIL  antenna      0 of 1 items passed
+            fail nets: 1 nets break an antenna rule: u_registers.cfg_rdata_captured[31] on Metal4 at _184890_/A2 (ratio 202.35, at most 200.00)
+
+t12's own ``check_antennas`` reports after the diode stage and the ECO list
+the same net. The diode stage ran no antenna repair after its routing, as
+the routing stage does. Of the other checks, slack (39 of 39), electrical,
+corners, parasitics, frozen (13 of 13 at e3, 20 of 20 at b7), grid, macros,
+crossings, bench, equiv and coverage passed in both before this record was
+written; the rest of both runs had not ended.
+
+The diode stage now repeats the routing stage's antenna rounds
+(``repair_routed_antennas`` and a detailed route, up to three). Its run on
+t12's routed database had not ended when this record was written, so it
+has no figure here.

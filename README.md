@@ -14,7 +14,8 @@ spare cells.
 
 <img src="doc/images/weever_demod_routed.png" width="640" alt="Routed top level">
 
-*`weever_demod` routed (run t11, release 1.2), wires above Metal1: the four
+*`weever_demod` routed (run t12: release 1.2's top with a diode beside each
+partition input), wires above Metal1: the four
 partitions around the spine, which holds the front end, the registers and,
 at its east end, the two reorder RAMs.*
 
@@ -32,6 +33,29 @@ block lies left of centre, the timing and carrier loop filters at the
 right.*
 
 ## Status
+
+**Antennas across the partitions' edge: the two faults are mended, and
+sign-off now fails one net at the changed top and the block (open).** The kit's antenna deck, made
+stricter (`scripts/check_antenna_gds.py`, since sign-off's antenna check
+reads the partitions through their abstracts), fails release 1.2's top as
+rel8 to rel12 built it, and so the changed top and the block, on
+`smp_bus_data[0]` of `u_partition_0` and `u_partition_3` (ratios 232.8 and
+340.9 from Metal3 up, against 200). The top's flow now puts a diode beside
+each of the partitions' 364 signal inputs after detailed routing
+(`flow/partition_pin_diodes.tcl`, run t12), and the changed top (e3) and the
+block (b7) follow from it. On t12's GDS the check finds no failing marker;
+four gates stand at 201.3 to 204.7, three inside the partitions' RAMs as
+before and one of the top's. But sign-off's own antenna check now fails
+the changed top and the block on one net that the stage's routing moved,
+`u_registers.cfg_rdata_captured[31]` (202.35 on Metal4, against 200). The
+stage now repeats the routing stage's antenna rounds; that run had not
+ended at this commit, so release 1.3 and 1.4 as built here are not signed
+off, and both items stand in `signoff/pending`. Their other checks that had
+ended at this commit passed, slack and frozen among them; the flow gives
+the changed top +0.035 ns of setup (t11 +0.043) and +0.059 ns of hold. The partitions' layouts are
+unchanged (r07 and lp13, by their sign-off figures). `runs/antenna.rst` has
+the record, and the item stands in `signoff/pending` as a tool row, since
+sign-off cannot judge it.
 
 **Release 1.3 is signed off.** Its release run rel9 (`make signoff` in a
 clean clone of commit `5ce7df5`, 6,975 s) built the partition, release
@@ -179,6 +203,18 @@ that four (and at times five) samples a cycle need.
 
 Open for release 1.4:
 
+- Sign-off's antenna check fails the changed top (e3) and the block (b7) on
+  `u_registers.cfg_rdata_captured[31]`, 202.35 on Metal4 against 200, a net
+  that the new diode stage's routing moved (`signoff/pending`). The stage
+  now repeats the routing stage's antenna rounds; that run is not recorded.
+- Sign-off's antenna check cannot see the wire inside a partition or a RAM,
+  so the kit's deck made stricter stands in on the final GDS (tool rows in
+  `signoff/pending`). Three gates inside the partitions' RAMs stand at
+  201.3 to 204.7 there, within the 220 allowed; their inputs have no diode
+  of their own. The partition's abstract gives an input its diode's area on
+  the pin's layer however high the diode joins (Metal4 on
+  `smp_bus_data[0]`).
+
 - Hold through one of the partition's 116 pins, `scan_out[0]`, loses 0.101 ns
   against release 1.3 at the slow corner in `u_partition_0` and
   `u_partition_1`, 1 ps over the 0.1 ns allowed (`signoff/pending`). Its
@@ -266,8 +302,8 @@ Python 3 with NumPy runs the reference model.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage at both levels, lock, design and bench of the changed top on the patched copy, lock and design of release 1.4's partition and block, the model's self-test, the unit benches, the four-state reset simulation, the latency check at 6, 8 and 10 taps, the partition through placement, the top through placement on the placed partition's views, the floorplan checks and `signoff run --early` at both levels |
-| `make signoff` | the release run: release 1.3's partition, top and changed top and release 1.4's partition and block rebuilt to GDS and views, `signoff run --release` at the partition, the changed top, the low-power partition and the block, the project's own checks on each, the hand-offs, flat timing and the boundary comparison, with each step's log and time in `build/release`; over two hours |
+| `make ci` | the test command: sign-off lock, design, bench, mutants and coverage at both levels, lock, design and bench of the changed top on the patched copy, lock and design of release 1.4's partition and block, the model's self-test, the unit benches, the four-state reset simulation, the latency check at 6, 8 and 10 taps, the GDS antenna check on its three small cases (`make antenna-cases`), the partition through placement, the top through placement on the placed partition's views, the floorplan checks and `signoff run --early` at both levels |
+| `make signoff` | the release run: release 1.3's partition, top and changed top and release 1.4's partition and block rebuilt to GDS and views, `signoff run --release` at the partition, the changed top, the low-power partition and the block, the project's own checks on each (the GDS antenna check at the changed top and the block among them), the hand-offs, flat timing and the boundary comparison, with each step's log and time in `build/release`; over two hours |
 | `make partition-final views` | the partition to GDS, and its abstract and timing views, one corner a session |
 | `make top-final` | the top to GDS on the routed partition's views |
 | `make eco1-src` | the patched copy of the RTL, bench, model and cases in `build/weever_demod_eco1/src` (`eco/apply.sh`, `eco/release13.patch`) |
@@ -275,6 +311,7 @@ Python 3 with NumPy runs the reference model.
 | `make eco1-picture` | the changed region with the spare cells used and the nets routed (`doc/images/weever_demod_eco1_region.png`) |
 | `eco/new_paths.sh SIGNOFF_DIR OUT [PLAN]` | the new paths and the worst paths of each mode at every corner, on a sign-off run's netlist and parasitics |
 | `make handoff` | GDS, LEF, Liberty and SPEF at each corner, netlists with and without supplies, stand-alone SDC for each mode and corner, and a manifest, for the low-power partition and the block in `build/handoff`, then every view read back; `make handoff-1.3` and `make handoff-1.2` do the same for release 1.3 (partition and changed top) and release 1.2 in folders of their own |
+| `make antenna-top`, `make antenna-eco1`, `make antenna-block` | the kit's antenna deck, made stricter, on the final GDS of release 1.2's top, the changed top or the block, with the partitions' and RAMs' own wires and gates (`scripts/check_antenna_gds.py`); about 40 minutes each |
 | `make lp-final lp-views` | release 1.4's low-power partition to GDS and views, with the settings that `designs/sova_partition_lp.json` names; its pin cells come from the partition's final database |
 | `make block block-views` | release 1.4's block: the changed top read over the low-power abstract (`flow/block_lp.tcl`), streamed, and its views |
 | `make lp-pins`, `make ram-clocks`, `make lp-picture` | the low-power partition's pins against release 1.3's views (`scripts/compare_pins.py`), its RAM clock check, and its picture with the clock gates (`doc/images/sova_partition_lp_gates.png`) |
