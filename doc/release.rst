@@ -32,7 +32,9 @@ a diode beside each partition input after detailed routing
 the changed top (e3) and the block (b7) at this commit. On t12 the two nets are
 mended, but sign-off's antenna check fails the changed top and the block on
 ``u_registers.cfg_rdata_captured[31]`` (202.35 against 200), which the
-stage's routing moved, so neither is signed off at this commit.
+stage's routing moved, and on the record (endpoints under exceptions), so
+neither is signed off at this commit (SIGNOFF FAIL, 30 checks passed at
+each; setup +0.035 ns, hold +0.061 ns).
 The layouts of the release runs rel8 to rel12 keep the fault.
 
 Release 1.4

@@ -140,18 +140,32 @@ read it over lp13's abstract (b7).
 
 ``signoff run signoff/weever_demod_eco1.toml -j 6 --release`` on e3 and
 ``signoff run signoff/weever_demod_lp.toml -j 6 --release`` on b7, side by
-side, both fail the antenna check on one net that the diode stage's routing
-moved::
+side (about 50 minutes each, beside the GDS checks)::
 
     FAIL  antenna      0 of 1 items passed
             fail nets: 1 nets break an antenna rule: u_registers.cfg_rdata_captured[31] on Metal4 at _184890_/A2 (ratio 202.35, at most 200.00)
+    FAIL  record       17 of 18 items passed
+            fail excepted_endpoints: 13970, recorded as 13962 (within 0.02)
+    figures: ... power_mw=200.61 ... setup_slack_ns=0.034836 hold_slack_ns=0.061312 timed_endpoints=25892 ...
+    SIGNOFF FAIL weever_demod_eco1 (not signed off): 30 passed; failed: antenna, record; not applicable: rebuilt, faults
 
-t12's own ``check_antennas`` reports after the diode stage and the ECO list
-the same net. The diode stage ran no antenna repair after its routing, as
-the routing stage does. Of the other checks, slack (39 of 39), electrical,
-corners, parasitics, frozen (13 of 13 at e3, 20 of 20 at b7), grid, macros,
-crossings, bench, equiv and coverage passed in both before this record was
-written; the rest of both runs had not ended.
+    SIGNOFF FAIL weever_demod_lp (not signed off): 30 passed; failed: antenna, record; not applicable: rebuilt, faults
+
+b7 gave the same figures but power, 186.14 mW (b6: 186.13). Both pass
+slack, frozen (13 of 13 at e3, 20 of 20 at b7, with no cell added, removed,
+resized or moved in either), drc, lvs, ir, power, gatesim (24 of 24),
+mutants, levels and goals. Setup is +0.035 ns (e2: +0.043) and hold +0.061
+ns (e2: +0.063).
+
+The antenna net is one that the diode stage's routing moved: t12's own
+``check_antennas`` reports after the diode stage and the ECO list it, and
+the stage ran no antenna repair after its routing, as the routing stage
+does. The record fails on the count of endpoints under exceptions, 8 more
+than e2's; the record was not renewed, since the layouts are to change
+again with the antenna repair.
+
+The GDS check on e3 (3 threads, 50 minutes) gives what it gave on t12: no
+failing marker, and the same four gates standing at 201.3 to 204.7.
 
 The diode stage now repeats the routing stage's antenna rounds
 (``repair_routed_antennas`` and a detailed route, up to three). Its run on

@@ -654,21 +654,21 @@ means the stage did not produce the figure.
      - *t12* in ``runs/antenna.rst``; the GDS antenna check passes (4 gates stand at 201.3 to 204.7); ``check_antennas`` fails ``u_registers.cfg_rdata_captured[31]`` (202.35 on Metal4)
    * - e3
      - ``weever_demod_eco1`` on t12: release 1.3's change in metal, three attempts
-     - sign-off with the release bars, not ended at this record
-     - +0.035 (flow)
+     - sign-off with the release bars
+     - +0.035
      - 0
-     - +0.059 (flow)
-     - -
-     - -
-     - -
-     - ``runs/antenna.rst``; antenna fails on the same net; slack 39 of 39 and frozen 13 of 13 pass
+     - +0.061
+     - none
+     - 0
+     - 801,990
+     - ``runs/antenna.rst``; SIGNOFF FAIL, 30 passed, antenna (the same net) and record (endpoints under exceptions 13,970 against 13,962) failed; frozen 13 of 13; 200.61 mW; the GDS antenna check passes (4 gates stand)
    * - b7
      - ``weever_demod_lp``, e3 over lp13's abstract
-     - sign-off with the release bars, not ended at this record
-     - -
+     - sign-off with the release bars
+     - +0.035
      - 0
-     - -
-     - -
-     - -
-     - -
-     - ``runs/antenna.rst``; antenna fails on the same net; slack 39 of 39 and frozen 20 of 20 pass
+     - +0.061
+     - none
+     - 0
+     - 801,990
+     - ``runs/antenna.rst``; SIGNOFF FAIL, 30 passed, antenna and record failed as in e3; frozen 20 of 20; 186.14 mW

@@ -49,10 +49,13 @@ before and one of the top's. But sign-off's own antenna check now fails
 the changed top and the block on one net that the stage's routing moved,
 `u_registers.cfg_rdata_captured[31]` (202.35 on Metal4, against 200). The
 stage now repeats the routing stage's antenna rounds; that run had not
-ended at this commit, so release 1.3 and 1.4 as built here are not signed
-off, and both items stand in `signoff/pending`. Their other checks that had
-ended at this commit passed, slack and frozen among them; the flow gives
-the changed top +0.035 ns of setup (t11 +0.043) and +0.059 ns of hold. The partitions' layouts are
+ended at this commit. Sign-off with the release bars gave SIGNOFF FAIL at
+the changed top (e3) and the block (b7), on antenna and on the record
+(endpoints under exceptions 13,970 against 13,962), with the other 30
+checks passing at each: setup +0.035 ns (e2 +0.043), hold +0.061 ns,
+power 200.61 and 186.14 mW, DRC and LVS clean, frozen 13 of 13 and 20 of
+20. The GDS check passes on e3 as on t12. So release 1.3 and 1.4 as built
+here are not signed off, and the items stand in `signoff/pending`. The partitions' layouts are
 unchanged (r07 and lp13, by their sign-off figures). `runs/antenna.rst` has
 the record, and the item stands in `signoff/pending` as a tool row, since
 sign-off cannot judge it.
