@@ -165,7 +165,12 @@ than e2's; the record was not renewed, since the layouts are to change
 again with the antenna repair.
 
 The GDS check on e3 (3 threads, 50 minutes) gives what it gave on t12: no
-failing marker, and the same four gates standing at 201.3 to 204.7.
+failing marker, and the same four gates standing at 201.3 to 204.7. On b7
+(3 threads, about 60 minutes) it finds no failing marker either, and three
+gates stand: the top's at 202.9, as in e3, and two inside the low-power
+partition's RAM ``u_trace_memory.g_half[1]``'s outline (x = 85.52 and
+175.44 um in the partition's frame) at 208.3 and 205.6; lp13's layout
+differs from r07's inside.
 
 The diode stage now repeats the routing stage's antenna rounds
 (``repair_routed_antennas`` and a detailed route, up to three). Its run on

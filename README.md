@@ -54,7 +54,7 @@ the changed top (e3) and the block (b7), on antenna and on the record
 (endpoints under exceptions 13,970 against 13,962), with the other 30
 checks passing at each: setup +0.035 ns (e2 +0.043), hold +0.061 ns,
 power 200.61 and 186.14 mW, DRC and LVS clean, frozen 13 of 13 and 20 of
-20. The GDS check passes on e3 as on t12. So release 1.3 and 1.4 as built
+20. The GDS check passes on e3 and b7 as on t12 (b7: three gates stand at 202.9 to 208.3, two of them inside the low-power partition's RAMs). So release 1.3 and 1.4 as built
 here are not signed off, and the items stand in `signoff/pending`. The partitions' layouts are
 unchanged (r07 and lp13, by their sign-off figures). `runs/antenna.rst` has
 the record, and the item stands in `signoff/pending` as a tool row, since
