@@ -33,8 +33,10 @@ the changed top (e3) and the block (b7) at this commit. On t12 the two nets are
 mended, but sign-off's antenna check fails the changed top and the block on
 ``u_registers.cfg_rdata_captured[31]`` (202.35 against 200), which the
 stage's routing moved, and on the record (endpoints under exceptions), so
-neither is signed off at this commit (SIGNOFF FAIL, 30 checks passed at
-each; setup +0.035 ns, hold +0.061 ns).
+neither was signed off (SIGNOFF FAIL, 30 checks passed at each; setup
++0.035 ns, hold +0.061 ns). The diode stage now repeats the routing stage's
+antenna rounds; the layouts that it gives (t13, e4, b8) pass sign-off's
+antenna and slack checks in partial runs and have had no whole run.
 The layouts of the release runs rel8 to rel12 keep the fault.
 
 Release 1.4

@@ -172,7 +172,33 @@ partition's RAM ``u_trace_memory.g_half[1]``'s outline (x = 85.52 and
 175.44 um in the partition's frame) at 208.3 and 205.6; lp13's layout
 differs from r07's inside.
 
+t13, e4 and b8: the diode stage with antenna rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The diode stage now repeats the routing stage's antenna rounds
-(``repair_routed_antennas`` and a detailed route, up to three). Its run on
-t12's routed database had not ended when this record was written, so it
-has no figure here.
+(``repair_routed_antennas`` and a detailed route, up to three). Rebuilt in a
+clone of ``e7e0f7d`` from a copy of this build folder, so that only the
+diode stage and what follows it ran again (7 threads)::
+
+    diodes: 364 diodes beside the partitions' inputs
+    diodes: 170 nets to route again
+    eco: routing pass 1 leaves markers on 0 nets
+    [INFO ANT-0002] Found 1 net violations.
+    [INFO GRT-0015] Inserted 1 diodes.
+    [INFO ANT-0002] Found 0 net violations.
+    final     worst slack max 0.035, min 0.065 (t13; e4: 0.035, 0.059)
+
+The ECO's antenna report after it is empty. ``signoff run
+signoff/weever_demod_eco1.toml --only antenna,slack,frozen,goals`` on e4 and
+``signoff run signoff/weever_demod_lp.toml --only antenna,slack`` on b8::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  frozen       13 of 13 items passed
+    PASS  slack        39 of 39 items passed
+    figures: period_ns=8.51 setup_slack_ns=0.034821 hold_slack_ns=0.061908
+
+b8 passed antenna and slack with the same figures. The partial run's goals
+judged 4 of 7 (no cell added, removed, resized or moved) and could not
+judge the other three, whose figures come from checks that it left out. No
+whole sign-off run, GDS antenna check or record renewal has been made on
+e4 and b8.

@@ -672,3 +672,23 @@ means the stage did not produce the figure.
      - 0
      - 801,990
      - ``runs/antenna.rst``; SIGNOFF FAIL, 30 passed, antenna and record failed as in e3; frozen 20 of 20; 186.14 mW
+   * - t13
+     - ``weever_demod``, t12 with the diode stage's antenna rounds (one diode more)
+     - final database and GDS, flow's report
+     - +0.035 (flow)
+     - 0
+     - +0.065 (flow)
+     - -
+     - -
+     - -
+     - *t13, e4 and b8* in ``runs/antenna.rst``; ``check_antennas`` after the diode stage and the ECO: 0 nets
+   * - e4, b8
+     - ``weever_demod_eco1`` on t13, and ``weever_demod_lp`` over lp13's abstract
+     - sign-off limited to antenna and slack (and frozen and goals at e4)
+     - +0.035
+     - 0
+     - +0.062
+     - -
+     - -
+     - -
+     - ``runs/antenna.rst``; antenna 1 of 1, slack 39 of 39, frozen 13 of 13; no whole run

@@ -34,8 +34,9 @@ right.*
 
 ## Status
 
-**Antennas across the partitions' edge: the two faults are mended, and
-sign-off now fails one net at the changed top and the block (open).** The kit's antenna deck, made
+**Antennas across the partitions' edge: the two faults are mended; the
+layouts that this commit builds (t13, e4, b8) pass sign-off's antenna and
+slack checks, and await a whole sign-off run.** The kit's antenna deck, made
 stricter (`scripts/check_antenna_gds.py`, since sign-off's antenna check
 reads the partitions through their abstracts), fails release 1.2's top as
 rel8 to rel12 built it, and so the changed top and the block, on
@@ -55,7 +56,11 @@ the changed top (e3) and the block (b7), on antenna and on the record
 checks passing at each: setup +0.035 ns (e2 +0.043), hold +0.061 ns,
 power 200.61 and 186.14 mW, DRC and LVS clean, frozen 13 of 13 and 20 of
 20. The GDS check passes on e3 and b7 as on t12 (b7: three gates stand at 202.9 to 208.3, two of them inside the low-power partition's RAMs). So release 1.3 and 1.4 as built
-here are not signed off, and the items stand in `signoff/pending`. The partitions' layouts are
+here are not signed off. With the rounds (t13, one diode more), e4 and b8
+pass antenna and slack (39 of 39, +0.035 and +0.062 ns) and e4 frozen (13
+of 13) in runs limited to those checks; no whole sign-off run, GDS check or
+record renewal has been made on them, and the record items stand in
+`signoff/pending`. The partitions' layouts are
 unchanged (r07 and lp13, by their sign-off figures). `runs/antenna.rst` has
 the record, and the item stands in `signoff/pending` as a tool row, since
 sign-off cannot judge it.
@@ -206,10 +211,13 @@ that four (and at times five) samples a cycle need.
 
 Open for release 1.4:
 
-- Sign-off's antenna check fails the changed top (e3) and the block (b7) on
-  `u_registers.cfg_rdata_captured[31]`, 202.35 on Metal4 against 200, a net
-  that the new diode stage's routing moved (`signoff/pending`). The stage
-  now repeats the routing stage's antenna rounds; that run is not recorded.
+- The layouts that this commit builds (t13, e4, b8) have had no whole
+  sign-off run: e3 and b7 failed antenna on `u_registers.cfg_rdata_captured[31]`
+  (202.35 on Metal4 against 200), which the diode stage's antenna rounds
+  now mend (e4 and b8 pass antenna and slack in partial runs), and the
+  record on the endpoints under exceptions (13,970 against 13,962), which a
+  whole run with `--record` renews (`signoff/pending`). The GDS check has
+  not been run on e4 and b8.
 - Sign-off's antenna check cannot see the wire inside a partition or a RAM,
   so the kit's deck made stricter stands in on the final GDS (tool rows in
   `signoff/pending`). Three gates inside the partitions' RAMs stand at
