@@ -38,32 +38,32 @@ right.*
 layouts that this commit builds (t13, e4, b8) pass sign-off's antenna and
 slack checks, and await a whole sign-off run.** The kit's antenna deck, made
 stricter (`scripts/check_antenna_gds.py`, since sign-off's antenna check
-reads the partitions through their abstracts), fails release 1.2's top as
-rel8 to rel12 built it, and so the changed top and the block, on
-`smp_bus_data[0]` of `u_partition_0` and `u_partition_3` (ratios 232.8 and
-340.9 from Metal3 up, against 200). The top's flow now puts a diode beside
-each of the partitions' 364 signal inputs after detailed routing
-(`flow/partition_pin_diodes.tcl`, run t12), and the changed top (e3) and the
-block (b7) follow from it. On t12's GDS the check finds no failing marker;
-four gates stand at 201.3 to 204.7, three inside the partitions' RAMs as
-before and one of the top's. But sign-off's own antenna check now fails
-the changed top and the block on one net that the stage's routing moved,
-`u_registers.cfg_rdata_captured[31]` (202.35 on Metal4, against 200). The
-stage now repeats the routing stage's antenna rounds; that run had not
-ended at this commit. Sign-off with the release bars gave SIGNOFF FAIL at
-the changed top (e3) and the block (b7), on antenna and on the record
-(endpoints under exceptions 13,970 against 13,962), with the other 30
-checks passing at each: setup +0.035 ns (e2 +0.043), hold +0.061 ns,
-power 200.61 and 186.14 mW, DRC and LVS clean, frozen 13 of 13 and 20 of
-20. The GDS check passes on e3 and b7 as on t12 (b7: three gates stand at 202.9 to 208.3, two of them inside the low-power partition's RAMs). So release 1.3 and 1.4 as built
-here are not signed off. With the rounds (t13, one diode more), e4 and b8
-pass antenna and slack (39 of 39, +0.035 and +0.062 ns) and e4 frozen (13
-of 13) in runs limited to those checks; no whole sign-off run, GDS check or
-record renewal has been made on them, and the record items stand in
-`signoff/pending`. The partitions' layouts are
-unchanged (r07 and lp13, by their sign-off figures). `runs/antenna.rst` has
-the record, and the item stands in `signoff/pending` as a tool row, since
-sign-off cannot judge it.
+reads the partitions through their abstracts), fails a rebuild of t11,
+release 1.2's top as rel8 to rel12 built it and the start of the changed
+top and the block, on `smp_bus_data[0]` of `u_partition_0` and
+`u_partition_3` (ratios 232.8 and 340.9 from Metal3 up, against 200). The
+top's flow now puts a diode beside each of the partitions' 364 signal
+inputs after detailed routing (`flow/partition_pin_diodes.tcl`).
+
+- t12, e3 and b7 (the stage without antenna repair): the GDS check finds no
+  failing marker on t12, e3 and b7; three or four gates stand at 201.3 to
+  208.3, inside the partitions' RAMs and one of the top's. Sign-off with the
+  release bars gave SIGNOFF FAIL at e3 and b7, on antenna
+  (`u_registers.cfg_rdata_captured[31]`, 202.35 on Metal4 against 200, a
+  net that the stage's routing moved) and on the record (endpoints under
+  exceptions 13,970 against 13,962), with the other 30 checks passing at
+  each: setup +0.035 ns (e2 +0.043), hold +0.061 ns, 200.61 and 186.14 mW,
+  DRC and LVS clean, frozen 13 of 13 and 20 of 20.
+- t13, e4 and b8 (the stage with the routing stage's antenna rounds, one
+  diode more; what this commit builds): e4 and b8 pass antenna and slack
+  (39 of 39, +0.035 and +0.062 ns) and e4 frozen (13 of 13) in runs limited
+  to those checks. No whole sign-off run, GDS check or record renewal has
+  been made on them, so release 1.3 and 1.4 as built here are not signed
+  off; the record items stand in `signoff/pending`.
+
+The partitions' layouts are unchanged (r07 and lp13, by their sign-off
+figures). `runs/antenna.rst` has the record, and the GDS check stands in
+`signoff/pending` as tool rows, since sign-off cannot judge it.
 
 **Release 1.3 is signed off.** Its release run rel9 (`make signoff` in a
 clean clone of commit `5ce7df5`, 6,975 s) built the partition, release
