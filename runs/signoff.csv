@@ -46,32 +46,32 @@ weever_demod,wire_length_um,3.27123e+06
 weever_demod_eco1,bench_cycles,4271
 weever_demod_eco1,bench_latency_cycles,867
 weever_demod_eco1,bench_soft_bits_per_cycle,2
-weever_demod_eco1,cell_area_um2,800003
+weever_demod_eco1,cell_area_um2,801994
 weever_demod_eco1,core_area_um2,7.25896e+06
 weever_demod_eco1,die_area_um2,7.38425e+06
-weever_demod_eco1,excepted_endpoints,13962
+weever_demod_eco1,excepted_endpoints,13970
 weever_demod_eco1,exceptions,15
-weever_demod_eco1,hold_slack_ns,0.063426
+weever_demod_eco1,hold_slack_ns,0.061908
 weever_demod_eco1,max_delays_ns,28
 weever_demod_eco1,period_ns,8.51
-weever_demod_eco1,power_mw,200.603
-weever_demod_eco1,setup_slack_ns,0.043302
+weever_demod_eco1,power_mw,200.612
+weever_demod_eco1,setup_slack_ns,0.034821
 weever_demod_eco1,synth_cells,98242
-weever_demod_eco1,timed_endpoints,25888
-weever_demod_eco1,wire_length_um,3.27713e+06
+weever_demod_eco1,timed_endpoints,25892
+weever_demod_eco1,wire_length_um,3.28565e+06
 weever_demod_lp,bench_cycles,4271
 weever_demod_lp,bench_latency_cycles,867
 weever_demod_lp,bench_soft_bits_per_cycle,2
-weever_demod_lp,cell_area_um2,800003
+weever_demod_lp,cell_area_um2,801994
 weever_demod_lp,core_area_um2,7.25896e+06
 weever_demod_lp,die_area_um2,7.38425e+06
-weever_demod_lp,excepted_endpoints,13962
+weever_demod_lp,excepted_endpoints,13970
 weever_demod_lp,exceptions,15
-weever_demod_lp,hold_slack_ns,0.063427
+weever_demod_lp,hold_slack_ns,0.061908
 weever_demod_lp,max_delays_ns,28
 weever_demod_lp,period_ns,8.51
-weever_demod_lp,power_mw,186.133
-weever_demod_lp,setup_slack_ns,0.043302
+weever_demod_lp,power_mw,186.142
+weever_demod_lp,setup_slack_ns,0.034821
 weever_demod_lp,synth_cells,98242
-weever_demod_lp,timed_endpoints,25888
-weever_demod_lp,wire_length_um,3.27713e+06
+weever_demod_lp,timed_endpoints,25892
+weever_demod_lp,wire_length_um,3.28565e+06
