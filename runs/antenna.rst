@@ -1,5 +1,5 @@
-Antennas across the partitions' edge: t12, e3 and b7
-=====================================================
+Antennas across the partitions' edge: t12 to b8
+===============================================
 
 Sign-off's antenna check runs ``check_antennas`` on each level's database.
 At the top it sees a partition, and inside a partition an SRAM, only
@@ -199,6 +199,67 @@ signoff/weever_demod_eco1.toml --only antenna,slack,frozen,goals`` on e4 and
 
 b8 passed antenna and slack with the same figures. The partial run's goals
 judged 4 of 7 (no cell added, removed, resized or moved) and could not
-judge the other three, whose figures come from checks that it left out. No
-whole sign-off run, GDS antenna check or record renewal has been made on
-e4 and b8.
+judge the other three, whose figures come from checks that it left out.
+
+Whole sign-off runs on e4 and b8, ``signoff run
+signoff/weever_demod_eco1.toml -j 6 --record`` and ``signoff run
+signoff/weever_demod_lp.toml -j 6 --record``, side by side with the GDS
+checks below (1 h 46 min and 1 h 44 min, most of it the DRC deck)::
+
+    PASS  antenna      1 of 1 items passed
+    PASS  slack        39 of 39 items passed
+    PASS  frozen       13 of 13 items passed
+    PASS  drc          3 of 3 items passed, 6453 s
+    PASS  goals        8 of 8 items passed
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row weever_demod_eco1:record: remove the row
+            note: 16 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=200.61 period_ns=8.51 setup_slack_ns=0.034821 hold_slack_ns=0.061908 timed_endpoints=25892 exceptions=15 excepted_endpoints=13970 ...
+    SIGNOFF FAIL weever_demod_eco1 (not signed off): 31 passed; failed: record; not applicable: rebuilt, faults
+
+b8 gave the same, with frozen 20 of 20, goals 9 of 9 and 186.14 mW. Every
+check but the record passed at both, and the record failed only because
+its pending row had nothing left to excuse. The runs wrote e4's and b8's
+figures to ``runs/signoff.csv`` and the record rows left
+``signoff/pending``. The release run rel13 (``runs/release.rst``) judges
+both with the release bars.
+
+The GDS check on e4 and b8 (``make antenna-eco1`` and ``make
+antenna-block``, 2 threads each, about 50 minutes)::
+
+    antenna on build/weever_demod_eco1/final.gds: 0 markers fail, 28 stand
+    antenna on build/weever_demod_lp/final.gds: 0 markers fail, 24 stand
+
+On e4 the standing markers are the three RAM gates of the partition that
+t11 and t12 gave (201.3, 202.7 and 204.7, from Metal2 or Metal4 up to
+TopMetal2); the top's gate that stood at 202.9 in t12 and e3 no longer
+stands, since the diode stage's antenna round put a diode on its net. On b8
+they are the two gates inside the low-power partition's RAM
+``u_trace_memory.g_half[1]`` that b7 gave (205.6 and 208.3).
+
+Sign-off's antenna check on t11
+-------------------------------
+
+The antenna check of sign-off 1.6d was run again on the rebuilt t11, whose
+GDS the check above fails: ``signoff run signoff/weever_demod.toml --only
+antenna`` in a clone whose build folder held that database::
+
+    PASS  antenna      1 of 1 items passed, 104 s
+            pass nets: 0 nets break an antenna rule
+
+Its log shows ``check_antennas`` on that database with 0 net and 0 pin
+violations. So the GDS check stays the stand-in for what sign-off does not
+see, and its two rows in ``signoff/pending`` stay ``tool:`` rows.
+
+What is not covered
+-------------------
+
+- The partitions' RAM inputs have no diode of their own. Gates inside the
+  RAMs stand at up to 208.3 (b8), under the 220 that may stand and over the
+  rule's 200.
+- The top's gates that the partitions drive have no diode of their own. The
+  GDS check fails none of them on e4 or b8, and none stands.
+- The partition's abstract gives each input the area of its diode on the
+  pin's layer, however high the diode is joined inside, so
+  ``check_antennas`` at the top counts diffusion that the GDS check does
+  not.

@@ -684,11 +684,11 @@ means the stage did not produce the figure.
      - *t13, e4 and b8* in ``runs/antenna.rst``; ``check_antennas`` after the diode stage and the ECO: 0 nets
    * - e4, b8
      - ``weever_demod_eco1`` on t13, and ``weever_demod_lp`` over lp13's abstract
-     - sign-off limited to antenna and slack (and frozen and goals at e4)
+     - whole sign-off with ``--record``, after runs limited to antenna and slack (and frozen and goals at e4)
      - +0.035
      - 0
      - +0.062
-     - -
-     - -
-     - -
-     - ``runs/antenna.rst``; antenna 1 of 1, slack 39 of 39, frozen 13 of 13; no whole run
+     - none
+     - 0
+     - 801,994
+     - ``runs/antenna.rst``; 31 checks pass at each, the record failing only on its pending row, which left; frozen 13 of 13 and 20 of 20; 200.61 and 186.14 mW; the GDS antenna check passes (3 and 2 gates stand, all inside RAMs)
