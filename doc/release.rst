@@ -35,8 +35,14 @@ mended, but sign-off's antenna check fails the changed top and the block on
 stage's routing moved, and on the record (endpoints under exceptions), so
 neither was signed off (SIGNOFF FAIL, 30 checks passed at each; setup
 +0.035 ns, hold +0.061 ns). The diode stage now repeats the routing stage's
-antenna rounds; the layouts that it gives (t13, e4, b8) pass sign-off's
-antenna and slack checks in partial runs and have had no whole run.
+antenna rounds, which put a diode on that net. On the layouts that it gives
+(t13, e4, b8), whole sign-off runs with ``--record`` passed 31 checks at
+the changed top and at the block, the record failing only on its pending
+row, which has left; setup is +0.035 ns (release 1.3 as rel9 signed it off:
++0.043 ns), hold +0.062 ns, power 200.61 and 186.14 mW. The GDS check finds
+no failing marker on either, with RAM gates inside the partitions standing
+at 201.3 to 208.3.
+No release run has been made on these layouts yet.
 The layouts of the release runs rel8 to rel12 keep the fault.
 
 Release 1.4

@@ -14,7 +14,7 @@ spare cells.
 
 <img src="doc/images/weever_demod_routed.png" width="640" alt="Routed top level">
 
-*`weever_demod` routed (run t12: release 1.2's top with a diode beside each
+*`weever_demod` routed (run t13: release 1.2's top with a diode beside each
 partition input), wires above Metal1: the four
 partitions around the spine, which holds the front end, the registers and,
 at its east end, the two reorder RAMs.*
@@ -34,32 +34,31 @@ right.*
 
 ## Status
 
-**Antennas across the partitions' edge: the two faults are mended; the
-layouts that this commit builds (t13, e4, b8) pass sign-off's antenna and
-slack checks, and await a whole sign-off run.** The kit's antenna deck, made
-stricter (`scripts/check_antenna_gds.py`, since sign-off's antenna check
-reads the partitions through their abstracts), fails a rebuild of t11,
-release 1.2's top as rel8 to rel12 built it and the start of the changed
-top and the block, on `smp_bus_data[0]` of `u_partition_0` and
-`u_partition_3` (ratios 232.8 and 340.9 from Metal3 up, against 200). The
-top's flow now puts a diode beside each of the partitions' 364 signal
-inputs after detailed routing (`flow/partition_pin_diodes.tcl`).
+**Antennas across the partitions' edge: the two faults are mended, and the
+changed top and the block that this commit builds (e4 and b8, on release
+1.2's top as t13) pass 31 sign-off checks each in whole runs, which renewed
+the record.** The kit's
+antenna deck, made stricter (`scripts/check_antenna_gds.py`, since
+sign-off's antenna check reads the partitions through their abstracts),
+fails a rebuild of t11, release 1.2's top as rel8 to rel12 built it and the
+start of the changed top and the block, on `smp_bus_data[0]` of
+`u_partition_0` and `u_partition_3` (ratios 232.8 and 340.9 from Metal3 up,
+against 200); sign-off 1.6d's antenna check passes that database. The top's
+flow now puts a diode beside each of the partitions' 364 signal inputs after
+detailed routing and repeats the routing stage's antenna rounds
+(`flow/partition_pin_diodes.tcl`).
 
-- t12, e3 and b7 (the stage without antenna repair): the GDS check finds no
-  failing marker on t12, e3 and b7; three or four gates stand at 201.3 to
-  208.3, inside the partitions' RAMs and one of the top's. Sign-off with the
-  release bars gave SIGNOFF FAIL at e3 and b7, on antenna
-  (`u_registers.cfg_rdata_captured[31]`, 202.35 on Metal4 against 200, a
-  net that the stage's routing moved) and on the record (endpoints under
-  exceptions 13,970 against 13,962), with the other 30 checks passing at
-  each: setup +0.035 ns (e2 +0.043), hold +0.061 ns, 200.61 and 186.14 mW,
-  DRC and LVS clean, frozen 13 of 13 and 20 of 20.
-- t13, e4 and b8 (the stage with the routing stage's antenna rounds, one
-  diode more; what this commit builds): e4 and b8 pass antenna and slack
-  (39 of 39, +0.035 and +0.062 ns) and e4 frozen (13 of 13) in runs limited
-  to those checks. No whole sign-off run, GDS check or record renewal has
-  been made on them, so release 1.3 and 1.4 as built here are not signed
-  off; the record items stand in `signoff/pending`.
+- e4 and b8 (`signoff run --record`): 31 checks pass at each; the record
+  check failed only on its pending row, which nothing failed under and which
+  has left `signoff/pending`. Setup +0.035 ns (e2: +0.043), hold +0.062 ns
+  (e2: +0.063), 200.61 and 186.14 mW, DRC and LVS clean, frozen 13 of 13
+  and 20 of 20 with no cell added, removed, resized or moved.
+- The GDS check finds no failing marker on e4 or b8. Three gates inside the
+  partitions' RAMs stand on e4 at 201.3 to 204.7, and two inside the
+  low-power partition's RAM on b8 at 205.6 and 208.3, under the 220 that
+  may stand.
+- No release run has been made on these layouts yet, so release 1.3 and 1.4
+  as this commit builds them are not yet signed off with the release bars.
 
 The partitions' layouts are unchanged (r07 and lp13, by their sign-off
 figures). `runs/antenna.rst` has the record, and the GDS check stands in
@@ -211,20 +210,14 @@ that four (and at times five) samples a cycle need.
 
 Open for release 1.4:
 
-- The layouts that this commit builds (t13, e4, b8) have had no whole
-  sign-off run: e3 and b7 failed antenna on `u_registers.cfg_rdata_captured[31]`
-  (202.35 on Metal4 against 200), which the diode stage's antenna rounds
-  now mend (e4 and b8 pass antenna and slack in partial runs), and the
-  record on the endpoints under exceptions (13,970 against 13,962), which a
-  whole run with `--record` renews (`signoff/pending`). The GDS check has
-  not been run on e4 and b8.
 - Sign-off's antenna check cannot see the wire inside a partition or a RAM,
   so the kit's deck made stricter stands in on the final GDS (tool rows in
-  `signoff/pending`). Three gates inside the partitions' RAMs stand at
-  201.3 to 204.7 there, within the 220 allowed; their inputs have no diode
-  of their own. The partition's abstract gives an input its diode's area on
-  the pin's layer however high the diode joins (Metal4 on
-  `smp_bus_data[0]`).
+  `signoff/pending`). Gates inside the partitions' RAMs stand at up to
+  208.3 there (b8), within the 220 allowed and over the rule's 200; the RAMs'
+  inputs have no diode of their own, and nor have the top's gates that the
+  partitions drive (none of which fails or stands). The partition's abstract
+  gives an input its diode's area on the pin's layer however high the diode
+  joins (Metal4 on `smp_bus_data[0]`).
 
 - Hold through one of the partition's 116 pins, `scan_out[0]`, loses 0.101 ns
   against release 1.3 at the slow corner in `u_partition_0` and
