@@ -41,8 +41,12 @@ the changed top and at the block, the record failing only on its pending
 row, which has left; setup is +0.035 ns (release 1.3 as rel9 signed it off:
 +0.043 ns), hold +0.062 ns, power 200.61 and 186.14 mW. The GDS check finds
 no failing marker on either, with RAM gates inside the partitions standing
-at 201.3 to 208.3.
-No release run has been made on these layouts yet.
+at 201.3 to 208.3. With the record renewed, ``signoff run --release`` gave
+SIGNOFF PASS at both, 32 checks each, and flat timing passes; the boundary
+comparison gives lp13's result again (``scan_out[0]``, 0.101 ns). These
+layouts were built from a copy of the build folder; a release run from a
+clean clone (rel13) rebuilt the partition byte-equal to r07, with SIGNOFF
+PASS, and was stopped in the top's detailed routing.
 The layouts of the release runs rel8 to rel12 keep the fault.
 
 Release 1.4

@@ -237,6 +237,64 @@ stands, since the diode stage's antenna round put a diode on its net. On b8
 they are the two gates inside the low-power partition's RAM
 ``u_trace_memory.g_half[1]`` that b7 gave (205.6 and 208.3).
 
+Release bars, flat timing and the boundary on e4 and b8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the record renewed, ``signoff run signoff/weever_demod_eco1.toml -j 7
+--release`` and ``signoff run signoff/weever_demod_lp.toml -j 7 --release``
+on the same layouts, side by side (about 45 minutes each)::
+
+    PASS  antenna      1 of 1 items passed, 224 s
+    PASS  slack        39 of 39 items passed, 373 s
+    PASS  frozen       13 of 13 items passed, 874 s
+    PASS  drc          3 of 3 items passed, 2735 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS weever_demod_eco1: 32 passed; not applicable: rebuilt, faults
+
+    SIGNOFF PASS weever_demod_lp: 32 passed; not applicable: rebuilt, faults
+
+The block passed frozen 20 of 20 and goals 9 of 9, with 186.14 mW. The
+pending list then held the boundary row and the two ``tool:`` rows, none of
+which names a check of either configuration. These layouts were built in a
+clone of ``e7e0f7d`` from a copy of the build folder, not in a release run
+(rel13 was stopped, ``runs/release.rst``).
+
+Flat timing on the two runs' parasitics (``scripts/flat_timing.sh``)::
+
+    weever_demod_eco1 (e4)
+    mode   corner     setup  setup TNS      hold  failing ends boundary setup/hold
+    func   slow      0.035      0.000     0.208       0     0     0.582     0.588  PASS
+    func   fast      2.565      0.000     0.060       0     0     2.565     0.197  PASS
+    shift  slow      1.954      0.000     0.208       0     0     4.328     0.588  PASS
+    shift  fast      6.735      0.000     0.060       0     0     7.676     0.197  PASS
+
+    weever_demod_lp (b8)
+    func   slow      0.035      0.000     0.222       0     0     0.574     0.586  PASS
+    func   fast      2.520      0.000     0.062       0     0     2.520     0.144  PASS
+    shift  slow      1.954      0.000     0.222       0     0     4.359     0.586  PASS
+    shift  fast      6.735      0.000     0.062       0     0     7.668     0.144  PASS
+
+The worst setup through a partition pin is now ``u_partition_1/scan_in[2]``
+in func mode at slow, +0.582 ns at e4 and +0.574 ns at b8; in rel12 every
+such path kept +0.686 ns (e2) and +0.809 ns (b6) or more. Its input now
+carries a diode and its wire. The boundary comparison
+(``scripts/boundary_compare.py --before build/flat_timing_eco1 --after
+build/flat_timing_lp``) gives what lp13 against b6 gave::
+
+    PASS func slow setup: 456 pins, worst slack 0.582 -> 0.574 ns, largest loss 0.100 ns, 0 over 0.100
+    FAIL func slow hold: 456 pins, worst slack 0.208 -> 0.379 ns, largest loss 0.101 ns, 2 over 0.100
+         u_partition_0/scan_out[0]: 1.550 -> 1.449 ns (-0.101)
+         u_partition_1/scan_out[0]: 1.282 -> 1.180 ns (-0.101)
+         u_partition_3/scan_out[0]: 0.902 -> 0.804 ns (-0.099)
+    PASS func fast setup: 456 pins, worst slack 2.565 -> 2.520 ns, largest loss 0.089 ns, 0 over 0.100
+    PASS func fast hold: 456 pins, worst slack 0.060 -> 0.123 ns, largest loss 0.094 ns, 0 over 0.100
+    boundary_compare: 2 failed
+
+The largest setup loss, on ``smp_bus_data[16]`` of ``u_partition_0``, is
+0.100 ns (0.098 ns on lp13 against b6), at the limit and not over it. The
+boundary row in ``signoff/pending`` carries these figures.
+
 Sign-off's antenna check on t11
 -------------------------------
 

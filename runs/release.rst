@@ -1,4 +1,4 @@
-rel1 to rel12: release runs
+rel1 to rel13: release runs
 ===========================
 
 A release run is ``make signoff`` in a clean clone with an empty build
@@ -1065,3 +1065,19 @@ partitions; no setup path through a pin loses more than 0.1 ns::
     PASS shift fast setup: 460 pins, worst slack 7.690 -> 7.682 ns, largest loss 0.089 ns, 0 over 0.100
     PASS shift fast hold: 456 pins, worst slack 0.060 -> 0.123 ns, largest loss 0.094 ns, 0 over 0.100
 
+
+rel13: stopped
+--------------
+
+``make signoff`` in a clean clone of ``8849bf6`` under ``/work``, with an
+empty build folder and HOME, started beside CI's run of the same commit.
+The partition rebuilt in 3,581 s (rel12: 1,061 s; CI's layout runs shared
+the cores for its first hour) to a final DEF, netlist, abstract and three
+timing views byte-equal to r07's, and its sign-off with the release bars
+gave SIGNOFF PASS, 30 checks, in 1,511 s, with r07's figures (setup
++0.686 ns, hold +0.060 ns, 35.65 mW, record 16 of 16). The run was stopped
+after 2 h 17 min, during the detailed routing of release 1.2's top and of
+the low-power partition, since at that pace its end lay about three hours
+off. No figure of the tops comes from it. The changed top and the
+block were then judged with the release bars on the layouts already built
+(e4 and b8, ``runs/antenna.rst``).

@@ -684,11 +684,21 @@ means the stage did not produce the figure.
      - *t13, e4 and b8* in ``runs/antenna.rst``; ``check_antennas`` after the diode stage and the ECO: 0 nets
    * - e4, b8
      - ``weever_demod_eco1`` on t13, and ``weever_demod_lp`` over lp13's abstract
-     - whole sign-off with ``--record``, after runs limited to antenna and slack (and frozen and goals at e4)
+     - whole sign-off with ``--record``, then with the release bars
      - +0.035
      - 0
      - +0.062
      - none
      - 0
      - 801,994
-     - ``runs/antenna.rst``; 31 checks pass at each, the record failing only on its pending row, which left; frozen 13 of 13 and 20 of 20; 200.61 and 186.14 mW; the GDS antenna check passes (3 and 2 gates stand, all inside RAMs)
+     - ``runs/antenna.rst``; with ``--record`` 31 checks pass at each, the record failing only on its pending row, which left; with the release bars SIGNOFF PASS, 32 checks each; frozen 13 of 13 and 20 of 20; 200.61 and 186.14 mW; the GDS antenna check passes (3 and 2 gates stand, all inside RAMs); flat timing passes, the boundary comparison fails on ``scan_out[0]`` (0.101 ns)
+   * - rel13
+     - release run, ``make signoff`` from a clean clone of ``8849bf6``; stopped in the top's detailed routing
+     - partition to GDS and views, its sign-off with the release bars
+     - partition +0.686
+     - 0
+     - partition +0.060
+     - none
+     - 0
+     - partition 326,264
+     - *rel13* in ``runs/release.rst``; partition byte-equal to r07, SIGNOFF PASS, 30 checks; stopped after 2 h 17 min, no figure of the tops

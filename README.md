@@ -36,8 +36,7 @@ right.*
 
 **Antennas across the partitions' edge: the two faults are mended, and the
 changed top and the block that this commit builds (e4 and b8, on release
-1.2's top as t13) pass 31 sign-off checks each in whole runs, which renewed
-the record.** The kit's
+1.2's top as t13) give SIGNOFF PASS with the release bars, 32 checks each.** The kit's
 antenna deck, made stricter (`scripts/check_antenna_gds.py`, since
 sign-off's antenna check reads the partitions through their abstracts),
 fails a rebuild of t11, release 1.2's top as rel8 to rel12 built it and the
@@ -57,8 +56,17 @@ detailed routing and repeats the routing stage's antenna rounds
   partitions' RAMs stand on e4 at 201.3 to 204.7, and two inside the
   low-power partition's RAM on b8 at 205.6 and 208.3, under the 220 that
   may stand.
-- No release run has been made on these layouts yet, so release 1.3 and 1.4
-  as this commit builds them are not yet signed off with the release bars.
+- With the record renewed, `signoff run --release` gave SIGNOFF PASS at e4
+  and at b8, 32 checks each (`runs/antenna.rst`). Flat timing passes at
+  both. The boundary comparison of b8 against e4 gives what lp13 against b6
+  gave: hold through `scan_out[0]` loses 0.101 ns in two partitions, 1 ps
+  over the 0.1 ns allowed. The worst setup through a partition pin fell to
+  +0.574 ns (`scan_in[2]`, whose input now carries a diode; rel12: +0.809 ns).
+- These layouts were built from a copy of the build folder in a clone of
+  `e7e0f7d`, whose flow equals this commit's. The release run from a clean
+  clone (rel13) was stopped in the top's detailed routing. Its partition was
+  byte-equal to r07 and gave SIGNOFF PASS with the release bars, so the tops
+  have not been rebuilt from an empty build folder.
 
 The partitions' layouts are unchanged (r07 and lp13, by their sign-off
 figures). `runs/antenna.rst` has the record, and the GDS check stands in
@@ -221,13 +229,15 @@ Open for release 1.4:
 
 - Hold through one of the partition's 116 pins, `scan_out[0]`, loses 0.101 ns
   against release 1.3 at the slow corner in `u_partition_0` and
-  `u_partition_1`, 1 ps over the 0.1 ns allowed (`signoff/pending`). Its
+  `u_partition_1`, 1 ps over the 0.1 ns allowed (`signoff/pending`; lp13
+  against b6, and again e4 against b8). Its
   register takes its clock 0.076 ns earlier than in release 1.3: the tree
   keeps the registers near the ports at release 1.3's arrival against the
   mean, in steps of one buffer, and the partition's mean is 0.05 ns earlier
-  than release 1.3's. Every other pin loses at most 0.098 ns, the top's worst
-  setup and hold do not move, and the boundary paths keep at least +0.823 ns
-  of setup and +0.152 ns of hold. Eight attempts at the boundary are recorded
+  than release 1.3's. Every other pin loses at most 0.098 ns (0.100 ns on e4
+  against b8), the top's worst setup and hold do not move, and the boundary
+  paths keep at least +0.823 ns of setup and +0.152 ns of hold (+0.574 and
+  +0.144 ns on b8). Eight attempts at the boundary are recorded
   in `runs/power.rst` (lp4, lp6, lp8 to lp13); they took the worst loss from
   0.94 to 0.101 ns. Not tried: holding the boundary registers at release
   1.3's arrival itself rather than against the mean.
