@@ -295,6 +295,9 @@ The largest setup loss, on ``smp_bus_data[16]`` of ``u_partition_0``, is
 0.100 ns (0.098 ns on lp13 against b6), at the limit and not over it. The
 boundary row in ``signoff/pending`` carries these figures.
 
+``scripts/scan_shift.py`` on the two final netlists passes 9 of 9 chains at
+each, 10,988 flops.
+
 Sign-off's antenna check on t11
 -------------------------------
 
